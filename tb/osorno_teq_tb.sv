@@ -115,6 +115,34 @@ module osorno_teq_tb;
     .scan_out       (scan_out)
   );
 
+  // Lane pins
+  logic [LANES-1:0] lane_seg_valid;
+  logic [LANES-1:0] lane_seg_header;
+  logic [LANES-1:0] lane_seg_room;
+  logic [LANES-1:0] lane_apr_valid;
+  logic [LANES-1:0] lane_apr_room;
+  logic [LANES-1:0] lane_llr_valid;
+
+  assign lane_seg_valid = {dut.u_lane3.seg_valid, dut.u_lane2.seg_valid, dut.u_lane1.seg_valid,
+                           dut.u_lane0.seg_valid};
+  assign lane_seg_header = {dut.u_lane3.seg_header, dut.u_lane2.seg_header, dut.u_lane1.seg_header,
+                            dut.u_lane0.seg_header};
+  assign lane_seg_room = {dut.u_lane3.seg_room, dut.u_lane2.seg_room, dut.u_lane1.seg_room,
+                          dut.u_lane0.seg_room};
+  assign lane_apr_valid = {dut.u_lane3.apr_valid, dut.u_lane2.apr_valid, dut.u_lane1.apr_valid,
+                           dut.u_lane0.apr_valid};
+  assign lane_apr_room = {dut.u_lane3.apr_room, dut.u_lane2.apr_room, dut.u_lane1.apr_room,
+                          dut.u_lane0.apr_room};
+  assign lane_llr_valid = {dut.u_lane3.llr_valid, dut.u_lane2.llr_valid, dut.u_lane1.llr_valid,
+                           dut.u_lane0.llr_valid};
+
+  // Edges since each lane's room was last high, and header beats seen
+  localparam int ROOM_WINDOW = 8;
+  localparam int ROOM_NEVER = 1000;
+  int seg_room_age [LANES] = '{default: ROOM_NEVER};
+  int apr_room_age [LANES] = '{default: ROOM_NEVER};
+  int header_beats [LANES] = '{default: 0};
+
   // Run options
   string test_name = "workload";
   string fault_sram = "";
@@ -179,6 +207,7 @@ module osorno_teq_tb;
     #0.137;
     forever begin
       clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(clk_high_ps * 1.0e-3);
       clk = 1'b0;
       #(clk_low_ps * 1.0e-3);
@@ -207,27 +236,50 @@ module osorno_teq_tb;
 
   // Core reset tracking
   //
-  // The synchronized reset is asserted after the second edge at which rst_n
-  // is low, so beats accepted at the first two low edges are legal and lost
-  // with the reset. Ready and llr_valid must be low from the third, and the
-  // registered outputs hold their reset values from the fourth.
+  // Edges are counted from the first rising edge at which rst_n is low, and
+  // again from the first at which it is high. The top's logic takes its
+  // registered reset at edge 4 and the lanes at edge 5, so the readies and
+  // llr_valid are low from edge 4 and the registered outputs show their reset
+  // values from edge 5 (a lane's from edge 6). Transfers at edges 1 to 3 are
+  // legal and lost with the reset. After the rise the core is still in reset
+  // at edges 1 to 3, and a port with room takes a transfer at edge 4.
+  localparam int RESET_EDGE = 4;
+  localparam int LANE_RESET_EDGE = 5;
+  localparam int RELEASE_EDGE = 4;
+
   longint cycle = 0;
   bit judging = 1'b0;
   int reset_low_edges = 0;
-  int reset_release_edges = 0;
+  int release_edges = 1000;
   int core_resets = 0;
   longint release_cycle = 0;
   logic [2:0] first_after_release = '0;
   bit report_release = 1'b0;
+  real clk_rise_ns = 0.0;
 
   function automatic bit port_closed();
-    return (reset_low_edges >= 3) || (reset_release_edges > 0);
+    return reset_low_edges >= RESET_EDGE || release_edges < RELEASE_EDGE;
+  endfunction
+
+  function automatic bit outputs_in_reset();
+    return reset_low_edges > RESET_EDGE || release_edges <= RELEASE_EDGE;
+  endfunction
+
+  function automatic bit lane_outputs_in_reset();
+    return reset_low_edges > LANE_RESET_EDGE || release_edges <= RELEASE_EDGE;
+  endfunction
+
+  function automatic string reset_edge_name();
+    if (reset_low_edges > 0)
+      return $sformatf("edge %0d after rst_n fell", reset_low_edges);
+    return $sformatf("edge %0d after rst_n rose", release_edges);
   endfunction
 
   // Frames of the current epoch, in the order the distributor started them
   int frame_data [$];
   int frame_stream [$];
   longint frame_start [$];
+  longint frame_header [$];
   bit frame_bad_old [$];
   bit frame_bad_new [$];
   int frame_symbols [$];
@@ -239,6 +291,8 @@ module osorno_teq_tb;
 
   // Carrier X set changes, in the order they were written
   longint x_commit_cycle [$];
+  longint x_written_cycle [$];
+  bit x_commit_lost [$];
   bit x_commit_new [$];
 
   // Sample source
@@ -355,6 +409,9 @@ module osorno_teq_tb;
     frame_data.delete();
     frame_stream.delete();
     frame_start.delete();
+    frame_header.delete();
+    for (int lane = 0; lane < LANES; lane++)
+      header_beats[lane] = 0;
     frame_bad_old.delete();
     frame_bad_new.delete();
     frame_symbols.delete();
@@ -374,6 +431,14 @@ module osorno_teq_tb;
     lane_passes_sent = 0;
     stale_window = 1'b1;
     core_resets++;
+
+    // a set still waiting for its write may be lost with the reset
+    for (int i = 0; i < x_written_cycle.size(); i++) begin
+      if (x_written_cycle[i] < 0) begin
+        x_written_cycle[i] = cycle;
+        x_commit_lost[i] = 1'b1;
+      end
+    end
     ring_core_reset();
   endtask
 
@@ -405,6 +470,8 @@ module osorno_teq_tb;
         if (!all_new && !all_old)
           report_error("testbench wrote a mixed set for carrier X");
         x_commit_cycle.push_back(cycle);
+        x_written_cycle.push_back(-1);
+        x_commit_lost.push_back(1'b0);
         x_commit_new.push_back(all_new);
         if (carriers_report)
           $display("carrier X: %0s set complete at cycle %0d", all_new ? "new" : "old", cycle);
@@ -412,10 +479,17 @@ module osorno_teq_tb;
     end
   endtask
 
-  // A frame of carrier X gets the set in the SRAMs when its first beat is
-  // accepted. A set committed within a few cycles of that may land either way.
+  // A frame of carrier X gets the set that is in the SRAMs when its header is
+  // read. That read comes after the frame's first beat is accepted and before
+  // its first header beat reaches a lane. A set is written no earlier than its
+  // eighth quarter is accepted and no later than coef_ready is seen high again,
+  // since coef_ready stays low while a complete set waits. A set whose window
+  // overlaps the read's window may land either way, and so may one that was
+  // still waiting when a core reset took effect.
   task automatic allowed_sets(int index, output bit may_old, output bit may_new);
     bit base_new;
+    longint header_latest;
+    longint written_latest;
     base_new = 1'b0;
     may_old = 1'b0;
     may_new = 1'b0;
@@ -423,10 +497,17 @@ module osorno_teq_tb;
       may_old = 1'b1;
       return;
     end
+    header_latest = frame_header[index] < 0 ? cycle : frame_header[index];
     for (int i = 0; i < x_commit_cycle.size(); i++) begin
-      if (x_commit_cycle[i] + 8 < frame_start[index])
+      written_latest = x_written_cycle[i] < 0 ? cycle : x_written_cycle[i];
+      if (written_latest < frame_start[index] && !x_commit_lost[i])
         base_new = x_commit_new[i];
-      else if (x_commit_cycle[i] <= frame_start[index] + 8) begin
+      else if (written_latest < frame_start[index]) begin
+        if (x_commit_new[i])
+          may_new = 1'b1;
+        else
+          may_old = 1'b1;
+      end else if (x_commit_cycle[i] < header_latest) begin
         if (x_commit_new[i])
           may_new = 1'b1;
         else
@@ -560,55 +641,75 @@ module osorno_teq_tb;
   // Clock-domain monitor: transfers are taken at the rising edge
   always @(posedge clk) begin
     if (rst_n) begin
-      if (reset_low_edges >= 3)
-        reset_release_edges = 2;
-      else if (reset_release_edges > 0)
-        reset_release_edges--;
+      if (reset_low_edges >= RESET_EDGE)
+        release_edges = 1;
+      else if (release_edges < 1000)
+        release_edges++;
       reset_low_edges = 0;
     end else begin
       reset_low_edges++;
     end
-    if (reset_low_edges == 3)
+    if (reset_low_edges == RESET_EDGE)
       start_epoch();
-    if (rst_n && reset_release_edges == 2 && judging && report_release) begin
+    if (release_edges == 1 && judging) begin
       release_cycle = cycle;
       first_after_release = {apr_valid, coef_valid, smp_tvalid};
     end
 
-    // outputs in reset, and scan outputs held by scan_en
+    // readies low and outputs in reset, and scan outputs held by scan_en
     if ((judging && port_closed()) || reset_low_edges >= 8) begin
       if (smp_tready !== 1'b0 || apr_ready !== 1'b0 || coef_ready !== 1'b0)
-        report_error($sformatf("ready %b %b %b (samples, a-priori, coefficients) at edge %0d of a core reset",
-                               smp_tready, apr_ready, coef_ready, reset_low_edges));
-      if ({llr_lane_valid, llr_pass, llr_last, llr_restart} !== 13'd0 && reset_low_edges != 3)
-        report_error($sformatf("LLR flags %b %b %b %b (lane valid, pass, last, restart) at edge %0d of a core reset",
-                               llr_lane_valid, llr_pass, llr_last, llr_restart, reset_low_edges));
+        report_error($sformatf("ready %b %b %b (samples, a-priori, coefficients) at %0s",
+                               smp_tready, apr_ready, coef_ready, reset_edge_name()));
     end
+    if ((judging && outputs_in_reset()) || reset_low_edges >= 8) begin
+      if ({llr_lane_valid, llr_pass, llr_last, llr_restart} !== 13'd0)
+        report_error($sformatf("LLR flags %b %b %b %b (lane valid, pass, last, restart) at %0s",
+                               llr_lane_valid, llr_pass, llr_last, llr_restart, reset_edge_name()));
+    end
+    if ((judging && lane_outputs_in_reset()) || reset_low_edges >= 8) begin
+      if (lane_llr_valid !== '0)
+        report_error($sformatf("lane llr_valid %b at %0s", lane_llr_valid, reset_edge_name()));
+    end
+    if (judging && release_edges == RELEASE_EDGE && (smp_tready !== 1'b1 || coef_ready !== 1'b1))
+      report_error($sformatf("smp_tready %b and coef_ready %b at %0s, expected both high",
+                             smp_tready, coef_ready, reset_edge_name()));
     if (judging && scan_out !== '0)
       report_error($sformatf("scan_out is %h with scan_en low", scan_out));
 
-    // samples
-    source_transfer = smp_tvalid && smp_tready;
-    if (source_transfer && first_after_release[0]) begin
+    // first transfers after the release, with valid held across it
+    if (smp_tvalid && smp_tready && first_after_release[0]) begin
       first_after_release[0] = 1'b0;
-      $display("first sample beat after rst_n rose accepted at edge %0d", cycle - release_cycle + 1);
+      if (cycle - release_cycle + 1 != RELEASE_EDGE)
+        report_error($sformatf("first sample beat after rst_n rose accepted at edge %0d, expected %0d",
+                               cycle - release_cycle + 1, RELEASE_EDGE));
+      else if (report_release)
+        $display("first sample beat after rst_n rose accepted at edge %0d", cycle - release_cycle + 1);
     end
     if (coef_valid && coef_ready && first_after_release[1]) begin
       first_after_release[1] = 1'b0;
-      $display("first coefficient write after rst_n rose accepted at edge %0d", cycle - release_cycle + 1);
+      if (cycle - release_cycle + 1 != RELEASE_EDGE)
+        report_error($sformatf("first coefficient write after rst_n rose accepted at edge %0d, expected %0d",
+                               cycle - release_cycle + 1, RELEASE_EDGE));
+      else if (report_release)
+        $display("first coefficient write after rst_n rose accepted at edge %0d", cycle - release_cycle + 1);
     end
     if (apr_valid && apr_ready && first_after_release[2]) begin
       first_after_release[2] = 1'b0;
-      $display("first a-priori beat after rst_n rose accepted at edge %0d", cycle - release_cycle + 1);
+      if (report_release)
+        $display("first a-priori beat after rst_n rose accepted at edge %0d", cycle - release_cycle + 1);
     end
+
+    // samples
+    source_transfer = smp_tvalid && smp_tready;
     if (source_transfer) begin
       if (judging && port_closed())
-        report_error($sformatf("sample beat accepted at edge %0d of a core reset (%0d before it ends)",
-                               reset_low_edges, reset_release_edges));
+        report_error($sformatf("sample beat accepted at %0s", reset_edge_name()));
       else if (source_beat == 0 && judging) begin
         frame_data.push_back(stream_data[source_frame]);
         frame_stream.push_back(source_frame);
         frame_start.push_back(cycle);
+        frame_header.push_back(-1);
         frame_bad_old.push_back(1'b0);
         frame_bad_new.push_back(1'b0);
         frame_symbols.push_back(0);
@@ -641,10 +742,13 @@ module osorno_teq_tb;
     end
 
     // coefficients
+    for (int i = x_written_cycle.size() - 1; i >= 0 && x_written_cycle[i] < 0; i--)
+      if (cycle > x_commit_cycle[i] && coef_ready === 1'b1)
+        x_written_cycle[i] = cycle;
     coef_transfer = coef_valid && coef_ready;
     if (coef_transfer) begin
       if (judging && port_closed())
-        report_error("coefficient write accepted while the core is in reset");
+        report_error($sformatf("coefficient write accepted at %0s", reset_edge_name()));
       else
         stage_write(coef_addr, coef_data);
       void'(coef_queue.pop_front());
@@ -656,8 +760,7 @@ module osorno_teq_tb;
 
     // LLRs
     if ((judging || reset_low_edges >= 8) && llr_valid !== 1'b0 && port_closed())
-      report_error($sformatf("llr_valid high at edge %0d of a core reset (%0d before it ends)",
-                             reset_low_edges, reset_release_edges));
+      report_error($sformatf("llr_valid high at %0s", reset_edge_name()));
     else if (judging && llr_valid === 1'b1 && llr_ready) begin
       if (llr_lane_valid == 4'd0)
         report_error("LLR beat with no lane valid");
@@ -700,7 +803,7 @@ module osorno_teq_tb;
     apr_transfer = apr_valid && apr_ready;
     if (apr_transfer) begin
       if (judging && port_closed())
-        report_error("a-priori beat accepted while the core is in reset");
+        report_error($sformatf("a-priori beat accepted at %0s", reset_edge_name()));
       if (apr_restart)
         decoder_restart_pending = 1'b0;
       if (stale_window && judging)
@@ -718,6 +821,47 @@ module osorno_teq_tb;
 
     cycle++;
   end
+
+  // Lane room rule at the lane pins. A segment or a-priori beat may reach a
+  // lane only if its room was high at one of the eight edges before. The
+  // first header beat of each frame at any lane bounds that frame's header read.
+
+  function automatic string room_age_text(int age);
+    if (age >= ROOM_NEVER)
+      return "not high since the start";
+    return $sformatf("last high %0d edges before", age);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (judging && lane_seg_valid[lane] === 1'b1 && seg_room_age[lane] > ROOM_WINDOW)
+        report_error($sformatf("segment beat at lane %0d's pins with seg_room %0s", lane,
+                               room_age_text(seg_room_age[lane])));
+      if (judging && lane_apr_valid[lane] === 1'b1 && apr_room_age[lane] > ROOM_WINDOW)
+        report_error($sformatf("a-priori beat at lane %0d's pins with apr_room %0s", lane,
+                               room_age_text(apr_room_age[lane])));
+      seg_room_age[lane] = lane_seg_room[lane] === 1'b1 ? 1 : seg_room_age[lane] + 1;
+      apr_room_age[lane] = lane_apr_room[lane] === 1'b1 ? 1 : apr_room_age[lane] + 1;
+      if (seg_room_age[lane] > ROOM_NEVER)
+        seg_room_age[lane] = ROOM_NEVER;
+      if (apr_room_age[lane] > ROOM_NEVER)
+        apr_room_age[lane] = ROOM_NEVER;
+
+      if (judging && !port_closed() && lane_seg_valid[lane] === 1'b1 && lane_seg_header[lane] === 1'b1) begin
+        if (header_beats[lane] % 8 == 0)
+          note_header(lane, header_beats[lane] / 8);
+        header_beats[lane]++;
+      end
+    end
+  end
+
+  task automatic note_header(int lane, int index);
+    if (index >= frame_header.size())
+      report_error($sformatf("header of frame %0d at lane %0d's pins before its first sample beat was accepted",
+                             index, lane));
+    else if (frame_header[index] < 0 || cycle < frame_header[index])
+      frame_header[index] = cycle;
+  endtask
 
   // Clock-domain drivers: inputs change at the falling edge
   always @(negedge clk) begin
@@ -1316,10 +1460,10 @@ module osorno_teq_tb;
     trst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    judging = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     clk_cycles(4);
-    judging = 1'b1;
     ring_judging = 1'b1;
     tap_judging = 1'b1;
     repeat (3)
@@ -1449,14 +1593,24 @@ module osorno_teq_tb;
     wait_all_checked(6000 * gain_frames, "after the pause");
   endtask
 
+  // rst_n is kept 50 ps clear of every rising clk edge, so that the bench and
+  // the design count the same edges
+  task automatic set_core_reset(logic value);
+    real phase;
+    phase = $realtime - clk_rise_ns;
+    if (phase < 0.05 || phase > period_ns - 0.05)
+      #0.1;
+    rst_n = value;
+  endtask
+
   task automatic core_reset_pulse(int cycles_low);
     real offset;
     offset = real'(random_range(20, clk_high_ps + clk_low_ps - 20)) * 1.0e-3;
     @(posedge clk);
     #(offset);
-    rst_n = 1'b0;
+    set_core_reset(1'b0);
     #(cycles_low * period_ns);
-    rst_n = 1'b1;
+    set_core_reset(1'b1);
   endtask
 
   // Core resets at several points of a frame while the source and the
@@ -1609,7 +1763,7 @@ module osorno_teq_tb;
     ring_read(10'h004, value, 1'b1, 16'(lane_passes_sent));
 
     // requests during a long core reset come back untouched
-    rst_n = 1'b0;
+    set_core_reset(1'b0);
     ring_quiet(4);
     bounced = ring_bounced;
     taken = ring_taken;
@@ -1619,7 +1773,7 @@ module osorno_teq_tb;
     ring_quiet(12);
     if (ring_bounced != bounced + 2 || ring_taken != taken)
       report_error("ring: a request was taken while the core was in reset");
-    rst_n = 1'b1;
+    set_core_reset(1'b1);
     ring_quiet(4);
     ring_read(10'h001, value, 1'b1, 16'h0000);
   endtask
@@ -1747,6 +1901,7 @@ module osorno_teq_tb;
 
   task automatic run_tap_bist(bit with_fault);
     logic [63:0] value;
+    longint started;
     logic [13:0] expected_fail;
     logic [15:0] ring_value;
 
@@ -1787,18 +1942,25 @@ module osorno_teq_tb;
     start_source(3, PACE_FULL);
     wait_all_checked(7000, "after a core reset");
 
-    // A TAP reset in mid-run leaves the run going
+    // A TAP reset in mid-run leaves the run going. The run is polled until
+    // done, which must come within the 20,000-cycle limit of its start.
     tap_instruction(IR_MBIST_RUN);
     tap_data(1, 64'd0, value);
     tap_data(1, 64'd1, value);
+    started = cycle;
     clk_cycles(600);
     tap_reset_pulse();
     tap_move(1'b0);
-    clk_cycles(3000);
     tap_instruction(IR_MBIST_RESULT);
-    tap_data(16, 64'd0, value);
+    value = '0;
+    while (value[15] !== 1'b1 && cycle - started < 20000) begin
+      repeat (8)
+        tap_move(1'b0);
+      tap_data(16, 64'd0, value);
+    end
     if (value[15:0] !== 16'h8000)
-      report_error($sformatf("BIST result 0x%04h after a TAP reset in mid-run", value[15:0]));
+      report_error($sformatf("BIST result 0x%04h %0d cycles after a run with a TAP reset in mid-run",
+                             value[15:0], cycle - started));
   endtask
 
   // TAP reset with tck stopped, IDCODE, BYPASS and the pause states
@@ -1899,9 +2061,9 @@ module osorno_teq_tb;
         if (resets == 0) begin
           ring_reset_pulse();
         end else begin
-          rst_n = 1'b0;
+          set_core_reset(1'b0);
           #(16 * period_ns);
-          rst_n = 1'b1;
+          set_core_reset(1'b1);
           previous = 16'h0000;
           ring_quiet(4);
         end
@@ -1940,9 +2102,9 @@ module osorno_teq_tb;
                                trial, valid_at_reset));
       fork
         if (kind == 0 || kind == 3) begin
-          rst_n = 1'b0;
+          set_core_reset(1'b0);
           #(16 * period_ns);
-          rst_n = 1'b1;
+          set_core_reset(1'b1);
         end
         if (kind == 1 || kind == 3) begin
           ring_reset_pulse();
