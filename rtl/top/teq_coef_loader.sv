@@ -2,7 +2,9 @@
 // Host writes fill a staged set of one carrier, one 64-bit quarter at a time.
 // Once all eight quarters are present, both SRAMs are written in the same cycle,
 // so a frame always reads one carrier's old or new set whole. A read from the
-// distributor wins over a pending set write in the same cycle.
+// distributor wins over a pending set write in the same cycle. The port is
+// captured without an enable, and a write that meets a complete set waiting
+// for the SRAMs is held for that write in a one-write buffer.
 
 module teq_coef_loader (
   input  logic         clk,
@@ -33,7 +35,17 @@ module teq_coef_loader (
   logic [5:0]   stage_carrier;
   logic         stage_complete;
 
-  logic         accept;
+  logic         capture_valid;
+  logic [8:0]   capture_addr;
+  logic [63:0]  capture_data;
+  logic         held_valid;
+  logic [8:0]   held_addr;
+  logic [63:0]  held_data;
+
+  logic         apply_valid;
+  logic [8:0]   apply_addr;
+  logic [63:0]  apply_data;
+  logic         take;
   logic [2:0]   quarter_index;
   logic [5:0]   write_carrier;
   logic [7:0]   quarter_onehot;
@@ -44,22 +56,64 @@ module teq_coef_loader (
   logic [255:0] demap_word;
   logic         read_pending;
 
-  // Port handshake
-  assign coef_ready = ~stage_complete & rst_n;
-  assign accept     = coef_valid & coef_ready;
+  // Port capture
+  // coef_ready is low while a set is complete or a write is held, so the
+  // write in the capture register always finds the stage or the buffer free.
+  assign coef_ready = ~stage_complete & ~held_valid & rst_n;
+
+  always_ff @(posedge clk) begin
+    capture_addr <= coef_addr;
+    capture_data <= coef_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= coef_valid & coef_ready;
+    end
+  end
+
+  // Held write
+  // The capture and the buffer are never full together, because coef_ready
+  // is low from the cycle after a write meets a complete set.
+  assign apply_valid = capture_valid | held_valid;
+  assign apply_addr  = held_valid ? held_addr : capture_addr;
+  assign apply_data  = held_valid ? held_data : capture_data;
+  assign take        = apply_valid & (~stage_complete | write_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (take) begin
+      held_valid <= 1'b0;
+    end else if (capture_valid) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid && !take) begin
+      held_addr <= capture_addr;
+      held_data <= capture_data;
+    end
+  end
 
   // Staged set
-  assign quarter_index  = {coef_addr[8], coef_addr[1:0]};
-  assign write_carrier  = coef_addr[7:2];
+  // A set written to the SRAMs in this cycle no longer counts, so a write
+  // taken with it starts a new set even for the same carrier.
+  assign quarter_index  = {apply_addr[8], apply_addr[1:0]};
+  assign write_carrier  = apply_addr[7:2];
   assign quarter_onehot = 8'b1 << quarter_index;
-  assign valid_next     = (write_carrier == stage_carrier) ? (stage_valid | quarter_onehot) : quarter_onehot;
+  assign valid_next     = (write_carrier == stage_carrier && !write_now) ? (stage_valid | quarter_onehot) :
+                                                                           quarter_onehot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid    <= '0;
       stage_carrier  <= '0;
       stage_complete <= 1'b0;
-    end else if (accept) begin
+    end else if (take) begin
       stage_valid    <= valid_next;
       stage_carrier  <= write_carrier;
       stage_complete <= &valid_next;
@@ -70,8 +124,8 @@ module teq_coef_loader (
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      stage_data[quarter_index] <= coef_data;
+    if (take) begin
+      stage_data[quarter_index] <= apply_data;
     end
   end
 

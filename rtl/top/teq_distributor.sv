@@ -2,8 +2,9 @@
 // Each frame starts with a read of its carrier's set and eight header beats to
 // every lane, then four zero beats to lane 0, the 1,620 sample beats with the
 // overlap beats sent to two lanes at once, and four zero beats to lane 3.
-// A beat leaves only while every lane it goes to has shown seg_room, and the
-// loop from a lane's seg_room to its seg_valid is four cycles.
+// A beat leaves only while every lane it goes to has shown seg_room. The loop
+// from seg_room to seg_valid is four cycles at this unit's ports, and the slice
+// under each lane adds one register each way.
 
 module teq_distributor (
   input  logic        clk,
@@ -44,13 +45,18 @@ module teq_distributor (
     TRAIL
   } state_t;
 
-  // Input FIFO, entry 0 is the head
-  logic [71:0] fifo_entry [2];
+  // Port capture and input FIFO, entry 0 is the head
+  localparam int FIFO_DEPTH = 3;
+
+  logic [71:0] capture_entry;
+  logic        capture_valid;
+  logic        accept;
+  logic [71:0] fifo_entry [FIFO_DEPTH];
   logic [1:0]  fifo_count;
+  logic [1:0]  count_next;
   logic        fifo_space;
   logic        push;
   logic        pop;
-  logic [71:0] port_entry;
   logic [63:0] head_data;
   logic        head_sof;
   logic        head_last;
@@ -83,34 +89,60 @@ module teq_distributor (
   logic [3:0]  bus_last;
 
   // Sample port
+  // The port is captured without an enable, and the FIFO takes the captured
+  // beat a cycle later. smp_tready therefore counts the beat in the capture
+  // register, so the FIFO has room for it and for one more accepted beat.
   assign smp_tready = fifo_space & rst_n;
-  assign push       = smp_tvalid & smp_tready;
-  assign port_entry = {smp_tlast, smp_tuser, smp_tdata};
+  assign accept     = smp_tvalid & smp_tready;
 
+  always_ff @(posedge clk) begin
+    capture_entry <= {smp_tlast, smp_tuser, smp_tdata};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= accept;
+    end
+  end
+
+  assign push         = capture_valid;
   assign head_data    = fifo_entry[0][63:0];
   assign head_carrier = fifo_entry[0][69:64];
   assign head_sof     = fifo_entry[0][70];
   assign head_last    = fifo_entry[0][71];
   assign head_valid   = (fifo_count != 2'd0);
+  assign count_next   = fifo_count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_count <= 2'd0;
       fifo_space <= 1'b1;
     end else begin
-      fifo_count <= fifo_count + {1'b0, push} - {1'b0, pop};
-      fifo_space <= (fifo_count + {1'b0, push} - {1'b0, pop}) != 2'd2;
+      fifo_count <= count_next;
+      fifo_space <= ({1'b0, count_next} + {2'b00, accept}) < 3'(FIFO_DEPTH);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      fifo_entry[0] <= (fifo_count == 2'd2) ? fifo_entry[1] : port_entry;
-    end else if (push && fifo_count == 2'd0) begin
-      fifo_entry[0] <= port_entry;
+  for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_fifo
+    logic from_next;
+    logic from_capture;
+
+    // Shift toward the head on a pop, the captured beat lands behind the last
+    if (index + 1 < FIFO_DEPTH) begin : g_shift
+      assign from_next = pop && (2'(index + 1) < fifo_count);
+    end else begin : g_end
+      assign from_next = 1'b0;
     end
-    if (push && (fifo_count == 2'd2 || (fifo_count == 2'd1 && !pop))) begin
-      fifo_entry[1] <= port_entry;
+    assign from_capture = push && ((pop && 2'(index + 1) == fifo_count) || (!pop && 2'(index) == fifo_count));
+
+    always_ff @(posedge clk) begin
+      if (from_next) begin
+        fifo_entry[index] <= fifo_entry[(index + 1) % FIFO_DEPTH];
+      end else if (from_capture) begin
+        fifo_entry[index] <= capture_entry;
+      end
     end
   end
 
@@ -318,17 +350,17 @@ module teq_distributor (
     end
   end
 
+  // Bus data needs no send enable, because the slices only take it with a
+  // valid lane bit.
   always_ff @(posedge clk) begin
-    if (send) begin
-      case (state)
-        HEADER:  bus_data <= header_quarter;
-        SAMPLE:  bus_data <= head_data;
-        default: bus_data <= '0;
-      endcase
-    end
+    case (state)
+      HEADER:  bus_data <= header_quarter;
+      SAMPLE:  bus_data <= head_data;
+      default: bus_data <= '0;
+    endcase
   end
 
-  // Slice under each lane
+  // Register per lane on the spine, ahead of the slice under the lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_slice
     always_ff @(posedge clk) begin
       if (!rst_n) begin
