@@ -52,10 +52,15 @@ module osorno_teq #(
 );
 
   // Core reset
-  // The synchronizer output is the one core reset for the top, the lanes and
-  // the port readies, so no port completes a transfer at an edge where the
-  // logic behind it is in reset.
-  logic core_rst_n;
+  // Every region runs on its own copy of the synchronizer output, registered
+  // once, so all units enter and leave reset at the same edge while no reset
+  // net crosses the strip in one cycle. The port readies and llr_valid are
+  // gated by the copy of the logic behind each port.
+  logic       core_rst_n;
+  logic       samples_rst_n;
+  logic       control_rst_n;
+  logic       middle_rst_n;
+  logic [3:0] lane_rst_n;
 
   teq_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -64,12 +69,48 @@ module osorno_teq #(
     .rst_n_out (core_rst_n)
   );
 
+  // Distributor
+  teq_reset_copy u_samples_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (samples_rst_n)
+  );
+
+  // Coefficient loader, BIST controller, registers and ring node
+  teq_reset_copy u_control_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (control_rst_n)
+  );
+
+  // LLR and a-priori port logic
+  teq_reset_copy u_middle_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (middle_rst_n)
+  );
+
+  // Each lane and the slices under it
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    teq_reset_copy u_lane_reset (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .rst_n_out (lane_rst_n[lane])
+    );
+  end
+
   // Segment bus
   logic         read_request;
   logic [5:0]   read_carrier;
   logic         read_valid;
   logic [255:0] read_filter;
   logic [255:0] read_demap;
+  logic [3:0]   spine_seg_valid;
+  logic [63:0]  spine_seg_data [4];
+  logic [3:0]   spine_seg_header;
+  logic [3:0]   spine_seg_last;
+  logic [3:0]   spine_seg_room;
+  logic [3:0]   spine_seg_slot;
   logic [3:0]   seg_valid;
   logic [63:0]  seg_data [4];
   logic [3:0]   seg_header;
@@ -81,7 +122,7 @@ module osorno_teq #(
 
   teq_distributor u_distributor (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (samples_rst_n),
     .smp_tdata     (smp_tdata),
     .smp_tvalid    (smp_tvalid),
     .smp_tready    (smp_tready),
@@ -92,15 +133,34 @@ module osorno_teq #(
     .read_valid    (read_valid),
     .read_filter   (read_filter),
     .read_demap    (read_demap),
-    .seg_valid     (seg_valid),
-    .seg_data      (seg_data),
-    .seg_header    (seg_header),
-    .seg_last      (seg_last),
-    .seg_room      (seg_room),
-    .seg_slot      (seg_slot),
+    .seg_valid     (spine_seg_valid),
+    .seg_data      (spine_seg_data),
+    .seg_header    (spine_seg_header),
+    .seg_last      (spine_seg_last),
+    .seg_room      (spine_seg_room),
+    .seg_slot      (spine_seg_slot),
     .frame_started (frame_started),
     .framing_error (framing_error)
   );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_seg_slice
+    teq_seg_slice u_seg_slice (
+      .clk        (clk),
+      .rst_n      (lane_rst_n[lane]),
+      .bus_valid  (spine_seg_valid[lane]),
+      .bus_data   (spine_seg_data[lane]),
+      .bus_header (spine_seg_header[lane]),
+      .bus_last   (spine_seg_last[lane]),
+      .bus_room   (spine_seg_room[lane]),
+      .bus_slot   (spine_seg_slot[lane]),
+      .seg_valid  (seg_valid[lane]),
+      .seg_data   (seg_data[lane]),
+      .seg_header (seg_header[lane]),
+      .seg_last   (seg_last[lane]),
+      .seg_room   (seg_room[lane]),
+      .seg_slot   (seg_slot[lane])
+    );
+  end
 
   // Coefficient sets
   logic       top_bist_en;
@@ -113,7 +173,7 @@ module osorno_teq #(
 
   teq_coef_loader u_coef_loader (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (control_rst_n),
     .coef_valid   (coef_valid),
     .coef_ready   (coef_ready),
     .coef_addr    (coef_addr),
@@ -143,7 +203,8 @@ module osorno_teq #(
 
   teq_llr_merger u_llr_merger (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (middle_rst_n),
+    .lane_rst_n     (lane_rst_n),
     .lane_valid     (lane_llr_valid),
     .lane_ready     (lane_llr_ready),
     .lane_data      (lane_llr_data),
@@ -167,7 +228,8 @@ module osorno_teq #(
 
   teq_apr_splitter u_apr_splitter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (middle_rst_n),
+    .lane_rst_n   (lane_rst_n),
     .apr_data     (apr_data),
     .apr_valid    (apr_valid),
     .apr_ready    (apr_ready),
@@ -185,6 +247,13 @@ module osorno_teq #(
   logic        bist_busy;
   logic        bist_done;
   logic [13:0] bist_fail;
+  logic [3:0]  spine_bist_en;
+  logic [3:0]  spine_bist_write;
+  logic [3:0]  spine_bist_read;
+  logic [3:0]  spine_bist_data;
+  logic [7:0]  spine_bist_addr [4];
+  logic [3:0]  spine_bist_clear;
+  logic [2:0]  spine_bist_fail [4];
   logic [3:0]  lane_bist_en;
   logic [3:0]  lane_bist_write;
   logic [3:0]  lane_bist_read;
@@ -195,7 +264,7 @@ module osorno_teq #(
 
   teq_mbist u_mbist (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (control_rst_n),
     .run_request     (bist_request),
     .busy            (bist_busy),
     .done            (bist_done),
@@ -207,14 +276,35 @@ module osorno_teq #(
     .top_bist_addr   (top_bist_addr),
     .top_bist_clear  (top_bist_clear),
     .top_bist_fail   (top_bist_fail),
-    .lane_bist_en    (lane_bist_en),
-    .lane_bist_write (lane_bist_write),
-    .lane_bist_read  (lane_bist_read),
-    .lane_bist_data  (lane_bist_data),
-    .lane_bist_addr  (lane_bist_addr),
-    .lane_bist_clear (lane_bist_clear),
-    .lane_bist_fail  (lane_bist_fail)
+    .lane_bist_en    (spine_bist_en),
+    .lane_bist_write (spine_bist_write),
+    .lane_bist_read  (spine_bist_read),
+    .lane_bist_data  (spine_bist_data),
+    .lane_bist_addr  (spine_bist_addr),
+    .lane_bist_clear (spine_bist_clear),
+    .lane_bist_fail  (spine_bist_fail)
   );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_bist_slice
+    teq_bist_slice u_bist_slice (
+      .clk         (clk),
+      .rst_n       (lane_rst_n[lane]),
+      .spine_en    (spine_bist_en[lane]),
+      .spine_write (spine_bist_write[lane]),
+      .spine_read  (spine_bist_read[lane]),
+      .spine_data  (spine_bist_data[lane]),
+      .spine_addr  (spine_bist_addr[lane]),
+      .spine_clear (spine_bist_clear[lane]),
+      .spine_fail  (spine_bist_fail[lane]),
+      .bist_en     (lane_bist_en[lane]),
+      .bist_write  (lane_bist_write[lane]),
+      .bist_read   (lane_bist_read[lane]),
+      .bist_data   (lane_bist_data[lane]),
+      .bist_addr   (lane_bist_addr[lane]),
+      .bist_clear  (lane_bist_clear[lane]),
+      .bist_fail   (lane_bist_fail[lane])
+    );
+  end
 
   teq_tap u_tap (
     .tck          (tck),
@@ -245,7 +335,7 @@ module osorno_teq #(
     .ring_in_valid    (ring_in_valid),
     .ring_out_data    (ring_out_data),
     .ring_out_valid   (ring_out_valid),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (control_rst_n),
     .request          (ring_request),
     .request_write    (ring_request_write),
     .request_addr     (ring_request_addr),
@@ -256,7 +346,7 @@ module osorno_teq #(
 
   teq_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (control_rst_n),
     .request          (ring_request),
     .request_write    (ring_request_write),
     .request_addr     (ring_request_addr),
@@ -274,7 +364,7 @@ module osorno_teq #(
   // Lanes
   teq_lane u_lane0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[0]),
     .seg_valid  (seg_valid[0]),
     .seg_data   (seg_data[0]),
     .seg_header (seg_header[0]),
@@ -305,7 +395,7 @@ module osorno_teq #(
 
   teq_lane u_lane1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[1]),
     .seg_valid  (seg_valid[1]),
     .seg_data   (seg_data[1]),
     .seg_header (seg_header[1]),
@@ -336,7 +426,7 @@ module osorno_teq #(
 
   teq_lane u_lane2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[2]),
     .seg_valid  (seg_valid[2]),
     .seg_data   (seg_data[2]),
     .seg_header (seg_header[2]),
@@ -367,7 +457,7 @@ module osorno_teq #(
 
   teq_lane u_lane3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[3]),
     .seg_valid  (seg_valid[3]),
     .seg_data   (seg_data[3]),
     .seg_header (seg_header[3]),

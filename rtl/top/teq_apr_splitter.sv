@@ -1,12 +1,15 @@
 // A-priori splitter: the 120-bit a-priori port to the four lanes.
 // Beat j goes to every lane at once, each lane taking its own 30-bit field.
-// apr_ready is the AND of the lanes' apr_room seen through a slice under each
-// lane. After a core reset, beats are taken and dropped until our own
-// llr_restart beat has left and a beat arrives with apr_restart.
+// apr_ready is the AND of the lanes' apr_room seen through a register under
+// each lane. Each field is captured under its lane without waiting for the
+// handshake, and the decision to pass the beat on follows a cycle later. After
+// a core reset, beats are taken and dropped until our own llr_restart beat has
+// left and a beat arrives with apr_restart.
 
 module teq_apr_splitter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   lane_rst_n,
 
   input  logic [119:0] apr_data,
   input  logic         apr_valid,
@@ -27,56 +30,91 @@ module teq_apr_splitter (
   logic       transfer;
   logic       restart_seen;
   logic       paired;
+  logic       taken;
+  logic       taken_last;
+  logic       taken_marked;
   logic       use_beat;
 
   // Room seen from the lanes
+  for (genvar lane = 0; lane < 4; lane++) begin : g_room
+    always_ff @(posedge clk) begin
+      if (!lane_rst_n[lane]) begin
+        room_near[lane] <= 1'b0;
+      end else begin
+        room_near[lane] <= lane_room[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room_near <= '0;
-      room_all  <= 1'b0;
+      room_all <= 1'b0;
     end else begin
-      room_near <= lane_room;
-      room_all  <= &room_near;
+      room_all <= &room_near;
     end
   end
 
   assign apr_ready = room_all & rst_n;
   assign transfer  = apr_valid & apr_ready;
 
+  // Handshake capture
+  // A beat marked apr_restart counts only once our own llr_restart has left,
+  // judged at the edge that takes the beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken        <= 1'b0;
+      taken_marked <= 1'b0;
+    end else begin
+      taken        <= transfer;
+      taken_marked <= transfer & apr_restart & restart_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_last <= apr_last;
+  end
+
   // Restart pairing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_seen <= 1'b0;
-      paired      <= 1'b0;
+      paired       <= 1'b0;
     end else begin
       if (restart_sent) begin
         restart_seen <= 1'b1;
       end
-      if (transfer && restart_seen && apr_restart) begin
+      if (taken_marked) begin
         paired <= 1'b1;
       end
     end
   end
 
-  assign use_beat = transfer & (paired | (restart_seen & apr_restart));
+  assign use_beat = taken & (paired | taken_marked);
 
-  // Port register under each lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [29:0] field;
+
+    // Field capture under the lane's pins
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      field <= apr_data[30*lane +: 30];
+    end
+
+    // Lane register
+    always_ff @(posedge clk) begin
+      if (!lane_rst_n[lane]) begin
         lane_valid[lane] <= 1'b0;
         lane_last[lane]  <= 1'b0;
       end else begin
         lane_valid[lane] <= use_beat;
         if (use_beat) begin
-          lane_last[lane] <= apr_last;
+          lane_last[lane] <= taken_last;
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (use_beat) begin
-        lane_data[lane] <= apr_data[30*lane +: 30];
+        lane_data[lane] <= field;
       end
     end
   end

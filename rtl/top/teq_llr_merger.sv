@@ -7,6 +7,7 @@
 module teq_llr_merger (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   lane_rst_n,
 
   input  logic [3:0]   lane_valid,
   output logic [3:0]   lane_ready,
@@ -36,61 +37,78 @@ module teq_llr_merger (
   // No beat leaves at an edge where the merger is in reset
   assign llr_valid = port_valid & rst_n;
   assign transfer  = llr_valid & llr_ready;
-  assign load      = transfer | ~port_valid;
 
-  // Slice under each lane
+  // llr_ready arrives late at the middle and fans out to every port and slice
+  // register, so the reset stays out of load. At an edge inside reset those
+  // registers are cleared or their contents are not used.
+  assign load = llr_ready | ~port_valid;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [31:0] entry [2];
     logic [1:0]  count;
+    logic        filled;
     logic        push;
-    logic        pop;
-    logic [1:0]  count_next;
+    logic [1:0]  count_load;
+    logic [1:0]  count_hold;
     logic [31:0] lane_entry;
+    logic [31:0] head_load;
+    logic [31:0] head_hold;
 
+    // Slice under the lane
+    // Both next states are formed from registers and the lane, and load
+    // picks one at the end.
     assign lane_entry = {lane_last[lane], lane_pass[lane], lane_data[lane]};
     assign push       = lane_valid[lane] & lane_ready[lane];
-    assign pop        = load & (count != 2'd0);
-    assign count_next = count + {1'b0, push} - {1'b0, pop};
+    assign count_hold = count + {1'b0, push};
+    assign count_load = count + {1'b0, push} - {1'b0, filled};
+    assign head_load  = (count == 2'd2) ? entry[1] : lane_entry;
+    assign head_hold  = (count == 2'd0) ? lane_entry : entry[0];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!lane_rst_n[lane]) begin
         count            <= 2'd0;
+        filled           <= 1'b0;
         lane_ready[lane] <= 1'b0;
+      end else if (load) begin
+        count            <= count_load;
+        filled           <= (count_load != 2'd0);
+        lane_ready[lane] <= (count_load != 2'd2);
       end else begin
-        count            <= count_next;
-        lane_ready[lane] <= (count_next != 2'd2);
+        count            <= count_hold;
+        filled           <= (count_hold != 2'd0);
+        lane_ready[lane] <= (count_hold != 2'd2);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
-        entry[0] <= (count == 2'd2) ? entry[1] : lane_entry;
-      end else if (push && count == 2'd0) begin
-        entry[0] <= lane_entry;
+      if (load && filled) begin
+        entry[0] <= head_load;
+      end else begin
+        entry[0] <= head_hold;
       end
-      if (push && (count == 2'd2 || (count == 2'd1 && !pop))) begin
+      if (push && (count == 2'd2 || (count == 2'd1 && !(load && filled)))) begin
         entry[1] <= lane_entry;
       end
     end
 
-    assign slice_valid[lane] = (count != 2'd0);
+    assign slice_valid[lane] = filled;
     assign slice_head[lane]  = entry[0];
 
-    // Port field
+    // Port field under the lane's pins
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         llr_lane_valid[lane] <= 1'b0;
         llr_pass[lane]       <= 1'b0;
         llr_last[lane]       <= 1'b0;
       end else if (load) begin
-        llr_lane_valid[lane] <= slice_valid[lane];
-        llr_pass[lane]       <= slice_valid[lane] & slice_head[lane][30];
-        llr_last[lane]       <= slice_valid[lane] & slice_head[lane][31];
+        llr_lane_valid[lane] <= filled;
+        llr_pass[lane]       <= filled & slice_head[lane][30];
+        llr_last[lane]       <= filled & slice_head[lane][31];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load && slice_valid[lane]) begin
+      if (load && filled) begin
         llr_data[30*lane +: 30] <= slice_head[lane][29:0];
       end
     end

@@ -1,9 +1,10 @@
 // Memory BIST controller running March C- on all 14 SRAMs at once.
 // A rise of the TAP's request level starts a run: the SRAM fail flags are
 // cleared, then the six March elements sweep addresses 0 to 255 one operation
-// a cycle. The lane bus is registered at the controller and again under each
-// lane. After a drain long enough for the slowest compare to return, the fail
-// flags are copied into the fail vector and done is set.
+// a cycle. The lane bus is registered at the controller and once more on the
+// spine, and a slice under each lane adds a third register. After a drain long
+// enough for the slowest compare to return, the fail flags are copied into the
+// fail vector and done is set.
 
 module teq_mbist (
   input  logic        clk,
@@ -32,7 +33,11 @@ module teq_mbist (
   input  logic [2:0]  lane_bist_fail [4]
 );
 
-  // Cycles from the last operation to the copy of the fail flags
+  // Cycles from the last operation to the copy of the fail flags. A lane's
+  // last compare is back in lane_fail_near nine cycles after its operation
+  // (three bus registers, the collar's port register, the SRAM and its read
+  // register, the fail flag and two return registers), so 32 leaves room for
+  // a deeper collar.
   localparam int DRAIN_CYCLES = 32;
 
   typedef enum logic [1:0] {
@@ -182,24 +187,47 @@ module teq_mbist (
     end
   end
 
-  // Slice under each lane
+  // Spine register
+  // One register drives the slices of all four lanes, which sit under the
+  // lanes outside this unit.
+  logic       spine_en;
+  logic       spine_write;
+  logic       spine_read;
+  logic       spine_data;
+  logic [7:0] spine_addr;
+  logic       spine_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_en    <= 1'b0;
+      spine_write <= 1'b0;
+      spine_read  <= 1'b0;
+      spine_clear <= 1'b0;
+    end else begin
+      spine_en    <= top_bist_en;
+      spine_write <= top_bist_write;
+      spine_read  <= top_bist_read;
+      spine_clear <= top_bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_data <= top_bist_data;
+    spine_addr <= top_bist_addr;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign lane_bist_en[lane]    = spine_en;
+    assign lane_bist_write[lane] = spine_write;
+    assign lane_bist_read[lane]  = spine_read;
+    assign lane_bist_data[lane]  = spine_data;
+    assign lane_bist_addr[lane]  = spine_addr;
+    assign lane_bist_clear[lane] = spine_clear;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        lane_bist_en[lane]    <= 1'b0;
-        lane_bist_write[lane] <= 1'b0;
-        lane_bist_read[lane]  <= 1'b0;
-        lane_bist_data[lane]  <= 1'b0;
-        lane_bist_addr[lane]  <= '0;
-        lane_bist_clear[lane] <= 1'b0;
         lane_fail_near[3*lane +: 3] <= '0;
       end else begin
-        lane_bist_en[lane]    <= top_bist_en;
-        lane_bist_write[lane] <= top_bist_write;
-        lane_bist_read[lane]  <= top_bist_read;
-        lane_bist_data[lane]  <= top_bist_data;
-        lane_bist_addr[lane]  <= top_bist_addr;
-        lane_bist_clear[lane] <= top_bist_clear;
         lane_fail_near[3*lane +: 3] <= lane_bist_fail[lane];
       end
     end

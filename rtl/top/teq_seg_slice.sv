@@ -1,0 +1,54 @@
+// Segment bus slice under one lane, with the return of seg_room and seg_slot
+
+module teq_seg_slice (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        bus_valid,
+  input  logic [63:0] bus_data,
+  input  logic        bus_header,
+  input  logic        bus_last,
+  output logic        bus_room,
+  output logic        bus_slot,
+
+  output logic        seg_valid,
+  output logic [63:0] seg_data,
+  output logic        seg_header,
+  output logic        seg_last,
+  input  logic        seg_room,
+  input  logic        seg_slot
+);
+
+  // Toward the lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_valid  <= 1'b0;
+      seg_header <= 1'b0;
+      seg_last   <= 1'b0;
+    end else begin
+      seg_valid <= bus_valid;
+      if (bus_valid) begin
+        seg_header <= bus_header;
+        seg_last   <= bus_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_valid) begin
+      seg_data <= bus_data;
+    end
+  end
+
+  // Back to the distributor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_room <= 1'b0;
+      bus_slot <= 1'b0;
+    end else begin
+      bus_room <= seg_room;
+      bus_slot <= seg_slot;
+    end
+  end
+
+endmodule
