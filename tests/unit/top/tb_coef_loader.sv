@@ -30,6 +30,12 @@ module tb_coef_loader;
   logic [7:0]   staged_valid;
   logic [5:0]   staged_carrier;
   logic         staged_complete;
+  logic         inflight_valid;
+  logic [8:0]   inflight_addr;
+  logic [63:0]  inflight_data;
+  logic         held_valid;
+  logic [8:0]   held_addr;
+  logic [63:0]  held_data;
   logic [511:0] read_expect [$];
   int           errors = 0;
   int           reads_checked = 0;
@@ -40,19 +46,34 @@ module tb_coef_loader;
   int           carrier_spread = 2;
   int           write_carrier = 0;
 
+  // A write taken at the port reaches the staged set one cycle later. If the
+  // set is then complete and waiting for its SRAM write, the write is held
+  // until that SRAM write, and coef_ready stays low while one is held.
   always @(posedge clk) begin
     if (!rst_n) begin
       staged_valid    = '0;
       staged_carrier  = '0;
       staged_complete = 1'b0;
+      inflight_valid  = 1'b0;
+      held_valid      = 1'b0;
       read_expect.delete();
       if (coef_ready) begin
         $display("ERROR: coef_ready high in reset");
         errors++;
       end
     end else begin
-      if (coef_ready !== !staged_complete) begin
-        $display("ERROR: coef_ready %b with staged set complete %b", coef_ready, staged_complete);
+      logic       set_written;
+      logic       apply_valid;
+      logic [8:0] apply_addr;
+      logic [63:0] apply_data;
+
+      if (coef_ready !== !(staged_complete || held_valid)) begin
+        $display("ERROR: coef_ready %b with staged set complete %b and a write held %b", coef_ready,
+                 staged_complete, held_valid);
+        errors++;
+      end
+      if (inflight_valid && held_valid) begin
+        $display("ERROR: model holds two writes");
         errors++;
       end
 
@@ -69,6 +90,7 @@ module tb_coef_loader;
       if (read_request) read_expect.push_back(memory[read_carrier]);
 
       // The set write waits for a cycle without a read
+      set_written = 1'b0;
       if (staged_complete) begin
         if (read_request) begin
           blocked_writes++;
@@ -76,17 +98,33 @@ module tb_coef_loader;
           memory[staged_carrier] = staged;
           staged_valid    = '0;
           staged_complete = 1'b0;
+          set_written     = 1'b1;
           sets_written++;
         end
-      end else if (coef_valid && coef_ready) begin
-        int index;
-        index = {coef_addr[8], coef_addr[1:0]};
-        if (coef_addr[7:2] != staged_carrier) staged_valid = '0;
-        staged_carrier        = coef_addr[7:2];
-        staged_valid[index]   = 1'b1;
-        staged[64*index +: 64] = coef_data;
-        staged_complete       = &staged_valid;
       end
+
+      // The held write goes first
+      apply_valid = held_valid || inflight_valid;
+      apply_addr  = held_valid ? held_addr : inflight_addr;
+      apply_data  = held_valid ? held_data : inflight_data;
+      if (apply_valid && !staged_complete) begin
+        int index;
+        index = {apply_addr[8], apply_addr[1:0]};
+        if (apply_addr[7:2] != staged_carrier || set_written) staged_valid = '0;
+        staged_carrier         = apply_addr[7:2];
+        staged_valid[index]    = 1'b1;
+        staged[64*index +: 64] = apply_data;
+        staged_complete        = &staged_valid;
+        held_valid             = 1'b0;
+      end else if (inflight_valid) begin
+        held_valid = 1'b1;
+        held_addr  = inflight_addr;
+        held_data  = inflight_data;
+      end
+
+      inflight_valid = coef_valid && coef_ready;
+      inflight_addr  = coef_addr;
+      inflight_data  = coef_data;
     end
 
     // Stimulus for the next cycle

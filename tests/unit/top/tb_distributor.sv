@@ -1,4 +1,4 @@
-// Distributor and coefficient loader against lane models on the segment bus
+// Distributor, segment slices and coefficient loader against lane models
 
 module tb_distributor;
 
@@ -21,6 +21,12 @@ module tb_distributor;
   logic         read_valid;
   logic [255:0] read_filter;
   logic [255:0] read_demap;
+  logic [3:0]   spine_valid;
+  logic [63:0]  spine_data [4];
+  logic [3:0]   spine_header;
+  logic [3:0]   spine_last;
+  logic [3:0]   spine_room;
+  logic [3:0]   spine_slot;
   logic [3:0]   seg_valid;
   logic [63:0]  seg_data [4];
   logic [3:0]   seg_header;
@@ -36,9 +42,20 @@ module tb_distributor;
   teq_distributor u_distributor (
     .clk, .rst_n, .smp_tdata, .smp_tvalid, .smp_tready, .smp_tlast, .smp_tuser,
     .read_request, .read_carrier, .read_valid, .read_filter, .read_demap,
-    .seg_valid, .seg_data, .seg_header, .seg_last, .seg_room, .seg_slot,
+    .seg_valid (spine_valid), .seg_data (spine_data), .seg_header (spine_header),
+    .seg_last (spine_last), .seg_room (spine_room), .seg_slot (spine_slot),
     .frame_started, .framing_error
   );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_slice
+    teq_seg_slice u_slice (
+      .clk, .rst_n,
+      .bus_valid (spine_valid[lane]), .bus_data (spine_data[lane]), .bus_header (spine_header[lane]),
+      .bus_last (spine_last[lane]), .bus_room (spine_room[lane]), .bus_slot (spine_slot[lane]),
+      .seg_valid (seg_valid[lane]), .seg_data (seg_data[lane]), .seg_header (seg_header[lane]),
+      .seg_last (seg_last[lane]), .seg_room (seg_room[lane]), .seg_slot (seg_slot[lane])
+    );
+  end
 
   teq_coef_loader u_loader (
     .clk, .rst_n, .coef_valid, .coef_ready, .coef_addr, .coef_data,
@@ -60,9 +77,11 @@ module tb_distributor;
   int          frame_starts = 0;
   int          frame_start_cycle [$];
 
-  // Lane models
-  logic [3:0] room_history [4];
-  logic [3:0] slot_history [4];
+  // Lane models, with the cycles since each lane last showed seg_room and
+  // seg_slot at its pins
+  int         since_room [4];
+  int         since_slot [4];
+  int         longest_loop = 0;
   int         room_mode = 0;
 
   always @(posedge clk) begin
@@ -78,12 +97,13 @@ module tb_distributor;
         logic [65:0] got;
         logic [65:0] want;
         got = {seg_header[lane], seg_last[lane], seg_data[lane]};
-        if (room_history[lane] == 4'b0000) begin
-          $display("ERROR cycle %0d lane %0d: beat without seg_room in the last four cycles", cycle, lane);
+        if (since_room[lane] > longest_loop) longest_loop = since_room[lane];
+        if (since_room[lane] > 8) begin
+          $display("ERROR cycle %0d lane %0d: beat %0d cycles after seg_room", cycle, lane, since_room[lane]);
           errors++;
         end
         if (seg_header[lane] && expected[lane].size() > 0 && expected[lane][0][65] &&
-            seen_beats[lane] == 0 && slot_history[lane] == 4'b0000) begin
+            seen_beats[lane] == 0 && since_slot[lane] > 8) begin
           $display("ERROR cycle %0d lane %0d: first header beat without seg_slot", cycle, lane);
           errors++;
         end
@@ -99,8 +119,8 @@ module tb_distributor;
         end
         seen_beats[lane] = (seen_beats[lane] + 1) % 421;
       end
-      room_history[lane] <= {room_history[lane][2:0], seg_room[lane]};
-      slot_history[lane] <= {slot_history[lane][2:0], seg_slot[lane]};
+      since_room[lane] = seg_room[lane] ? 1 : since_room[lane] + 1;
+      since_slot[lane] = seg_slot[lane] ? 1 : since_slot[lane] + 1;
     end
 
     // Room pattern: always, random, or long stalls
@@ -138,18 +158,25 @@ module tb_distributor;
   endtask
 
   // Sample source
+  // Inputs change at the falling edge, away from the edge that samples them,
+  // and ready is judged just before the rising edge it counts at.
   task automatic send_beat(logic [63:0] data, logic sof, logic [5:0] carrier, logic last, int gap_percent);
+    @(negedge clk);
     while (($urandom % 100) < gap_percent) begin
-      smp_tvalid <= 1'b0;
-      @(posedge clk);
+      smp_tvalid = 1'b0;
+      @(negedge clk);
     end
-    smp_tvalid <= 1'b1;
-    smp_tdata  <= data;
-    smp_tuser  <= {sof, carrier};
-    smp_tlast  <= last;
+    smp_tvalid = 1'b1;
+    smp_tdata  = data;
+    smp_tuser  = {sof, carrier};
+    smp_tlast  = last;
+    while (!smp_tready) @(negedge clk);
     @(posedge clk);
-    while (!smp_tready) @(posedge clk);
-    smp_tvalid <= 1'b0;
+  endtask
+
+  task automatic stop_source();
+    @(negedge clk);
+    smp_tvalid = 1'b0;
   endtask
 
   task automatic send_frame(int frame, int carrier, int gap_percent, int bad_last_at, int drop_sof);
@@ -167,19 +194,21 @@ module tb_distributor;
       demap_set[carrier][64*q +: 64]  = {$urandom, $urandom};
     end
     for (int i = 0; i < 8; i++) begin
-      coef_valid <= 1'b1;
-      coef_addr  <= {1'(order[i] / 4), 6'(carrier), 2'(order[i] % 4)};
-      coef_data  <= (order[i] < 4) ? filter_set[carrier][64*(order[i] % 4) +: 64]
-                                   : demap_set[carrier][64*(order[i] % 4) +: 64];
+      @(negedge clk);
+      coef_valid = 1'b1;
+      coef_addr  = {1'(order[i] / 4), 6'(carrier), 2'(order[i] % 4)};
+      coef_data  = (order[i] < 4) ? filter_set[carrier][64*(order[i] % 4) +: 64]
+                                  : demap_set[carrier][64*(order[i] % 4) +: 64];
+      while (!coef_ready) @(negedge clk);
       @(posedge clk);
-      while (!coef_ready) @(posedge clk);
     end
-    coef_valid <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
+    coef_valid = 1'b0;
   endtask
 
   task automatic wait_drained();
     int quiet = 0;
+    stop_source();
     while (quiet < 40) begin
       @(posedge clk);
       quiet = (seg_valid == 0) ? quiet + 1 : 0;
@@ -210,13 +239,18 @@ module tb_distributor;
   endtask
 
   initial begin
-    for (int lane = 0; lane < 4; lane++) seen_beats[lane] = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      seen_beats[lane] = 0;
+      since_room[lane] = 1000;
+      since_slot[lane] = 1000;
+    end
     core_reset();
     load_set(5);
     load_set(9);
 
     // Beats ahead of the first start of frame are dropped
     for (int beat = 700; beat < 705; beat++) send_beat(sample_word(99, beat), 1'b0, 6'd9, 1'b0, 0);
+    stop_source();
 
     // Full rate: frames back to back with room everywhere
     room_mode = 0;
@@ -275,6 +309,8 @@ module tb_distributor;
       $display("ERROR: %0d framing errors flagged, want 3", framing_errors);
       errors++;
     end
+
+    $display("longest seg_room loop at the lane pins: %0d cycles", longest_loop);
 
     if (frame_starts != 10) begin
       $display("ERROR: %0d frame starts, want 10", frame_starts);

@@ -33,14 +33,14 @@ module tb_llr_ports;
   always #1 clk = ~clk;
 
   teq_llr_merger u_merger (
-    .clk, .rst_n, .lane_valid (lane_llr_valid), .lane_ready (lane_llr_ready),
+    .clk, .rst_n, .lane_rst_n ({4{rst_n}}), .lane_valid (lane_llr_valid), .lane_ready (lane_llr_ready),
     .lane_data (lane_llr_data), .lane_pass (lane_llr_pass), .lane_last (lane_llr_last),
     .llr_data, .llr_valid, .llr_ready, .llr_lane_valid, .llr_pass, .llr_last, .llr_restart,
     .restart_sent, .passes_sent
   );
 
   teq_apr_splitter u_splitter (
-    .clk, .rst_n, .apr_data, .apr_valid, .apr_ready, .apr_last, .apr_restart, .restart_sent,
+    .clk, .rst_n, .lane_rst_n ({4{rst_n}}), .apr_data, .apr_valid, .apr_ready, .apr_last, .apr_restart, .restart_sent,
     .lane_valid (lane_apr_valid), .lane_data (lane_apr_data), .lane_last (lane_apr_last),
     .lane_room (lane_apr_room)
   );
@@ -140,7 +140,8 @@ module tb_llr_ports;
   int  apr_want [4];
   int  apr_first_used = -1;
   int  restart_beat = -1;
-  logic [3:0] room_history [4];
+  int  since_room [4];
+  int  longest_loop = 0;
 
   function automatic logic [119:0] apr_beat(int number);
     return {30'(number * 13 + 3), 30'(number * 13 + 2), 30'(number * 13 + 1), 30'(number * 13)};
@@ -152,8 +153,9 @@ module tb_llr_ports;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_apr_valid[lane]) begin
-          if (room_history[lane] == 4'b0000) begin
-            $display("ERROR cycle %0d lane %0d: a-priori beat without apr_room in the last four cycles", cycle, lane);
+          if (since_room[lane] > longest_loop) longest_loop = since_room[lane];
+          if (since_room[lane] > 8) begin
+            $display("ERROR cycle %0d lane %0d: a-priori beat %0d cycles after apr_room", cycle, lane, since_room[lane]);
             errors++;
           end
           if (apr_want[lane] < 0) begin
@@ -170,25 +172,29 @@ module tb_llr_ports;
       end
       if (apr_valid && apr_ready) apr_sent++;
     end
+    // Cycles since each lane last showed apr_room, counted at the lane's pins
     for (int lane = 0; lane < 4; lane++) begin
-      room_history[lane] <= {room_history[lane][2:0], lane_apr_room[lane]};
+      since_room[lane] = lane_apr_room[lane] ? 1 : since_room[lane] + 1;
       lane_apr_room[lane] <= ($urandom % 100) < room_percent;
     end
   end
 
-  // Decoder model: sends numbered beats and marks one with apr_restart
+  // Decoder model: sends numbered beats and marks one with apr_restart. Inputs
+  // change at the falling edge, and ready is judged just before the rising edge.
   task automatic send_apr(int count, int restart_at);
     for (int i = 0; i < count; i++) begin
-      apr_valid   <= 1'b1;
-      apr_data    <= apr_beat(apr_sent);
-      apr_last    <= (apr_sent % 810) == 809;
-      apr_restart <= (i == restart_at);
+      @(negedge clk);
+      apr_valid   = 1'b1;
+      apr_data    = apr_beat(apr_sent);
+      apr_last    = (apr_sent % 810) == 809;
+      apr_restart = (i == restart_at);
       if (i == restart_at) restart_beat = apr_sent;
+      while (!apr_ready) @(negedge clk);
       @(posedge clk);
-      while (!apr_ready) @(posedge clk);
     end
-    apr_valid   <= 1'b0;
-    apr_restart <= 1'b0;
+    @(negedge clk);
+    apr_valid   = 1'b0;
+    apr_restart = 1'b0;
   endtask
 
   task automatic core_reset();
@@ -205,6 +211,7 @@ module tb_llr_ports;
   endtask
 
   initial begin
+    for (int lane = 0; lane < 4; lane++) since_room[lane] = 1000;
     core_reset();
 
     // Full rate: one beat a cycle carrying all four lanes
@@ -259,7 +266,8 @@ module tb_llr_ports;
       $display("ERROR: %0d passes counted, %0d last words sent", passes_counted, last_count);
       errors++;
     end
-    $display("restart beats %0d, passes %0d, a-priori beats %0d", restart_beats, passes_counted, apr_sent);
+    $display("restart beats %0d, passes %0d, a-priori beats %0d, longest apr_room loop %0d cycles",
+             restart_beats, passes_counted, apr_sent, longest_loop);
 
     if (errors == 0) $display("PASS tb_llr_ports");
     else $fatal(1, "FAIL tb_llr_ports: %0d errors", errors);

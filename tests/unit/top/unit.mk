@@ -10,7 +10,7 @@ TU_BENCHES   := distributor coef_loader ring_node tap llr_ports mbist top_bist
 TU_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 TU_SRAM      := rtl/top/teq_sram_64x256.sv tb/models/fakeram7_64x256.sv tb/models/teq_sram_model.sv
-TU_RTL_distributor := rtl/top/teq_distributor.sv rtl/top/teq_coef_loader.sv $(TU_SRAM)
+TU_RTL_distributor := rtl/top/teq_distributor.sv rtl/top/teq_seg_slice.sv rtl/top/teq_coef_loader.sv $(TU_SRAM)
 TU_RTL_coef_loader := rtl/top/teq_coef_loader.sv $(TU_SRAM)
 TU_RTL_ring_node   := rtl/top/teq_ring_node.sv rtl/top/teq_regs.sv rtl/common/teq_sync.sv rtl/common/teq_reset_sync.sv
 TU_RTL_tap         := rtl/top/teq_tap.sv rtl/common/teq_sync.sv
@@ -31,7 +31,7 @@ TU_PLANT_SED_ring_node    := s/ \& core_up;/;/
 TU_PLANT_FILE_tap         := rtl/top/teq_tap.sv
 TU_PLANT_SED_tap          := s/      tdo_en <= 1.b0;/      tdo_en <= tdo_en;/
 TU_PLANT_FILE_llr_ports   := rtl/top/teq_apr_splitter.sv
-TU_PLANT_SED_llr_ports    := s/(paired | (restart_seen \& apr_restart))/(paired | apr_restart)/
+TU_PLANT_SED_llr_ports    := s/transfer \& apr_restart \& restart_seen;/transfer \& apr_restart;/
 TU_PLANT_FILE_mbist       := rtl/top/teq_sram_64x256.sv
 TU_PLANT_SED_mbist        := s/(bist_addr\[7:6\] == 2.b00)/!bist_addr[7]/
 TU_PLANT_FILE_top_bist    := rtl/top/teq_mbist.sv
