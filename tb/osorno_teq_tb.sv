@@ -142,6 +142,8 @@ module osorno_teq_tb;
   int seg_room_age [LANES] = '{default: ROOM_NEVER};
   int apr_room_age [LANES] = '{default: ROOM_NEVER};
   int header_beats [LANES] = '{default: 0};
+  int seg_room_age_max = 0;
+  int apr_room_age_max = 0;
 
   // Run options
   string test_name = "workload";
@@ -840,6 +842,10 @@ module osorno_teq_tb;
       if (judging && lane_apr_valid[lane] === 1'b1 && apr_room_age[lane] > ROOM_WINDOW)
         report_error($sformatf("a-priori beat at lane %0d's pins with apr_room %0s", lane,
                                room_age_text(apr_room_age[lane])));
+      if (judging && lane_seg_valid[lane] === 1'b1 && seg_room_age[lane] > seg_room_age_max)
+        seg_room_age_max = seg_room_age[lane];
+      if (judging && lane_apr_valid[lane] === 1'b1 && apr_room_age[lane] > apr_room_age_max)
+        apr_room_age_max = apr_room_age[lane];
       seg_room_age[lane] = lane_seg_room[lane] === 1'b1 ? 1 : seg_room_age[lane] + 1;
       apr_room_age[lane] = lane_apr_room[lane] === 1'b1 ? 1 : apr_room_age[lane] + 1;
       if (seg_room_age[lane] > ROOM_NEVER)
@@ -1437,6 +1443,8 @@ module osorno_teq_tb;
         $display("frame %0d (stream %0d): %0d words differ from the old set, %0d from the new",
                  index, frame_stream[index], frame_wrong_old[index], frame_wrong_new[index]);
     end
+    $display("lane beats came at most %0d (segment) and %0d (a-priori) edges after room was last high",
+             seg_room_age_max, apr_room_age_max);
     $display("%0d frames started, %0d core resets, %0d restarts, %0d ring packets taken, %0d bounced",
              frames_started, core_resets, restarts_seen, ring_taken, ring_bounced);
     if (error_count == 0)
