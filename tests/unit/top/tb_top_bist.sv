@@ -120,6 +120,31 @@ module tb_top_bist;
       errors++;
     end
 
+    // A fault in the very last read of the run, at lane 3, reaches the fail
+    // vector only if done waits for that compare to come back. The bit is
+    // forced after the read of address 254 has been registered.
+    instruction(4'b1000);
+    data(1, 32'd0, value);
+    data(1, 32'd1, value);
+    fork
+      begin
+        wait (u_top.u_mbist.element == 3'd5 && u_top.u_lane3.u_mbist_collar.sram_bist_read &&
+              u_top.u_lane3.u_mbist_collar.sram_bist_addr == 8'd255);
+        @(posedge clk);
+        @(negedge clk);
+        force u_top.u_lane3.u_sample_buffer.u_bank1.macro_rdata[0] = 1'b1;
+      end
+    join_none
+    repeat (140) edge_with(1'b0, 1'b0, ignored);
+    release u_top.u_lane3.u_sample_buffer.u_bank1.macro_rdata[0];
+    instruction(4'b1001);
+    data(16, 32'd0, value);
+    $display("BIST result with a fault in the last read %h", value[15:0]);
+    if (value[15:0] !== 16'h8400) begin
+      $display("ERROR: BIST result %h, want 8400", value[15:0]);
+      errors++;
+    end
+
     if (errors == 0) $display("PASS tb_top_bist");
     else $fatal(1, "FAIL tb_top_bist: %0d errors", errors);
     $finish;
