@@ -824,16 +824,15 @@ module osorno_teq_tb;
     cycle++;
   end
 
-  // Lane room rule at the lane pins. A segment or a-priori beat may reach a
-  // lane only if its room was high at one of the eight edges before. The
-  // first header beat of each frame at any lane bounds that frame's header read.
-
   function automatic string room_age_text(int age);
     if (age >= ROOM_NEVER)
       return "not high since the start";
     return $sformatf("last high %0d edges before", age);
   endfunction
 
+  // Lane room rule at the lane pins. A segment or a-priori beat may reach a
+  // lane only if its room was high at one of the eight edges before. The
+  // first header beat of each frame at any lane bounds that frame's header read.
   always @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (judging && lane_seg_valid[lane] === 1'b1 && seg_room_age[lane] > ROOM_WINDOW)
