@@ -90,13 +90,14 @@ last. The distributor counts beats. It does not act on ``smp_tlast``, nor on
 framing error (STATUS bit 0). ``smp_tuser[5:0]`` is read only on a frame's
 first beat.
 
-Beats enter a two-beat input buffer, and ``smp_tready`` is high while it has
-room. When a frame's first beat reaches the head of the buffer, the
+Each beat is registered at the port and enters a three-beat input buffer in
+the next cycle. ``smp_tready`` is high while the buffer and the port register
+together hold two beats or fewer. When a frame's first beat reaches the head of the buffer, the
 distributor reads that carrier's filter and demapper words and sends them to
 all lanes as 8 header beats, then the 4 padding beats of lane 0, the 1,620
 sample beats, and the 4 padding beats of lane 3. The buffer does not drain
 while header and padding beats go out (12 cycles a frame) or while a lane it
-feeds lacks room, so ``smp_tready`` falls then once two beats are waiting. A
+feeds lacks room, so ``smp_tready`` falls then once three beats are waiting. A
 frame occupies the segment bus for 1,636 cycles, and the next frame's header
 follows lane 3's padding at once if its first beat is already waiting.
 
@@ -167,9 +168,12 @@ The loader stages one carrier's set: eight quarter-valid bits and the carrier
 number. A write to the staged carrier fills its quarter, and a repeated quarter
 is overwritten. A write to another carrier discards an incomplete staged set
 and starts a new one. Once all eight quarters have arrived, in any order, the
-loader writes both SRAMs in the same cycle. ``coef_ready`` is low while a
-complete set waits for that write, which is the cycle after the eighth write,
-or two cycles when a frame's header read takes that cycle. A set is never
+loader writes both SRAMs in the same cycle. Each write is registered at the
+port and reaches the staged set in the next cycle. ``coef_ready`` is low while
+a complete set waits for that write and while a write is held, which is the
+second cycle after the eighth write, or two cycles when a frame's header read
+takes that cycle. A write accepted in the cycle after the eighth is held until
+the SRAM write and then starts a new set. A set is never
 written in part.
 
 Example. To load carrier 12, the host writes ``coef_addr`` = 0x030 to 0x033
@@ -458,11 +462,12 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 Count clk edges from the first rising edge after ``rst_n`` falls. The reset
-passes two synchronizer stages, so the top's units are in reset from edge 3,
-and the lanes, which register it once more, from edge 4. ``smp_tready``,
-``apr_ready``, ``coef_ready`` and ``llr_valid`` are low at edge 3 and later,
-so no transfer completes there. A transfer at edges 1 and 2 completes and is
-then lost with the reset. After ``rst_n`` rises, edge 3 is again the first at
+passes two synchronizer stages and a copy register for each region of the
+top, so the top's units are in reset from edge 4, and the lanes, which register
+it once more, from edge 5. ``smp_tready``, ``apr_ready``, ``coef_ready`` and
+``llr_valid`` are low at edge 4 and later, so no transfer completes there. A
+transfer at edges 1 to 3 completes and is then lost with the reset. After
+``rst_n`` rises, edge 4 is again the first at
 which the top runs, and a sample or coefficient transfer can complete there. We checked these edges in
 simulation with every valid held high across the reset.
 
@@ -576,6 +581,6 @@ scan_out[15:0]      out  chain ends ANDed with scan_en
 ==================  ===  ====================================================
 
 The top may send a segment beat or an a-priori beat to a lane only while it
-has seen that lane's ``seg_room`` or ``apr_room`` high within the last four
-cycles, and the first header beat of a frame only while every lane shows
+has seen that lane's ``seg_room`` or ``apr_room`` high at the lane's pins
+within the last eight cycles, and the first header beat of a frame only while every lane shows
 ``seg_slot``.

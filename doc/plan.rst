@@ -349,9 +349,11 @@ scan_*, test_mode (shift only)        4.6 ns          373 ps after the lockup
 ====================================  ==============  =========================
 
 An output leaves a lane register directly and needs about 150 ps to reach the
-pin, against 462 ps. The reset runs up to 650 um along the spine to lane 3
-through six buffers, about 580 ps with launch and spread, which is why it gets
-its own budget and the lane registers it once more before fanning it out.
+pin, against 462 ps. The lane was built with a 600 ps budget on its reset,
+from the time when one synchronized reset ran 650 um along the spine to lane
+3. Each lane now gets its reset from a copy register of the top placed under
+it, well within that budget, and the lane registers it once more before
+fanning it out.
 
 Top floorplan
 -------------
@@ -388,7 +390,8 @@ region directly.
 The spine runs under the lanes. Its wires are few (the 72-bit segment bus, the
 BIST bus and the handshakes take under 5 um of M5), so its height is set by
 room for the distributor at its west end and, under each lane, that lane's
-merger slice, splitter register, bus register slices and their hold buffers.
+reset copy, merger slice, a-priori field register, segment and BIST slices
+with their return slices, and their hold buffers.
 Channels are 10 um (12 at most) and carry the M7 straps between lanes.
 
 Top pins
@@ -593,10 +596,11 @@ total, request level to done                      about 2,596
 ================================================  ======
 
 That is under a seventh of the 20,000-cycle limit. The bus to the lanes is
-registered at the controller and again under each lane, and each collar
-compares the registered read data two cycles after the read, so the
-comparators sit off the SRAM access path and the drain covers the round trip
-with room to spare. Start and done cross between tck and clk through
+registered at the controller, on the spine and again under each lane, and the
+fail flags come back through a slice of their own. Each collar compares the
+registered read data two cycles after the read, so the comparators sit off the
+SRAM access path. The round trip of the last compare is 9 cycles, which the
+drain covers with room to spare. Start and done cross between tck and clk through
 synchronizers, and the fail vector is held stable once done is set. The
 testbench's tap_bist run measures the whole TAP sequence, from shifting the
 start to capturing the result (the ``bist_cycles`` figure).

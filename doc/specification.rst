@@ -326,8 +326,9 @@ the distributor drops beats (with ``smp_tready`` high) until one with
 
 At each frame start the distributor reads the carrier's two words, sends them
 to all lanes as eight header beats (filter word quarters 0 to 3, then demapper
-word quarters 0 to 3), then the padding and sample beats. Beats enter a
-two-beat input buffer, and ``smp_tready`` is high while it has room. The buffer
+word quarters 0 to 3), then the padding and sample beats. Each beat is registered at the port and
+enters a three-beat input buffer in the next cycle. ``smp_tready`` is high
+while the buffer and the port register together hold two beats or fewer. The buffer
 does not drain while header and padding beats go out or while a lane lacks
 room. A frame occupies the segment bus for 1,636 cycles.
 
@@ -339,8 +340,11 @@ a staged set of one carrier, eight quarter-valid bits and the carrier number.
 A write to the staged carrier fills its quarter (a repeated quarter is
 overwritten). A write to another carrier discards an incomplete staged set and
 starts a new one. Once all eight quarters have arrived, in any order, the loader
-writes both SRAMs in the same cycle. ``coef_ready`` is low while a complete set
-waits for that write.
+writes both SRAMs in the same cycle. Each write is registered at the port and
+reaches the staged set in the next cycle. ``coef_ready`` is low while a
+complete set waits for its SRAM write and while a write is held. A write
+accepted in the cycle after the eighth is held until the SRAM write and then
+starts a new set.
 
 The per-frame read of a carrier has priority over the set write in the same
 cycle. A frame uses the set that is in the SRAMs in the cycle of its header
@@ -426,8 +430,8 @@ scan_out[15:0]      out
 ==================  =====  ====================================================
 
 The top may send a segment beat or an a-priori beat to a lane only while it
-has seen that lane's ``seg_room`` or ``apr_room`` high within the last four
-cycles, and the first header beat only while every lane shows ``seg_slot``.
+has seen that lane's ``seg_room`` or ``apr_room`` high at the lane's pins
+within the last eight cycles, and the first header beat only while every lane shows ``seg_slot``.
 The lane's outputs are registered, except ``scan_out``.
 
 Register ring
@@ -502,9 +506,10 @@ ring_rst_n 4 ring_clk cycles                 ring node
 trst_n     10 ns                             TAP, asynchronously
 ========== ================================= =======================================
 
-``rst_n`` is synchronized in both edges to clk. The core is in reset from the
-third clk edge after ``rst_n`` falls (the lanes from the fourth) until the
-third edge after it rises, and no transfer completes there: ``smp_tready``,
+``rst_n`` is synchronized in both edges to clk, and a registered copy of the
+synchronized reset goes to each lane and to the top's logic. The core is in
+reset from the fourth clk edge after ``rst_n`` falls (the lanes from the
+fifth) until the fourth edge after it rises, and no transfer completes there: ``smp_tready``,
 ``apr_ready`` and ``coef_ready`` are low and ``llr_valid`` is withdrawn.
 ``clk`` and ``ring_clk`` must run during their resets. The coefficient sets in
 the SRAMs survive a core reset.
