@@ -2164,12 +2164,14 @@ module osorno_teq_tb;
     $display("test %0s, seed %0d, clk %0d ps, %0d frames, carrier X %0d, FF_TAPS %0d", test_name,
              seed, clk_high_ps + clk_low_ps, data_frames, carrier_x, ff_taps);
 
+    // watchdogs leave room for every BIST run at the 20,000-cycle limit
     case (test_name)
       "workload":     watchdog_ns = 40000.0;
       "backpressure": watchdog_ns = 90000.0;
       "core_reset":   watchdog_ns = 45000.0;
       "resets":       watchdog_ns = 80000.0;
-      "tap_bist":     watchdog_ns = 60000.0;
+      "tap_bist":     watchdog_ns = 100000.0;
+      "bist_fault":   watchdog_ns = 60000.0;
       default:        watchdog_ns = 40000.0;
     endcase
 
