@@ -484,10 +484,12 @@ module osorno_teq_tb;
   // A frame of carrier X gets the set that is in the SRAMs when its header is
   // read. That read comes after the frame's first beat is accepted and before
   // its first header beat reaches a lane. A set is written no earlier than its
-  // eighth quarter is accepted and no later than coef_ready is seen high again,
-  // since coef_ready stays low while a complete set waits. A set whose window
-  // overlaps the read's window may land either way, and so may one that was
-  // still waiting when a core reset took effect.
+  // eighth quarter is accepted. The port register passes that quarter on one
+  // cycle later, and from then coef_ready stays low while the complete set
+  // waits, so the set is written by the first edge after that at which
+  // coef_ready is high. A set whose window overlaps the read's window may land
+  // either way, and so may one that was still waiting when a core reset took
+  // effect.
   task automatic allowed_sets(int index, output bit may_old, output bit may_new);
     bit base_new;
     longint header_latest;
@@ -745,7 +747,7 @@ module osorno_teq_tb;
 
     // coefficients
     for (int i = x_written_cycle.size() - 1; i >= 0 && x_written_cycle[i] < 0; i--)
-      if (cycle > x_commit_cycle[i] && coef_ready === 1'b1)
+      if (cycle > x_commit_cycle[i] + 1 && coef_ready === 1'b1)
         x_written_cycle[i] = cycle;
     coef_transfer = coef_valid && coef_ready;
     if (coef_transfer) begin
