@@ -134,12 +134,13 @@ core symbol ``j`` of all four segments, lane L's at ``[30L+29:30L]`` in the
 same layout as the LLR port, and ``apr_last`` is high on beat 809. The decoder
 may send frame ``n``'s first beat only after it has received every pass-1 LLR of
 ``n`` from all four lanes, and frames return in order. ``apr_ready`` is high
-only when all four lanes have room. A lane opens its room only once it holds
-the header of the frame whose a-priori data comes next and has loaded that
-frame's demapper set, and it closes the room 16 beats before the end of the
-frame. ``apr_ready`` therefore falls for a few cycles between frames, and
-after a reset, or at the start of a stream, it stays low until the first
-header has reached the lanes. The decoder must not hold back LLR beats while
+only when all four lanes have room. Between frames, a lane opens its room
+only once it holds the header of the frame whose a-priori data comes next and
+has loaded that frame's demapper set, and it closes the room 16 beats before
+the end of the frame. ``apr_ready`` therefore falls for a few cycles between
+frames. After a reset the lanes show room before any header has arrived, and
+the splitter takes and drops beats until the restart pairing described below.
+The decoder must not hold back LLR beats while
 it waits for ``apr_ready``.
 
 The decoder's turnaround is counted from the transfer of a frame's last
