@@ -20,6 +20,7 @@ export FLOW_SDC = $(SDC_FILE)
 # ORFS reads the period for ABC out of the SDC text, which computes it.
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
 export SYNTH_BLACKBOXES = teq_lane
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -87,6 +88,10 @@ export SLVT_TARGET = 0.30
 export SLVT_SLACK_FLOOR = 20
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after global route stalled for over ten minutes on the LLR port
+# paths from llr_ready, which need a change in the merger rather than buffers.
+# Hold is repaired after the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 

@@ -10,7 +10,7 @@ TOP_STAGE_FILES = 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb 6_fi
 TOP_LANE_VIEWS = $(FLOW_BUILD)/osorno_teq/lane_views
 ORFS_TOP_RUN = $(ORFS_TOP) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
-.PHONY: top-lane-views top-stage-place top-cts top-grt top-route top-final top-chains top-check-floorplan top-bumps
+.PHONY: top-lane-views top-stage-place top-cts top-grt top-route top-final top-chains top-check-floorplan top-bumps top-endpoints
 
 top-lane-views:
 	mkdir -p $(TOP_LANE_VIEWS)
@@ -56,3 +56,9 @@ top-bumps:
 	openroad -no_init -no_splash -threads 1 -exit -db $(TOP_RESULTS)/$(TOP_BUMP_SOURCE).odb scripts/bumps.tcl \
 	  | sed -n '/^sources\./,/^\]/p' > $(FLOW_BUILD)/osorno_teq/bump_sources.toml
 	tclsh scripts/bumps.tcl check $(FLOW_BUILD)/osorno_teq/bump_sources.toml
+
+# Failing setup endpoints of a stage, grouped, with the worst path
+ENDPOINT_STAGE ?= 3_place
+top-endpoints:
+	$(ORFS_TOP_RUN) run RUN_SCRIPT=$(abspath flow/endpoints.tcl) RUN_LOG_NAME_STEM=endpoints_$(ENDPOINT_STAGE) \
+	  ENDPOINT_STAGE=$(ENDPOINT_STAGE)

@@ -18,6 +18,7 @@ export FLOW_SDC = $(SDC_FILE)
 # ORFS reads the period for ABC out of the SDC text, which computes it.
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
@@ -77,7 +78,8 @@ export SCAN_BAND_HEIGHT = 5.4
 export SLVT_TARGET = 0.30
 export SLVT_SLACK_FLOOR = 20
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 10
+# Extraction read some scan paths 19 ps worse than global route's estimate
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
