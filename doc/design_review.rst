@@ -6,7 +6,8 @@ working concrete cases through it: ordinary operation, limits and errors, mode
 changes, and the budgets. Rows R1 to R13 come from that review. Rows S1 to S6
 come from a second review of the revised plan, and their fixes are written into
 the specification. Rows C1 to C3 review changes made to the architecture
-after the first synthesis and the first runs of the reference model. Severity is high where a case loses or corrupts data or
+after the first synthesis and the first runs of the reference model, and C4
+and C5 changes that the first placed and routed top called for. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -245,3 +246,21 @@ configurations.
        coefficient and sample ports whose readies it gates, so the reset
        synchronizer stands beside them.
      - sign-off timing (setup in every mode), the top's placement record
+   * - C4
+     - The synchronized core reset, the segment bus and the BIST bus left
+       single registers at the west end for all four lanes, so their paths ran
+       up to 880 um in one cycle. After global route the top missed setup by
+       235.8 ps at ``u_lane3/rst_n``, 194.4 ps at ``u_lane3/bist_data`` and
+       169.6 ps at ``u_lane3/seg_last``. The sample and coefficient ports,
+       with their 445 and 400 ps outside, fed enabled registers and missed by
+       36 ps.
+     - high
+     - A registered copy of the synchronized reset for each lane and for each
+       shared region, register slices under each lane on the segment and BIST
+       buses with return slices for room, slot and fail, the a-priori fields
+       captured under their lanes, and plain capture registers on the sample
+       and coefficient ports. The core is in reset one edge later (from edge
+       4, lanes from 5), and the lane room rule counts eight cycles at the
+       lane's pins.
+     - resets, backpressure and carriers (room rule at the lane pins), the
+       top unit benches, sign-off timing
