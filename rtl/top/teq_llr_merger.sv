@@ -1,8 +1,9 @@
 // LLR merger: four lane streams onto the 120-bit LLR port.
-// Each lane feeds a two-entry slice under it, which gives the lane a registered
-// ready. The port registers hold one beat with a field per lane and change only
-// when the port is idle or the beat is taken, so a beat stays stable while
-// llr_valid waits for llr_ready. Every lane with a symbol moves on a transfer.
+// A slice under each lane takes the lane's words against credits and sends
+// them over a registered hop to a five-entry queue per lane at the middle,
+// where the port registers sit beside the handshake pins. llr_ready reaches
+// only the middle. Each word the port takes frees a queue entry, and its
+// credit goes back to the slice through one register at each end.
 
 module teq_llr_merger (
   input  logic         clk,
@@ -27,89 +28,114 @@ module teq_llr_merger (
   output logic [2:0]   passes_sent
 );
 
+  // A credit comes back five cycles after its word left the slice: hop
+  // register, queue write, port load with the middle credit register, the
+  // slice's credit register, then its count and ready. Five entries keep a
+  // lane moving every cycle while llr_ready stays high.
+  localparam int DEPTH      = 5;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
   logic        port_valid;
   logic        transfer;
   logic        load;
-  logic [3:0]  slice_valid;
-  logic [31:0] slice_head [4];
+  logic [3:0]  queue_filled;
   logic        restart_owed;
 
   // No beat leaves at an edge where the merger is in reset
   assign llr_valid = port_valid & rst_n;
   assign transfer  = llr_valid & llr_ready;
-
-  // llr_ready arrives late at the middle and fans out to every port and slice
-  // register, so the reset stays out of load. At an edge inside reset those
-  // registers are cleared or their contents are not used.
-  assign load = llr_ready | ~port_valid;
+  assign load      = llr_ready | ~port_valid;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [31:0] entry [2];
-    logic [1:0]  count;
-    logic        filled;
-    logic        push;
-    logic [1:0]  count_load;
-    logic [1:0]  count_hold;
-    logic [31:0] lane_entry;
-    logic [31:0] head_load;
-    logic [31:0] head_hold;
+    logic                  hop_valid;
+    logic [31:0]           hop_entry;
+    logic                  credit_return;
+    logic [31:0]           entry [DEPTH];
+    logic [INDEX_BITS-1:0] write_index;
+    logic [INDEX_BITS-1:0] read_index;
+    logic [COUNT_BITS-1:0] count;
+    logic [31:0]           head;
+    logic                  pop;
 
     // Slice under the lane
-    // Both next states are formed from registers and the lane, and load
-    // picks one at the end.
-    assign lane_entry = {lane_last[lane], lane_pass[lane], lane_data[lane]};
-    assign push       = lane_valid[lane] & lane_ready[lane];
-    assign count_hold = count + {1'b0, push};
-    assign count_load = count + {1'b0, push} - {1'b0, filled};
-    assign head_load  = (count == 2'd2) ? entry[1] : lane_entry;
-    assign head_hold  = (count == 2'd0) ? lane_entry : entry[0];
+    teq_llr_slice #(
+      .CREDITS (DEPTH)
+    ) u_slice (
+      .clk           (clk),
+      .rst_n         (lane_rst_n[lane]),
+      .lane_valid    (lane_valid[lane]),
+      .lane_ready    (lane_ready[lane]),
+      .lane_entry    ({lane_last[lane], lane_pass[lane], lane_data[lane]}),
+      .hop_valid     (hop_valid),
+      .hop_entry     (hop_entry),
+      .credit_return (credit_return)
+    );
 
-    always_ff @(posedge clk) begin
-      if (!lane_rst_n[lane]) begin
-        count            <= 2'd0;
-        filled           <= 1'b0;
-        lane_ready[lane] <= 1'b0;
-      end else if (load) begin
-        count            <= count_load;
-        filled           <= (count_load != 2'd0);
-        lane_ready[lane] <= (count_load != 2'd2);
-      end else begin
-        count            <= count_hold;
-        filled           <= (count_hold != 2'd0);
-        lane_ready[lane] <= (count_hold != 2'd2);
+    // Queue at the middle
+    assign queue_filled[lane] = (count != '0);
+    assign pop                = load & queue_filled[lane];
+
+    always_comb begin
+      head = entry[0];
+      for (int slot = 1; slot < DEPTH; slot++) begin
+        if (read_index == INDEX_BITS'(slot)) begin
+          head = entry[slot];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load && filled) begin
-        entry[0] <= head_load;
-      end else begin
-        entry[0] <= head_hold;
-      end
-      if (push && (count == 2'd2 || (count == 2'd1 && !(load && filled)))) begin
-        entry[1] <= lane_entry;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (hop_valid && write_index == INDEX_BITS'(slot)) begin
+          entry[slot] <= hop_entry;
+        end
       end
     end
 
-    assign slice_valid[lane] = filled;
-    assign slice_head[lane]  = entry[0];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_index   <= '0;
+        read_index    <= '0;
+        count         <= '0;
+        credit_return <= 1'b0;
+      end else begin
+        if (hop_valid) begin
+          write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+        end
+        if (pop) begin
+          read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+        end
+        count         <= count + COUNT_BITS'(hop_valid) - COUNT_BITS'(pop);
+        credit_return <= pop;
+      end
+    end
 
-    // Port field under the lane's pins
+    // Port field
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         llr_lane_valid[lane] <= 1'b0;
         llr_pass[lane]       <= 1'b0;
         llr_last[lane]       <= 1'b0;
       end else if (load) begin
-        llr_lane_valid[lane] <= filled;
-        llr_pass[lane]       <= filled & slice_head[lane][30];
-        llr_last[lane]       <= filled & slice_head[lane][31];
+        llr_lane_valid[lane] <= queue_filled[lane];
+        llr_pass[lane]       <= queue_filled[lane] & head[30];
+        llr_last[lane]       <= queue_filled[lane] & head[31];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load && filled) begin
-        llr_data[30*lane +: 30] <= slice_head[lane][29:0];
+      if (pop) begin
+        llr_data[30*lane +: 30] <= head[29:0];
+      end
+    end
+
+    // Checks
+    always_ff @(posedge clk) begin
+      if (rst_n && lane_rst_n[lane]) begin
+        // the slice's credits keep the queue from overflowing
+        if (hop_valid && !pop)
+          assert (count < COUNT_BITS'(DEPTH));
       end
     end
   end
@@ -121,9 +147,9 @@ module teq_llr_merger (
       llr_restart  <= 1'b0;
       restart_owed <= 1'b1;
     end else if (load) begin
-      port_valid  <= |slice_valid;
-      llr_restart <= restart_owed & (|slice_valid);
-      if (|slice_valid) begin
+      port_valid  <= |queue_filled;
+      llr_restart <= restart_owed & (|queue_filled);
+      if (|queue_filled) begin
         restart_owed <= 1'b0;
       end
     end

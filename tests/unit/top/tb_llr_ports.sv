@@ -52,10 +52,19 @@ module tb_llr_ports;
   int room_percent = 100;
 
   // Numbered LLR words, delivered in order per lane
+  localparam int LATENCY = 3;
+  localparam int HELD_MAX = 6;
   int  next_word [4];
   int  want_word [4];
+  int  accepted_at [4][$];
+  int  latency_min = 1000;
+  int  latency_max = 0;
+  int  held_max = 0;
+  bit  rate_check = 1'b0;
+  bit  rate_filled = 1'b0;
+  int  fill_edges = 0;
+  int  rate_beats = 0;
   int  beats = 0;
-  int  full_beats = 0;
   int  restart_beats = 0;
   int  last_count = 0;
   int  passes_counted = 0;
@@ -66,10 +75,17 @@ module tb_llr_ports;
     return 30'(lane * 1000003 + number * 7);
   endfunction
 
+  // Watchdog for a merger that stops sending
+  localparam int CYCLE_LIMIT = 100000;
+
   always @(posedge clk) begin
     cycle++;
+    if (cycle == CYCLE_LIMIT) begin
+      $fatal(1, "FAIL tb_llr_ports: still running at cycle %0d, %0d errors", cycle, errors);
+    end
     if (!rst_n) begin
       held_valid = 1'b0;
+      for (int lane = 0; lane < 4; lane++) accepted_at[lane].delete();
       if (llr_valid || apr_ready) begin
         $display("ERROR cycle %0d: llr_valid or apr_ready high in reset", cycle);
         errors++;
@@ -79,7 +95,28 @@ module tb_llr_ports;
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_llr_valid[lane] && lane_llr_ready[lane]) begin
           next_word[lane]++;
-          if (lane_llr_last[lane]) last_count++;
+          accepted_at[lane].push_back(cycle);
+        end
+      end
+
+      // Flags of every cycle
+      if (llr_valid !== |llr_lane_valid || ((llr_pass | llr_last) & ~llr_lane_valid) !== 4'h0) begin
+        $display("ERROR cycle %0d: llr_valid %b, lane valid %b, pass %b, last %b", cycle, llr_valid,
+                 llr_lane_valid, llr_pass, llr_last);
+        errors++;
+      end
+
+      // Throughput: once the first full beat has left, one every cycle
+      if (rate_check) begin
+        if (llr_valid && llr_ready && llr_lane_valid == 4'hF) begin
+          rate_filled = 1'b1;
+          rate_beats++;
+        end else if (rate_filled) begin
+          $display("ERROR cycle %0d: no full beat at full rate (valid %b, lane valid %b)", cycle, llr_valid,
+                   llr_lane_valid);
+          errors++;
+        end else begin
+          fill_edges++;
         end
       end
 
@@ -91,7 +128,6 @@ module tb_llr_ports;
 
       if (llr_valid && llr_ready) begin
         beats++;
-        if (llr_lane_valid == 4'hF) full_beats++;
         if (llr_restart) begin
           restart_beats++;
           if (beats != 1) begin
@@ -111,6 +147,22 @@ module tb_llr_ports;
               errors++;
             end
             want_word[lane]++;
+            if (llr_last[lane]) last_count++;
+            if (accepted_at[lane].size() == 0) begin
+              $display("ERROR cycle %0d lane %0d: word %0d on the port was never accepted", cycle, lane,
+                       want_word[lane] - 1);
+              errors++;
+            end else begin
+              int latency;
+              latency = cycle - accepted_at[lane].pop_front();
+              if (latency < latency_min) latency_min = latency;
+              if (latency > latency_max) latency_max = latency;
+              if (rate_check && rate_filled && latency != LATENCY) begin
+                $display("ERROR cycle %0d lane %0d: %0d edges from the lane to the port at full rate, want %0d",
+                         cycle, lane, latency, LATENCY);
+                errors++;
+              end
+            end
           end
         end
         held_valid = 1'b0;
@@ -118,7 +170,16 @@ module tb_llr_ports;
         held_valid = llr_valid;
         held_beat  = {llr_valid, llr_lane_valid, llr_pass, llr_last, llr_restart, llr_data};
       end
-      passes_counted += passes_sent;
+      passes_counted += int'(passes_sent);
+
+      // Words inside the merger: the port beat and one per credit
+      for (int lane = 0; lane < 4; lane++) begin
+        if (next_word[lane] - want_word[lane] > held_max) held_max = next_word[lane] - want_word[lane];
+        if (next_word[lane] - want_word[lane] > HELD_MAX) begin
+          $display("ERROR cycle %0d lane %0d: %0d words held", cycle, lane, next_word[lane] - want_word[lane]);
+          errors++;
+        end
+      end
     end
 
     // Drive the lanes: a lane keeps its word until it is taken
@@ -210,22 +271,77 @@ module tb_llr_ports;
     apr_first_used = -1;
   endtask
 
+  // Every word a lane gave is on the port once llr_ready has been high a while
+  task automatic drain_check(string phase);
+    lane_percent  = 0;
+    ready_percent = 100;
+    repeat (20) @(posedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (want_word[lane] != next_word[lane]) begin
+        $display("ERROR %0s lane %0d: %0d words accepted, %0d on the port", phase, lane, next_word[lane],
+                 want_word[lane]);
+        errors++;
+      end
+    end
+  endtask
+
+  // Full rate from an empty merger: a full beat every cycle after the fill
+  task automatic full_rate_check(string phase);
+    lane_percent  = 100;
+    ready_percent = 100;
+    rate_filled   = 1'b0;
+    fill_edges    = 0;
+    rate_beats    = 0;
+    rate_check    = 1'b1;
+    repeat (2000) @(posedge clk);
+    rate_check = 1'b0;
+    $display("%0s: %0d full beats after a fill of %0d edges", phase, rate_beats, fill_edges);
+    if (rate_beats < 1990) begin
+      $display("ERROR %0s: merger below full rate", phase);
+      errors++;
+    end
+  endtask
+
   initial begin
     for (int lane = 0; lane < 4; lane++) since_room[lane] = 1000;
     core_reset();
-
-    // Full rate: one beat a cycle carrying all four lanes
-    repeat (2000) @(posedge clk);
-    $display("full rate: %0d beats, %0d with all four lanes", beats, full_beats);
-    if (full_beats < 1990) begin
-      $display("ERROR: merger below full rate");
-      errors++;
-    end
+    full_rate_check("full rate");
 
     // Random lanes and decoder
     lane_percent  = 60;
     ready_percent = 70;
     repeat (20000) @(posedge clk);
+    drain_check("random");
+
+    // Every lane pushing against a slow decoder, then a stop that fills
+    // every queue and uses up every credit
+    lane_percent  = 100;
+    ready_percent = 25;
+    repeat (5000) @(posedge clk);
+    ready_percent = 0;
+    repeat (40) @(posedge clk);
+    $display("back-pressure: at most %0d words held in a lane's path", held_max);
+    if (held_max != HELD_MAX) begin
+      $display("ERROR: at most %0d words held under back-pressure, want %0d", held_max, HELD_MAX);
+      errors++;
+    end
+    drain_check("back-pressure");
+
+    // A core reset withdraws the waiting beat and refills the credits
+    lane_percent  = 100;
+    ready_percent = 0;
+    repeat (40) @(posedge clk);
+    if (llr_valid !== 1'b1) begin
+      $display("ERROR: no beat waiting before the reset");
+      errors++;
+    end
+    core_reset();
+    full_rate_check("full rate after a reset");
+    $display("lane to port: %0d to %0d edges", latency_min, latency_max);
+    if (latency_min != LATENCY) begin
+      $display("ERROR: shortest lane to port latency %0d edges, want %0d", latency_min, LATENCY);
+      errors++;
+    end
 
     // Beats before our own llr_restart left are dropped, even one marked restart
     lane_percent = 0;
@@ -237,7 +353,7 @@ module tb_llr_ports;
       errors++;
     end
     lane_percent = 100;
-    wait (restart_beats == 2);
+    wait (restart_beats == 3);
     send_apr(30, 40);
     if (apr_first_used != -1) begin
       $display("ERROR: a-priori beat used without apr_restart");
@@ -263,11 +379,11 @@ module tb_llr_ports;
     llr_ready <= 1'b1;
     repeat (50) @(posedge clk);
     if (passes_counted != last_count) begin
-      $display("ERROR: %0d passes counted, %0d last words sent", passes_counted, last_count);
+      $display("ERROR: %0d passes counted, %0d last words transferred", passes_counted, last_count);
       errors++;
     end
-    $display("restart beats %0d, passes %0d, a-priori beats %0d, longest apr_room loop %0d cycles",
-             restart_beats, passes_counted, apr_sent, longest_loop);
+    $display("restart beats %0d, passes %0d, a-priori beats %0d, longest apr_room loop %0d cycles, %0d cycles in all",
+             restart_beats, passes_counted, apr_sent, longest_loop, cycle);
 
     if (errors == 0) $display("PASS tb_llr_ports");
     else $fatal(1, "FAIL tb_llr_ports: %0d errors", errors);
