@@ -1,7 +1,4 @@
-// LLR slice under one lane: the lane's registered ready, its credit count and
-// the hop register towards the merger's queue at the middle. A lane word is
-// taken only while the slice holds a credit, and each credit stands for one
-// free queue entry. Nothing here sees llr_ready, only the returned credits.
+// LLR slice under one lane: registered ready from the credits, hop register to the middle
 
 module teq_llr_slice #(
   parameter int CREDITS = 5
