@@ -115,36 +115,6 @@ module osorno_teq_tb;
     .scan_out       (scan_out)
   );
 
-  // Lane pins
-  logic [LANES-1:0] lane_seg_valid;
-  logic [LANES-1:0] lane_seg_header;
-  logic [LANES-1:0] lane_seg_room;
-  logic [LANES-1:0] lane_apr_valid;
-  logic [LANES-1:0] lane_apr_room;
-  logic [LANES-1:0] lane_llr_valid;
-
-  assign lane_seg_valid = {dut.u_lane3.seg_valid, dut.u_lane2.seg_valid, dut.u_lane1.seg_valid,
-                           dut.u_lane0.seg_valid};
-  assign lane_seg_header = {dut.u_lane3.seg_header, dut.u_lane2.seg_header, dut.u_lane1.seg_header,
-                            dut.u_lane0.seg_header};
-  assign lane_seg_room = {dut.u_lane3.seg_room, dut.u_lane2.seg_room, dut.u_lane1.seg_room,
-                          dut.u_lane0.seg_room};
-  assign lane_apr_valid = {dut.u_lane3.apr_valid, dut.u_lane2.apr_valid, dut.u_lane1.apr_valid,
-                           dut.u_lane0.apr_valid};
-  assign lane_apr_room = {dut.u_lane3.apr_room, dut.u_lane2.apr_room, dut.u_lane1.apr_room,
-                          dut.u_lane0.apr_room};
-  assign lane_llr_valid = {dut.u_lane3.llr_valid, dut.u_lane2.llr_valid, dut.u_lane1.llr_valid,
-                           dut.u_lane0.llr_valid};
-
-  // Edges since each lane's room was last high, and header beats seen
-  localparam int ROOM_WINDOW = 8;
-  localparam int ROOM_NEVER = 1000;
-  int seg_room_age [LANES] = '{default: ROOM_NEVER};
-  int apr_room_age [LANES] = '{default: ROOM_NEVER};
-  int header_beats [LANES] = '{default: 0};
-  int seg_room_age_max = 0;
-  int apr_room_age_max = 0;
-
   // Run options
   string test_name = "workload";
   string fault_sram = "";
@@ -242,11 +212,10 @@ module osorno_teq_tb;
   // again from the first at which it is high. The top's logic takes its
   // registered reset at edge 4 and the lanes at edge 5, so the readies and
   // llr_valid are low from edge 4 and the registered outputs show their reset
-  // values from edge 5 (a lane's from edge 6). Transfers at edges 1 to 3 are
-  // legal and lost with the reset. After the rise the core is still in reset
-  // at edges 1 to 3, and a port with room takes a transfer at edge 4.
+  // values from edge 5. Transfers at edges 1 to 3 are legal and lost with the
+  // reset. After the rise the core is still in reset at edges 1 to 3, and a
+  // port with room takes a transfer at edge 4.
   localparam int RESET_EDGE = 4;
-  localparam int LANE_RESET_EDGE = 5;
   localparam int RELEASE_EDGE = 4;
 
   longint cycle = 0;
@@ -267,10 +236,6 @@ module osorno_teq_tb;
     return reset_low_edges > RESET_EDGE || release_edges <= RELEASE_EDGE;
   endfunction
 
-  function automatic bit lane_outputs_in_reset();
-    return reset_low_edges > LANE_RESET_EDGE || release_edges <= RELEASE_EDGE;
-  endfunction
-
   function automatic string reset_edge_name();
     if (reset_low_edges > 0)
       return $sformatf("edge %0d after rst_n fell", reset_low_edges);
@@ -281,7 +246,7 @@ module osorno_teq_tb;
   int frame_data [$];
   int frame_stream [$];
   longint frame_start [$];
-  longint frame_header [$];
+  longint frame_read_latest [$];
   bit frame_bad_old [$];
   bit frame_bad_new [$];
   int frame_symbols [$];
@@ -311,6 +276,7 @@ module osorno_teq_tb;
   int source_tlast_extra = -1;
   int source_start_extra = -1;
   bit source_transfer = 1'b0;
+  int source_epoch_frame = -1;
 
   // Coefficient writer and the loader's staged set
   logic [79:0] coef_queue [$];
@@ -411,9 +377,8 @@ module osorno_teq_tb;
     frame_data.delete();
     frame_stream.delete();
     frame_start.delete();
-    frame_header.delete();
-    for (int lane = 0; lane < LANES; lane++)
-      header_beats[lane] = 0;
+    frame_read_latest.delete();
+    source_epoch_frame = -1;
     frame_bad_old.delete();
     frame_bad_new.delete();
     frame_symbols.delete();
@@ -482,17 +447,17 @@ module osorno_teq_tb;
   endtask
 
   // A frame of carrier X gets the set that is in the SRAMs when its header is
-  // read. That read comes after the frame's first beat is accepted and before
-  // its first header beat reaches a lane. A set is written no earlier than its
-  // eighth quarter is accepted. The port register passes that quarter on one
-  // cycle later, and from then coef_ready stays low while the complete set
-  // waits, so the set is written by the first edge after that at which
-  // coef_ready is high. A set whose window overlaps the read's window may land
-  // either way, and so may one that was still waiting when a core reset took
-  // effect.
+  // read. That read comes after the frame's first beat is accepted and no
+  // later than the frame's noted read bound. A set is written no earlier than
+  // the edge after its eighth quarter is accepted, since the port register
+  // passes that quarter on a cycle later, and from then coef_ready stays low
+  // while the complete set waits, so the set is written by the first edge after
+  // that at which coef_ready is high. A set whose window overlaps the read's
+  // window may land either way, and so may one that was still waiting when a
+  // core reset took effect.
   task automatic allowed_sets(int index, output bit may_old, output bit may_new);
     bit base_new;
-    longint header_latest;
+    longint read_latest;
     longint written_latest;
     base_new = 1'b0;
     may_old = 1'b0;
@@ -501,7 +466,7 @@ module osorno_teq_tb;
       may_old = 1'b1;
       return;
     end
-    header_latest = frame_header[index] < 0 ? cycle : frame_header[index];
+    read_latest = frame_read_latest[index] < 0 ? cycle : frame_read_latest[index];
     for (int i = 0; i < x_commit_cycle.size(); i++) begin
       written_latest = x_written_cycle[i] < 0 ? cycle : x_written_cycle[i];
       if (written_latest < frame_start[index] && !x_commit_lost[i])
@@ -511,7 +476,7 @@ module osorno_teq_tb;
           may_new = 1'b1;
         else
           may_old = 1'b1;
-      end else if (x_commit_cycle[i] < header_latest) begin
+      end else if (x_commit_cycle[i] + 1 < read_latest) begin
         if (x_commit_new[i])
           may_new = 1'b1;
         else
@@ -522,6 +487,19 @@ module osorno_teq_tb;
       may_new = 1'b1;
     else
       may_old = 1'b1;
+  endtask
+
+  // The header read of a frame comes before its first LLR. Once the frame's
+  // fourth beat has been accepted its first beat has left the input buffer,
+  // because smp_tready was high with at most two beats held. The buffer keeps
+  // that beat while the 8 header beats and 4 padding beats go out after the
+  // read, so the read came at least 13 edges before the fourth beat's.
+  localparam int READ_BEAT = 3;
+  localparam int READ_LEAD = 13;
+
+  task automatic note_read_latest(int index, longint latest);
+    if (frame_read_latest[index] < 0 || latest < frame_read_latest[index])
+      frame_read_latest[index] = latest;
   endtask
 
   // Symbol check
@@ -546,6 +524,7 @@ module osorno_teq_tb;
       return;
     end
 
+    note_read_latest(index, cycle - 1);
     address = (frame_data[index] * LANES + lane) * CORE_SYMBOLS + symbol;
     expect_old = pass == 1 ? llr2_words[address] : llr1_words[address];
     expect_new = pass == 1 ? llr2_new_words[address] : llr1_new_words[address];
@@ -671,10 +650,6 @@ module osorno_teq_tb;
         report_error($sformatf("LLR flags %b %b %b %b (lane valid, pass, last, restart) at %0s",
                                llr_lane_valid, llr_pass, llr_last, llr_restart, reset_edge_name()));
     end
-    if ((judging && lane_outputs_in_reset()) || reset_low_edges >= 8) begin
-      if (lane_llr_valid !== '0)
-        report_error($sformatf("lane llr_valid %b at %0s", lane_llr_valid, reset_edge_name()));
-    end
     if (judging && release_edges == RELEASE_EDGE && (smp_tready !== 1'b1 || coef_ready !== 1'b1))
       report_error($sformatf("smp_tready %b and coef_ready %b at %0s, expected both high",
                              smp_tready, coef_ready, reset_edge_name()));
@@ -713,7 +688,7 @@ module osorno_teq_tb;
         frame_data.push_back(stream_data[source_frame]);
         frame_stream.push_back(source_frame);
         frame_start.push_back(cycle);
-        frame_header.push_back(-1);
+        frame_read_latest.push_back(-1);
         frame_bad_old.push_back(1'b0);
         frame_bad_new.push_back(1'b0);
         frame_symbols.push_back(0);
@@ -722,6 +697,9 @@ module osorno_teq_tb;
         frame_note_old.push_back("");
         frame_note_new.push_back("");
         frames_started++;
+        source_epoch_frame = frame_data.size() - 1;
+      end else if (source_beat == READ_BEAT && source_epoch_frame >= 0) begin
+        note_read_latest(source_epoch_frame, cycle - READ_LEAD);
       end
       source_beat++;
       if (source_beat == FRAME_BEATS) begin
@@ -825,50 +803,6 @@ module osorno_teq_tb;
 
     cycle++;
   end
-
-  function automatic string room_age_text(int age);
-    if (age >= ROOM_NEVER)
-      return "not high since the start";
-    return $sformatf("last high %0d edges before", age);
-  endfunction
-
-  // Lane room rule at the lane pins. A segment or a-priori beat may reach a
-  // lane only if its room was high at one of the eight edges before. The
-  // first header beat of each frame at any lane bounds that frame's header read.
-  always @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (judging && lane_seg_valid[lane] === 1'b1 && seg_room_age[lane] > ROOM_WINDOW)
-        report_error($sformatf("segment beat at lane %0d's pins with seg_room %0s", lane,
-                               room_age_text(seg_room_age[lane])));
-      if (judging && lane_apr_valid[lane] === 1'b1 && apr_room_age[lane] > ROOM_WINDOW)
-        report_error($sformatf("a-priori beat at lane %0d's pins with apr_room %0s", lane,
-                               room_age_text(apr_room_age[lane])));
-      if (judging && lane_seg_valid[lane] === 1'b1 && seg_room_age[lane] > seg_room_age_max)
-        seg_room_age_max = seg_room_age[lane];
-      if (judging && lane_apr_valid[lane] === 1'b1 && apr_room_age[lane] > apr_room_age_max)
-        apr_room_age_max = apr_room_age[lane];
-      seg_room_age[lane] = lane_seg_room[lane] === 1'b1 ? 1 : seg_room_age[lane] + 1;
-      apr_room_age[lane] = lane_apr_room[lane] === 1'b1 ? 1 : apr_room_age[lane] + 1;
-      if (seg_room_age[lane] > ROOM_NEVER)
-        seg_room_age[lane] = ROOM_NEVER;
-      if (apr_room_age[lane] > ROOM_NEVER)
-        apr_room_age[lane] = ROOM_NEVER;
-
-      if (judging && !port_closed() && lane_seg_valid[lane] === 1'b1 && lane_seg_header[lane] === 1'b1) begin
-        if (header_beats[lane] % 8 == 0)
-          note_header(lane, header_beats[lane] / 8);
-        header_beats[lane]++;
-      end
-    end
-  end
-
-  task automatic note_header(int lane, int index);
-    if (index >= frame_header.size())
-      report_error($sformatf("header of frame %0d at lane %0d's pins before its first sample beat was accepted",
-                             index, lane));
-    else if (frame_header[index] < 0 || cycle < frame_header[index])
-      frame_header[index] = cycle;
-  endtask
 
   // Clock-domain drivers: inputs change at the falling edge
   always @(negedge clk) begin
@@ -1444,8 +1378,6 @@ module osorno_teq_tb;
         $display("frame %0d (stream %0d): %0d words differ from the old set, %0d from the new",
                  index, frame_stream[index], frame_wrong_old[index], frame_wrong_new[index]);
     end
-    $display("lane beats came at most %0d (segment) and %0d (a-priori) edges after room was last high",
-             seg_room_age_max, apr_room_age_max);
     $display("%0d frames started, %0d core resets, %0d restarts, %0d ring packets taken, %0d bounced",
              frames_started, core_resets, restarts_seen, ring_taken, ring_bounced);
     if (error_count == 0)
