@@ -145,13 +145,14 @@ configurations.
    * - R13
      - With a source paced evenly at 1,620 beats in 1,700 cycles, lane 3
        finishes pass 1 43 cycles later, and the turnaround window in which no
-       lane waits shrinks from 458 to 415 cycles, against a decoder model that
+       lane waits shrinks from 456 to 413 cycles, against a decoder model that
        answered at 400.
      - medium
      - The workload run's decoder model answers at 300 cycles. The plan
        derives the window from the lane timing, and a simulation of the RTL
        with the turnaround swept confirmed it (415 and 458 cycles, and full
-       rate up to about 640).
+       rate up to about 640) before the top's a-priori field register and LLR
+       queues each added a cycle.
      - workload (evenly paced source), backpressure (turnaround of 3,000
        cycles)
    * - S1

@@ -144,8 +144,8 @@ The decoder must not hold back LLR beats while
 it waits for ``apr_ready``.
 
 The decoder's turnaround is counted from the transfer of a frame's last
-pass-1 LLR to the transfer of its first a-priori beat. Up to 458 cycles no lane
-waits with a source that sends each frame at full rate, and up to 415 cycles
+pass-1 LLR to the transfer of its first a-priori beat. Up to 456 cycles no lane
+waits with a source that sends each frame at full rate, and up to 413 cycles
 with an evenly paced source. Up to about 640 cycles the lanes still keep one
 frame per 1,700 cycles. Longer turnarounds are allowed, and the sample port
 then slows, with nothing lost or reordered.

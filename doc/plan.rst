@@ -147,19 +147,19 @@ Lane 3 issues segment symbol 817 (core symbol 809) of pass 1 at
 ``T_n + 2,050``. The symbol then passes the command delay (2 cycles, to meet
 the SRAM read data), the datapath (``FFE_LATENCY`` + ``GAIN_LATENCY`` +
 ``CORDIC_LATENCY`` + ``DEMAP_LATENCY``, 4 + 3 + 13 + 10 = 30 cycles), the LLR
-FIFO (2) and the merger's slice and port register (2). It is transferred on the
-LLR port at ``T_n + 2,086``, 36 cycles after issue.
+FIFO (2) and the merger's slice, queue and port register (3). It is transferred
+on the LLR port at ``T_n + 2,087``, 37 cycles after issue.
 
 Lane 0 issues symbol 0 of pass 2 of ``n`` at ``T_n + 2,550``. Its first
 statistics word (core symbols 0 to 3) must be ready when it issues segment
 symbol 6, at ``T_n + 2,556``. A-priori beat 3 reaches the statistics FIFO
-after the splitter's register, the lane's port register and the soft mapper
-(``SOFT_LATENCY``, 6 cycles), and the word is flagged ready the cycle after it
-is written, 9 cycles in all. From then on the stream and the pass both move one
+after the splitter's two registers, the lane's port register and the soft
+mapper (``SOFT_LATENCY``, 6 cycles), and the word is flagged ready the cycle
+after it is written, 10 cycles in all. From then on the stream and the pass both move one
 symbol a cycle, so this first word sets the deadline: beat 3 by
-``T_n + 2,547``, so beat 0 by ``T_n + 2,544``. The window is
+``T_n + 2,546``, so beat 0 by ``T_n + 2,543``. The window is
 
-``W = 2,544 - 2,086 = 458 cycles``
+``W = 2,543 - 2,087 = 456 cycles``
 
 from the transfer of the last pass-1 LLR to that of the first a-priori beat.
 For the first frame after a reset the window is one cycle shorter, because its
@@ -172,7 +172,7 @@ each frame start, and it catches up on that backlog in about 300 beats, so
 lane 0's beats still arrive at full rate and lane 0 keeps its schedule. Lane
 3's first beats (frame beats 1,211 to 1,214) are offered only about 1,275
 cycles into the frame, so lane 3 and its last pass-1 LLR move 43 cycles later
-and ``W`` shrinks to 415 cycles.
+and ``W`` shrinks to 413 cycles.
 
 A longer turnaround makes lane 0 wait in pass 2, but the lane absorbs the delay
 in its idle cycles and its buffer. It falls behind the source only when frame
@@ -184,14 +184,16 @@ which leaves 115 cycles against the evenly paced window, and the backpressure
 run uses 3,000 cycles.
 
 We checked these figures by simulating the RTL with a source and a decoder
-model, sweeping the turnaround over 30 frames:
+model, sweeping the turnaround over 30 frames, before the top's a-priori field
+register and the merger's queues each added a cycle. The first two rows below
+are the derivation above with those cycles counted, not a new sweep:
 
 ======================================  ==============  ==============
 figure                                  full-rate       evenly paced
                                         frames          source
 ======================================  ==============  ==============
-last pass-1 LLR after ``T_n``           2,086           2,129
-longest turnaround without a wait       458             415
+last pass-1 LLR after ``T_n``           2,087           2,130
+longest turnaround without a wait       456             413
 longest turnaround at 1,700 cycles      640             640
 frame period at 1,000 / 3,000           1,890 / 2,942   1,890 / 2,942
 sample buffer peak (lane 0, lanes 1-3)  422, 426        422, 426
