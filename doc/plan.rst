@@ -396,6 +396,17 @@ reset copy, merger slice, a-priori field register, segment and BIST slices
 with their return slices, and their hold buffers.
 Channels are 10 um (12 at most) and carry the M7 straps between lanes.
 
+The LLR handshakes sit at the middle of the south edge, up to 470 um from the
+fields of lanes 0 and 3, and ``llr_ready`` leaves only about 350 ps of the
+cycle inside the block. So everything of the merger that reads it stays in a
+placement region around the middle pins: a five-entry queue for each lane, the
+port registers of all four fields and the port flags. The slice under each lane
+gives the lane its registered ready, and sends words to its queue over a
+registered hop against credits that the queue returns through a register at
+each end. The round trip is 5 cycles, which the five entries cover at full
+rate. The 120 data bits then run from the middle to their pins within the
+output budget.
+
 Top pins
 ~~~~~~~~
 
