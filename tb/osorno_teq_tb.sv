@@ -452,9 +452,9 @@ module osorno_teq_tb;
   // the edge after its eighth quarter is accepted, since the port register
   // passes that quarter on a cycle later, and from then coef_ready stays low
   // while the complete set waits, so the set is written by the first edge after
-  // that at which coef_ready is high. A set whose window overlaps the read's
-  // window may land either way, and so may one that was still waiting when a
-  // core reset took effect.
+  // that at which coef_ready is high. A read in the cycle of the write comes
+  // first. A set whose window overlaps the read's window may land either way,
+  // and so may one that was still waiting when a core reset took effect.
   task automatic allowed_sets(int index, output bit may_old, output bit may_new);
     bit base_new;
     longint read_latest;
