@@ -263,5 +263,6 @@ configurations.
        and coefficient ports. The core is in reset one edge later (from edge
        4, lanes from 5), and the lane room rule counts eight cycles at the
        lane's pins.
-     - resets, backpressure and carriers (room rule at the lane pins), the
-       top unit benches, sign-off timing
+     - resets, and the room rule as assertions at the lane pins in every
+       run (backpressure and carriers push it hardest), the top unit benches,
+       sign-off timing
