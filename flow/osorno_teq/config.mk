@@ -53,6 +53,8 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(FLOW_DIR)/osorno_teq/floorplan.tcl
+# Cell density of the LLR port logic's region at the middle
+export MERGER_DENSITY = 0.5
 export PDN_TCL = $(FLOW_DIR)/osorno_teq/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_KEEP_MODULES = teq_tap teq_reset_sync
@@ -88,10 +90,6 @@ export SLVT_TARGET = 0.30
 export SLVT_SLACK_FLOOR = 20
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
-# Setup repair after global route stalled for over ten minutes on the LLR port
-# paths from llr_ready, which need a change in the merger rather than buffers.
-# Hold is repaired after the clock tree.
-export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 

@@ -100,3 +100,36 @@ set split [expr { ($core_ylo + $core_yhi) / 2.0 }]
 spread_pins $ring M4 west $split [expr { $core_yhi - 1.0 }] 0.048 0.012 $depth
 spread_pins $scan M4 west [expr { $core_ylo + 1.0 }] $split 0.048 0.012 $depth
 
+
+# LLR port logic at the middle
+# Everything of the merger that reads llr_ready (its queues, port registers
+# and credit returns) stays within reach of the handshake pins. Left free,
+# the placer pulled the queues toward the lanes' slices, and llr_ready
+# missed the far port registers by 147 ps after global route. The slices
+# under the lanes stay out. The legalizer keeps every other cell out of the
+# region, so it is sized to the members' area at MERGER_DENSITY and no wider.
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match u_llr_merger/* $name] && ![string match *u_slice/* $name] } {
+    lappend members $inst
+    set master [$inst getMaster]
+    set member_area [expr { $member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
+}
+set spine_height [expr { $lane_y - $core_ylo }]
+set middle_x [expr { ([lindex $lane1_fields end] + [lindex $lane2_fields 0]) / 2.0 }]
+set half_width [expr { $member_area / $::env(MERGER_DENSITY) / $spine_height / 2.0 }]
+set middle_lo [snap_down [expr { $middle_x - $half_width }] 0.054]
+set middle_hi [snap_down [expr { $middle_x + $half_width }] 0.054]
+set region [odb::dbRegion_create $block llr_middle]
+odb::dbBox_create $region [expr { round($middle_lo * $dbu) }] [$core yMin] \
+  [expr { round($middle_hi * $dbu) }] [expr { round($lane_y * $dbu) }]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region llr_middle]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "LLR middle region: %d cells, %.0f um2, in x %.1f to %.1f um" \
+  [llength $members] $member_area $middle_lo $middle_hi]
