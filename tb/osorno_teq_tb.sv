@@ -1510,13 +1510,27 @@ module osorno_teq_tb;
     push_quarters(coef_new_words, 4, 4);
     coef_queue.push_back({7'd0, 1'b0, other[5:0], 2'd2, 64'hDEAD_BEEF_0000_0003});
 
-    // whole set, ending close to the start of an X frame
-    while (!(source_frame == x_frames[2] - 1 && source_beat >= FRAME_BEATS - 6 - seed % 8))
+    // Whole set, ending close to the start of an X frame. The other carrier's
+    // loaded set is written again just ahead of it, so the first X quarter is
+    // offered in the cycle after that set's eighth write and must be held.
+    // Carrier X is odd, so the held write's carrier bit 0 decides which set
+    // it joins.
+    while (!(source_frame == x_frames[2] - 1 && source_beat >= FRAME_BEATS - 17 - seed % 8))
       @(posedge clk);
+    for (int i = 0; i < coef_count; i++)
+      if (int'(coef_words[i][71:66]) == other)
+        coef_queue.push_back(coef_words[i]);
     push_quarters(coef_new_words, 0, 8);
+    while (coef_queue.size() > 8)
+      @(negedge clk);
+    @(negedge clk);
+    if (coef_queue.size() != 7 || coef_ready !== 1'b0)
+      report_error("carriers: the first X quarter was not taken in the cycle after the eighth");
     wait_all_checked(12000 + 2000 * data_frames, "carriers");
     if (x_commit_cycle.size() == 0 || !x_commit_new[x_commit_cycle.size() - 1])
       report_error("carriers: the new set of carrier X was never committed");
+    if (carrier_x % 2 == 0)
+      report_error("carriers: carrier X is even, so the held write leaves carrier bit 0 untested");
   endtask
 
   // The stream stops after four frames. The last frame before the pause must
@@ -1855,10 +1869,22 @@ module osorno_teq_tb;
     // element order as well: a rise of the aggressor that sets a victim below
     // it is found only by the descending (r0,w1), and one that sets a victim
     // above it only by the ascending one.
+    //
+    // Word 0 of each SRAM holds data before the first run, because a (w0)
+    // that skipped it would leave that data for the (r0,w1) to read. Carrier
+    // 0's set fills the coefficient SRAMs' word 0, and one frame through the
+    // lanes fills it in their banks and statistics SRAMs.
     expected_fail = '0;
+    for (int quarter = 0; quarter < 8; quarter++)
+      coef_queue.push_back({7'd0, quarter[2], 6'd0, quarter[1:0], {4{16'hA5C3 ^ 16'(quarter)}}});
+    load_coefficients();
     if (with_fault) begin
       expected_fail = faulty_srams();
-      load_coefficients();
+    end else begin
+      plain_stream(4);
+      start_source(1, PACE_FULL);
+      wait_all_checked(9000, "before BIST");
+      clk_cycles(100);
     end
     run_bist(expected_fail);
     ring_read(10'h005, ring_value, 1'b1, {2'b10, expected_fail});
@@ -1870,9 +1896,8 @@ module osorno_teq_tb;
       return;
 
     // the coefficient SRAMs lost their sets
-    plain_stream(3);
     load_coefficients();
-    start_source(2, PACE_FULL);
+    start_source(3, PACE_FULL);
     wait_all_checked(9000, "after BIST");
 
     // A core reset clears the result and must not start a run from the
@@ -1880,7 +1905,7 @@ module osorno_teq_tb;
     core_reset_pulse(16);
     clk_cycles(200);
     ring_read(10'h005, ring_value, 1'b1, 16'h0000);
-    start_source(3, PACE_FULL);
+    start_source(4, PACE_FULL);
     wait_all_checked(7000, "after a core reset");
 
     // A TAP reset in mid-run leaves the run going. The run is polled until
