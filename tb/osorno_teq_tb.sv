@@ -286,6 +286,9 @@ module osorno_teq_tb;
   int stage_carrier = -1;
   logic [7:0] stage_valid = '0;
   logic [63:0] stage_quarters [0:7];
+  longint set_complete_cycle = -10;
+  bit set_next_taken = 1'b0;
+  int sets_held_at_read = 0;
 
   // LLR checker
   int llr_stall_percent = 0;
@@ -394,6 +397,7 @@ module osorno_teq_tb;
     expect_restart = 1'b1;
     stage_carrier = -1;
     stage_valid = '0;
+    set_complete_cycle = -10;
     power_lanes_started = 0;
     lane_passes_sent = 0;
     stale_window = 1'b1;
@@ -425,6 +429,8 @@ module osorno_teq_tb;
     stage_quarters[slot] = data;
     if (&stage_valid) begin
       stage_valid = '0;
+      set_complete_cycle = cycle;
+      set_next_taken = 1'b0;
       if (carrier == carrier_x) begin
         all_new = 1'b1;
         all_old = 1'b1;
@@ -727,8 +733,25 @@ module osorno_teq_tb;
     for (int i = x_written_cycle.size() - 1; i >= 0 && x_written_cycle[i] < 0; i--)
       if (cycle > x_commit_cycle[i] + 1 && coef_ready === 1'b1)
         x_written_cycle[i] = cycle;
+
+    // A complete set holds coef_ready low at the second edge after its
+    // eighth quarter, and at the third only when a header read took the
+    // cycle of its write. A write taken at the first edge is then held.
+    if (judging && !port_closed()) begin
+      if (cycle == set_complete_cycle + 2 && coef_ready !== 1'b0)
+        report_error($sformatf("coef_ready %b at the second edge after a set's eighth quarter",
+                               coef_ready));
+      if (cycle == set_complete_cycle + 3 && coef_ready === 1'b0 && set_next_taken)
+        sets_held_at_read++;
+      if (cycle == set_complete_cycle + 4 && coef_ready !== 1'b1)
+        report_error($sformatf("coef_ready %b at the fourth edge after a set's eighth quarter",
+                               coef_ready));
+    end
+
     coef_transfer = coef_valid && coef_ready;
     if (coef_transfer) begin
+      if (cycle == set_complete_cycle + 1)
+        set_next_taken = 1'b1;
       if (judging && port_closed())
         report_error($sformatf("coefficient write accepted at %0s", reset_edge_name()));
       else
@@ -1412,15 +1435,36 @@ module osorno_teq_tb;
   endtask
 
   // Runs
+  // The host rewrites an odd carrier's set, unchanged, back to back while
+  // the frames stream. A set's write then meets a header read in some frame,
+  // and the first quarter of the next set is held across both.
   task automatic run_workload();
     real per_frame;
     int first;
     int last;
+    int rewrite;
+    rewrite = -1;
+    for (int i = 0; i < coef_count && rewrite < 0; i++)
+      if (coef_words[i][66] && int'(coef_words[i][71:66]) != carrier_x)
+        rewrite = int'(coef_words[i][71:66]);
+    if (rewrite < 0)
+      report_error("workload: no odd carrier besides carrier X to rewrite");
     plain_stream(data_frames);
     load_coefficients();
     decoder_turnaround = 300;
     start_source(data_frames, PACE_EVEN);
+    while (source_frame < data_frames && rewrite >= 0) begin
+      if (coef_queue.size() < 8)
+        for (int i = 0; i < coef_count; i++)
+          if (int'(coef_words[i][71:66]) == rewrite)
+            coef_queue.push_back(coef_words[i]);
+      @(posedge clk);
+    end
     wait_all_checked(12000 + 2200 * data_frames, "workload");
+    $display("%0d rewrites of carrier %0d held a write across a header read", sets_held_at_read,
+             rewrite);
+    if (sets_held_at_read == 0)
+      report_error("workload: no set write met a header read with the next quarter taken");
     first = 3;
     last = data_frames - 1;
     if (frame_start.size() == data_frames && last > first) begin
