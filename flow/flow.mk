@@ -19,7 +19,7 @@ TOP_FILES = 1_2_yosys.v 3_place.odb 6_final.odb 6_final.gds
 publish = cd $(FLOW_BUILD)/$(1) && for file in $(2); do ln -sfn results/asap7/$(1)/base/$$file $$file; done
 
 .PHONY: lane-synth lane-outline lane-floorplan lane-place lane-abstract lane-cts lane-route lane-final
-.PHONY: lane-views lane-chains lane-orfs lane-picture
+.PHONY: lane-views lane-chains lane-orfs lane-picture lane-final-picture
 .PHONY: top-synth top-floorplan top-place top-orfs top-picture ci-flow
 
 # Lane
@@ -82,6 +82,11 @@ picture = PICTURE_DB=$(1) PICTURE_SVG=$(2).svg PICTURE_WIDTH=$(3) \
 lane-picture:
 	$(call picture,$(LANE_RESULTS)/3_place.odb,$(FLOW_BUILD)/teq_lane/3_place,700)
 	cp $(FLOW_BUILD)/teq_lane/3_place.png runs/teq_lane_place.png
+
+# The routed lane as the flow's final report draws it
+lane-final-picture:
+	convert $(FLOW_BUILD)/teq_lane/reports/asap7/teq_lane/base/final_all.webp.png -resize 1000x -colors 64 \
+	  -strip runs/teq_lane_final.png
 
 # Top
 TOP_STUB = $(FLOW_BUILD)/osorno_teq/teq_lane_stub.v

@@ -96,9 +96,9 @@ reason = "the core's acknowledge level returns to ring_clk through teq_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync*stable*"]
+from = ["u_control_reset*rst_n_out*"]
 to = ["u_ring_node*u_core_up_sync*meta*"]
-reason = "the ring node learns that the core is out of reset through teq_sync, so it stops taking packets while the core is in reset"
+reason = "the ring node learns from the control region's reset copy, through teq_sync, that the core is out of reset, so it stops taking packets while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -10,7 +10,7 @@ TOP_STAGE_FILES = 1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb 6_fi
 TOP_LANE_VIEWS = $(FLOW_BUILD)/osorno_teq/lane_views
 ORFS_TOP_RUN = $(ORFS_TOP) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
-.PHONY: top-lane-views top-stage-place top-cts top-grt top-route top-final top-chains top-check-floorplan top-bumps top-endpoints
+.PHONY: top-lane-views top-stage-place top-cts top-grt top-route top-final top-chains top-check-floorplan top-bumps top-endpoints top-final-picture
 
 top-lane-views:
 	mkdir -p $(TOP_LANE_VIEWS)
@@ -62,3 +62,8 @@ ENDPOINT_STAGE ?= 3_place
 top-endpoints:
 	$(ORFS_TOP_RUN) run RUN_SCRIPT=$(abspath flow/endpoints.tcl) RUN_LOG_NAME_STEM=endpoints_$(ENDPOINT_STAGE) \
 	  ENDPOINT_STAGE=$(ENDPOINT_STAGE)
+
+# The routed top as the flow's final report draws it
+top-final-picture:
+	convert $(FLOW_BUILD)/osorno_teq/reports/asap7/osorno_teq/base/final_all.webp.png -resize 1400x -colors 64 \
+	  -strip runs/osorno_teq_final.png
