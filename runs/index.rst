@@ -21,6 +21,9 @@ top_cts                osorno_teq  grt        -235.8    -57,011     +7.5       0
 lane_route             teq_lane    grt        +37.8     0           +10.0      0         n/a        n/a
 lane_route             teq_lane    final      +55.4     0           -11.1      0         0          12,736
 lane_signoff           teq_lane    sign-off   +28.0     0           -11.1      0         0          12,661
+lane_eco (stopped)     teq_lane    ECO        +52.3     0           -8.7       n/a       820,255    n/a
+lane_rebuild           teq_lane    grt        n/a       n/a         n/a        0         n/a        n/a
+lane_rebuild           teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -28,3 +31,6 @@ worst over all four modes and three corners of sign-off's own extraction:
 setup +28.0 ps in shift at SS (+55.4 ps in func, capture and bist) and hold
 -11.1 ps on one ``scan_in`` path in shift at SS, which stands in
 ``signoff/pending``. Records: ``lane_route.rst`` and ``lane_signoff.rst``.
+The ECO row gives the extracted slack before the ECO and the router's
+violations when it was stopped (``lane_eco.rst``). The rebuild passed
+sign-off in every mode and corner (``lane_rebuild.rst``).
