@@ -22,7 +22,6 @@ lane_route             teq_lane    grt        +37.8     0           +10.0      0
 lane_route             teq_lane    final      +55.4     0           -11.1      0         0          12,736
 lane_signoff           teq_lane    sign-off   +28.0     0           -11.1      0         0          12,661
 lane_eco (stopped)     teq_lane    ECO        +52.3     0           -8.7       n/a       820,255    n/a
-lane_rebuild           teq_lane    grt        n/a       n/a         n/a        0         n/a        n/a
 lane_rebuild           teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
