@@ -54,7 +54,7 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(FLOW_DIR)/osorno_teq/floorplan.tcl
 # Cell density of the LLR port logic's region at the middle
-export MERGER_DENSITY = 0.5
+export MERGER_DENSITY = 0.3
 export PDN_TCL = $(FLOW_DIR)/osorno_teq/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_KEEP_MODULES = teq_tap teq_reset_sync

@@ -106,8 +106,10 @@ spread_pins $scan M4 west [expr { $core_ylo + 1.0 }] $split 0.048 0.012 $depth
 # and credit returns) stays within reach of the handshake pins. Left free,
 # the placer pulled the queues toward the lanes' slices, and llr_ready
 # missed the far port registers by 147 ps after global route. The slices
-# under the lanes stay out. The legalizer keeps every other cell out of the
-# region, so it is sized to the members' area at MERGER_DENSITY and no wider.
+# under the lanes stay out. The region takes the lower half of the spine, so
+# that other cells which global placement leaves inside it are legalized
+# just above it. At half density in the full spine height it overflowed
+# global route, so MERGER_DENSITY sets its width.
 set members {}
 set member_area 0.0
 foreach inst [$block getInsts] {
@@ -118,18 +120,18 @@ foreach inst [$block getInsts] {
     set member_area [expr { $member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
 }
-set spine_height [expr { $lane_y - $core_ylo }]
+set region_top [snap_down [expr { ($core_ylo + $lane_y) / 2.0 }] 0.27]
 set middle_x [expr { ([lindex $lane1_fields end] + [lindex $lane2_fields 0]) / 2.0 }]
-set half_width [expr { $member_area / $::env(MERGER_DENSITY) / $spine_height / 2.0 }]
+set half_width [expr { $member_area / $::env(MERGER_DENSITY) / ($region_top - $core_ylo) / 2.0 }]
 set middle_lo [snap_down [expr { $middle_x - $half_width }] 0.054]
 set middle_hi [snap_down [expr { $middle_x + $half_width }] 0.054]
 set region [odb::dbRegion_create $block llr_middle]
 odb::dbBox_create $region [expr { round($middle_lo * $dbu) }] [$core yMin] \
-  [expr { round($middle_hi * $dbu) }] [expr { round($lane_y * $dbu) }]
+  [expr { round($middle_hi * $dbu) }] [expr { round($region_top * $dbu) }]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region llr_middle]
 foreach inst $members {
   $group addInst $inst
 }
-puts [format "LLR middle region: %d cells, %.0f um2, in x %.1f to %.1f um" \
-  [llength $members] $member_area $middle_lo $middle_hi]
+puts [format "LLR middle region: %d cells, %.0f um2, in x %.1f to %.1f um, y to %.1f um" \
+  [llength $members] $member_area $middle_lo $middle_hi $region_top]
