@@ -266,3 +266,18 @@ configurations.
      - resets, and the room rule as assertions at the lane pins in every
        run (backpressure and carriers push it hardest), the top unit benches,
        sign-off timing
+   * - C5
+     - ``llr_ready`` enters at the middle of the south edge with 355 ps
+       outside, and the merger's slices and port registers stood under the
+       lanes, up to 470 um away. After the clock tree the top missed setup by
+       140.8 ps at ``u_llr_merger/llr_last[3]``, and by 260 ps during repair
+       after global route.
+     - high
+     - Every register that ``llr_ready`` loads stands at the middle in a
+       placement region: a five-entry queue for each lane, the port registers
+       and the port flags. The slice under each lane forwards words over a
+       registered hop against credits that return through a register at each
+       end, so the lane keeps its registered ready and the port keeps full
+       rate. Lane to port takes 3 edges instead of 2.
+     - the top unit bench llr_ports (full rate, back-pressure, reset with full
+       queues), workload, backpressure, sign-off timing
