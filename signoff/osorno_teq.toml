@@ -1,5 +1,7 @@
 include = "signoff/osorno_teq.limits.toml"
 design = "designs/osorno_teq.json"
+# The top holds four lanes, about 280,000 cells flat, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/osorno_teq/1_2_yosys.v"

@@ -489,18 +489,17 @@ module osorno_teq #(
   // Lane room rule
   // A segment or a-priori beat may reach a lane only within eight cycles of
   // that lane showing room at its pins, which its 16 beats of room cover.
+  // Written without an implication, which Icarus does not parse.
   for (genvar lane = 0; lane < 4; lane++) begin : g_room_rule
     seg_room_seen: assert property (@(posedge clk) disable iff (!lane_rst_n[lane])
-      seg_valid[lane] |-> $past(seg_room[lane], 1) || $past(seg_room[lane], 2) ||
-                          $past(seg_room[lane], 3) || $past(seg_room[lane], 4) ||
-                          $past(seg_room[lane], 5) || $past(seg_room[lane], 6) ||
-                          $past(seg_room[lane], 7) || $past(seg_room[lane], 8));
+      !seg_valid[lane] || $past(seg_room[lane], 1) || $past(seg_room[lane], 2) ||
+      $past(seg_room[lane], 3) || $past(seg_room[lane], 4) || $past(seg_room[lane], 5) ||
+      $past(seg_room[lane], 6) || $past(seg_room[lane], 7) || $past(seg_room[lane], 8));
 
     apr_room_seen: assert property (@(posedge clk) disable iff (!lane_rst_n[lane])
-      lane_apr_valid[lane] |-> $past(lane_apr_room[lane], 1) || $past(lane_apr_room[lane], 2) ||
-                               $past(lane_apr_room[lane], 3) || $past(lane_apr_room[lane], 4) ||
-                               $past(lane_apr_room[lane], 5) || $past(lane_apr_room[lane], 6) ||
-                               $past(lane_apr_room[lane], 7) || $past(lane_apr_room[lane], 8));
+      !lane_apr_valid[lane] || $past(lane_apr_room[lane], 1) || $past(lane_apr_room[lane], 2) ||
+      $past(lane_apr_room[lane], 3) || $past(lane_apr_room[lane], 4) || $past(lane_apr_room[lane], 5) ||
+      $past(lane_apr_room[lane], 6) || $past(lane_apr_room[lane], 7) || $past(lane_apr_room[lane], 8));
   end
 
   // Top scan chains
