@@ -30,6 +30,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(wildcard $(LANE_VIEWS)/teq_lane.lef)
+export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/teq_lane.gds)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Repair at both corners, each with its own lane view
@@ -100,6 +101,7 @@ export SRAM_MASTERS = fakeram7_64x256
 export SRAM_CLOCK_PIN = clk
 export PRE_CTS_TCL = $(FLOW_DIR)/osorno_teq/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/osorno_teq/post_cts.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/osorno_teq/pre_final.tcl
 # Leaf balancing pads early leaves with a chain of these, at most one
 # stage per step of lateness in the first round
 export CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_L

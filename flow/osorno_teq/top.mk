@@ -16,6 +16,7 @@ top-lane-views:
 	mkdir -p $(TOP_LANE_VIEWS)
 	cp -L $(addprefix $(FLOW_BUILD)/teq_lane/,teq_lane.lef teq_lane_slow.lib teq_lane_typical.lib \
 	  teq_lane_fast.lib) $(TOP_LANE_VIEWS)/
+	cp -L $(FLOW_BUILD)/teq_lane/6_final.gds $(TOP_LANE_VIEWS)/teq_lane.gds
 
 top-stage-place:
 	$(ORFS_TOP_RUN) place
