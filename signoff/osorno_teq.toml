@@ -131,6 +131,20 @@ from = ["u_mbist*fail*"]
 reason = "the fail vector is still from the moment done rises until the next run, and MBIST_RESULT shows it only with the synchronized done"
 
 # Scan
+# With scan_en held low every flop takes D, so nothing moves from scan_in into a lane's chain.
+# Shift mode times these paths against clk at 10 ns.
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func", "capture", "bist"]
+reason = "scan_en is low in these modes, so the scan inputs reach no flop; shift mode times them as data"
+
+# Lockup latches where a top chain passes between clk and ring_clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 open while its clock is low holds the shifted bit half a cycle, so the chain can cross between clk and ring_clk flops"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

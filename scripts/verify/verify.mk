@@ -164,7 +164,7 @@ verify-bist: $(VERIFY_BIST)/sim
 	$(call verify_judge,BIST,$(VERIFY_BIST)/fault.log)
 
 # Flat timing (OpenSTA), one session a corner
-# Parasitics are the sign-off extraction's. VERIFY_PARASITICS=0 times the netlists without
+# Parasitics are the sign-off extraction's (SS.spef and FF.spef). VERIFY_PARASITICS=0 times the netlists without
 # them, which is only an estimate, and a missing SPEF fails otherwise.
 VERIFY_PARASITICS ?= 1
 VERIFY_SPEF_DIR_LANE ?= $(BUILD)/signoff/teq_lane/parasitics
@@ -174,11 +174,12 @@ VERIFY_STA = $(VERIFY_BUILD)/sta_$(VERIFY_STAGE)
 
 verify-sta: $(VERIFY_NETLISTS)
 	mkdir -p $(VERIFY_STA)
-	for corner in slow fast; do \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; extraction=$${pair##*:}; \
 	  STA_CORNER=$$corner STA_LANE_NETLIST=$(VERIFY_LANE_NETLIST) STA_TOP_NETLIST=$(VERIFY_TOP_NETLIST) \
 	  STA_SDC=$(VERIFY_SDC) STA_PROPAGATE=$(if $(filter synth %place,$(VERIFY_STAGE)),0,1) \
-	  STA_LANE_SPEF=$(if $(filter 1,$(VERIFY_PARASITICS)),$(VERIFY_SPEF_DIR_LANE)/$$corner.spef) \
-	  STA_TOP_SPEF=$(if $(filter 1,$(VERIFY_PARASITICS)),$(VERIFY_SPEF_DIR_TOP)/$$corner.spef) \
+	  STA_LANE_SPEF=$(if $(filter 1,$(VERIFY_PARASITICS)),$(VERIFY_SPEF_DIR_LANE)/$$extraction.spef) \
+	  STA_TOP_SPEF=$(if $(filter 1,$(VERIFY_PARASITICS)),$(VERIFY_SPEF_DIR_TOP)/$$extraction.spef) \
 	    sta -no_init -no_splash -threads 2 -exit scripts/verify/flat_sta.tcl \
 	    > $(VERIFY_STA)/$$corner.log 2>&1; \
 	  grep 'func: setup\|lane edge\|FLAT-STA\|Error' $(VERIFY_STA)/$$corner.log; \
