@@ -23,6 +23,11 @@ lane_route             teq_lane    final      +55.4     0           -11.1      0
 lane_signoff           teq_lane    sign-off   +28.0     0           -11.1      0         0          12,661
 lane_eco (stopped)     teq_lane    ECO        +52.3     0           -8.7       n/a       820,255    n/a
 lane_rebuild           teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
+top_route, no region   osorno_teq  grt        -146.7    -8,416.4    +14.9      0         not run    n/a
+top_route              osorno_teq  placement  -24.2     -27.8       +11.9      n/a       not run    n/a
+top_route              osorno_teq  cts        -2.7      -5.1        +10.0      n/a       not run    n/a
+top_route              osorno_teq  grt        -69.3     -644.7      +8.8       0         not run    n/a
+top_route              osorno_teq  sign-off   -202.6    see record  -81.3      0         1          see record
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -33,3 +38,10 @@ setup +28.0 ps in shift at SS (+55.4 ps in func, capture and bist) and hold
 The ECO row gives the extracted slack before the ECO and the router's
 violations when it was stopped (``lane_eco.rst``). The rebuild passed
 sign-off in every mode and corner (``lane_rebuild.rst``).
+
+The top rows from ``top_route.rst`` are at the slow corner in the flow's own
+SDC, where scan ports are timed at the core period with a multicycle, and
+the sign-off row gives the worst of its modes (output setup in shift, hold in
+func at SS) and the one routing marker left between the coefficient SRAMs.
+RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
+``mutants.rst``.

@@ -8,59 +8,75 @@ interference cancellation. The top level distributes samples, merges LLRs,
 loads coefficient sets, and holds a register ring node, the memory BIST
 controller and an IEEE 1149.1 TAP.
 
-![Placed lane](runs/teq_lane_place.png)
+![Routed lane](runs/teq_lane_final.png)
 
 ## Targets
 
-**Not signed off.** The lane is routed to GDS and has had one whole `signoff`
-run (SIGNOFF FAIL on four items, each in `signoff/pending`). The top is placed
-with its scan chains and globally routed but misses setup there, so it has no
-GDS and no whole sign-off run yet. The bench figures come from commit
-079a369, the lane's layout figures from the database that the flow of commit
-b97bd57 built (before the scan-port buffers of 5492648), and the top's from
-commits b01abb6 and 26f7eed, each in the run named in the last column
-(records in `runs/`).
+**The lane is signed off; the top is not.** `teq_lane` passes a whole
+`signoff` run in all four modes (SIGNOFF PASS). `osorno_teq` is routed to GDS
+and has had its first whole run, SIGNOFF FAIL, with every miss in
+`signoff/pending`. RTL freeze is declared at commit 1a1bcd0. The lane's
+figures come from the database that the flow of commit f6b2b69 built, the
+top's from the flow of commit bcf6c9b on that lane, and the bench figures from
+commit 2136a5d, each in the run named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, steady state | 1,700 cycles a frame | 1,700 (`bench_frame_cycles`) | bench, test=workload |
 | a-priori path, statistics read to scaled estimate | 11 cycles | 9 cycles | RTL latencies, `teq_lane_pkg` |
-| memory BIST, March C- on 14 SRAMs | 20,000 cycles, failing SRAM named | 3,105 cycles on RTL; passes with the right fail vector on the synthesized and placed netlists and the routed lane; top netlist not routed | bench, tap_bist and bist_fault; `make verify-bist` |
-| lane setup, SS, 5% OCV, 27 ps, extracted | 0 ps | +55.4 ps in func, capture and bist, +28.0 ps in shift | runs/lane_signoff |
-| lane hold, SS, TT and FF, extracted | 0 ps | +2.4 ps in func; -11.1 ps on one `scan_in` path in shift (pending) | runs/lane_signoff |
-| top setup | 0 ps | +3.8 ps at placement; -235.8 ps after global route (reset reach, missing per-lane bus slices) | runs/top_scan_place, runs/top_cts |
-| lane static IR drop at pass-2 power | 0.8% (its share) | 0.62% (49.0 mW) | runs/lane_signoff |
-| top static IR drop | 1.6% (its share) | not run | |
-| lane size, `FF_TAPS` = 4 | about 27,000 cells (estimate) | 56,151 synthesized, 58,026 routed | runs/lane_synthesis, runs/lane_signoff |
-| lane outline and utilization | 2:1 at 53% | 220.86 x 110.43 um, 53.8% routed | runs/lane_scan, runs/lane_signoff |
+| memory BIST, March C- on 14 SRAMs | 20,000 cycles, failing SRAM named | 2,654 cycles on the final netlists, fail vector 0000 clean and 0100 with lane 2's statistics SRAM faulty; 3,105 through the TAP on the RTL | `make verify-bist`, bench tap_bist |
+| lane setup and hold, SS, TT, FF, every mode | 0 ps | setup +11.1 ps (shift SS), +26.3 ps (func SS); hold +12.1 ps | runs/lane_rebuild |
+| top setup, every mode | 0 ps | -72.2 ps (func SS, coefficient port into the loader); -202.6 ps output setup in shift (scan_en through lane 3 to scan_out) | runs/top_route |
+| top hold | 0 ps | -81.3 ps (SS), -44.1 ps (FF), inside the coefficient loader | runs/top_route |
+| flat timing, both levels with parasitics | 0 ps | SS: setup -37.0 ps, hold -81.3 ps | `make verify-sta` |
+| lane static IR drop at pass-2 power | 0.8% (its share) | 0.36% (49.9 mW) | runs/lane_rebuild |
+| top static IR drop | 1.6% (its share) | 4.90% VDD, 5.34% VSS | runs/top_route |
+| lane size, `FF_TAPS` = 4 | 54,000 cells planned (corrected from 27,000, review row C2) | 54,071 logic cells, 57,665 synthesized, 64,317 placed | runs/lane_rebuild |
+| lane outline and utilization | 2:1 at 53% | 220.86 x 110.43 um, 55.5% routed | runs/lane_rebuild |
 | lane pins | long edge facing the spine, spine order | all on the south edge in order | `make check-floorplan` |
-| lane routing layers | M1 to M6 | M1 to M6, no router marker, DRC and LVS pass | runs/lane_signoff |
+| lane routing layers | M1 to M6 | M1 to M6, no router marker, DRC and LVS pass | runs/lane_rebuild |
 | top outline and channels | wide rectangle, channels at most 12 um | 980.64 x 136.62 um, channels 10.15 to 10.26 um | runs/top_scan_place |
 | top pins | wide ports south in bus order, ring and TAP west | as required; `rst_n` west of the middle (review row C3) | `make top-check-floorplan` |
-| SLVT share | at most 32% a level | lane 27.1% routed, top 18.5% placed | runs/lane_signoff, runs/top_scan_place |
-| scan chains, lane | 16, within 5% | 16 of 474 flops, lockup latch at each end; shift simulation passes on the routed lane | runs/lane_scan, `make verify-scan` |
-| scan chains, top | 8, within 5% | 8 of 309 to 310 flops, 2 lockup latches; all 72 chains shift after global route | runs/top_scan_place |
+| top routing | M1 to M7, no violation | one M4 spacing marker between the abutting coefficient SRAMs | runs/top_route |
+| SLVT share | at most 32% a level | lane 24.8%, top 13.2% of their routed cells | `scripts/slvt_share.tcl` |
+| scan chains, lane | 16, within 5% | 16 of 474 flops, lockup latch at each end; shift passes on the final netlists | runs/lane_scan, `make verify-scan` |
+| scan chains, top | 8, within 5% | 8 of 475 to 476 flops, 2 lockup latches; all 72 chains shift on the final netlists | `make top-chains`, `make verify-scan` |
+| four-state reset | no control output unknown | passes on the RTL and the final netlists | `make verify-reset-rtl verify-reset` |
+| coverage | 90% lines and branches | 98.1% lines, 97.5% branches (top); 97.8% and 97.7% (lane) | sign-off coverage |
 | bump pitch | 50 um checkerboard | 20 x 3 bumps at 50 um, checked by `scripts/bumps.tcl` | runs/top_scan_place |
-| sign-off | SIGNOFF PASS at both levels | lane FAIL (4 items pending), top not run | runs/lane_signoff |
+| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL (slack, clocks, electrical, ir, routing, rtl) | runs/lane_rebuild, runs/top_route |
 
-The planned lane size of 27,000 cells is an estimate that the first synthesis
-corrected: every tap count from 4 to 7 gave 56,000 to 61,000 cells, so
-`FF_TAPS` is 4, the count nearest the plan, and the outline and the top follow
-from the synthesized size.
+The planned lane size of 27,000 cells was an estimate that the first
+synthesis corrected: every tap count from 4 to 7 gave 56,000 to 61,000 cells,
+so `FF_TAPS` is 4, the count nearest the plan, and the planned size is the
+synthesized one.
+
+## RTL freeze
+
+The RTL is frozen at commit 1a1bcd0. The last changes came from the runs of
+the first routed top: per-region reset copies and spine slices (review row
+C4, report line `u_lane3/rst_n -235.8 ps` after global route), the LLR
+merger's port logic at the middle (row C5, `u_llr_merger/llr_last -140.8 ps`
+after the clock tree), and the lane room rule as assertions. Coverage and
+mutants run in CI. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Open work
 
-- Top timing after global route (-235.8 ps): the RTL needs a registered copy
-  of the synchronized core reset and segment and BIST bus slices under each
-  lane, as the plan has them, with the reset edges of the bench and the
-  specification moved to match. Then the top's detailed route, GDS, IR analysis
-  and a whole sign-off run.
-- Lane: one `scan_in` hold path in shift (-11.1 ps) and unbuffered scan
-  ports, both addressed by the port buffers that the stitch script now adds
-  but not yet rebuilt through routing; sign-off's `rtl` comparison of the
-  final netlist with the RTL (undiagnosed, while `equiv` and gate-level
-  simulation pass); and the first `runs/signoff.csv` row.
-- The netlist checks on a routed top, and RTL freeze with coverage in CI.
+- Top timing: the coefficient loader's capture registers are clocked 111 ps
+  ahead of the other port registers, which gives the setup and hold misses
+  there and the port-skew miss; the BIST spine nets to lanes 2 and 3 need
+  repeaters or a middle register (slew up to 982 ps); the scan_en to scan_out
+  path across the strip misses the shift budget.
+- Top supply: the static drop reaches 4.9% in lane 1 against 1.6%. The mesh
+  above the lanes is still to be analysed layer by layer.
+- Top routing: the two coefficient SRAMs abut, and the router leaves one M4
+  marker between them; a gap in the floorplan is the fix.
+- Top rtl check: 628 registers of the coefficient loader and the TAP are not
+  paired with the RTL; the synthesis hook keeps state encodings on plain flops
+  only, and the TAP's state register has an asynchronous reset.
+- Mutants: three survivors at the top are equivalent at the ports as we read
+  the RTL (runs/mutants); none was proved by a formal tool.
 
 Each item stands in `signoff/pending` with its figure.
 
@@ -69,12 +85,12 @@ Each item stands in `signoff/pending` with its figure.
 ```
 make test                               # reference model tests and every testbench run on the RTL
 make unit-datapath unit-lane unit-top   # unit benches of the lane datapath, the lane and the top
-make ci                                 # lock, design and bench checks, and the lane's flow through placement
-make signoff                            # every level from a clean checkout to GDS, then sign-off
+make ci                                 # lock, design, bench, coverage and mutants, the lane through placement, early sign-off
+make signoff                            # every level from a clean checkout to GDS, sign-off, then the netlist checks
 ```
 
-`make signoff` takes hours and runs outside CI. Its failures stay listed in
-`signoff/pending` until fixed.
+`make signoff` takes about four hours on eight threads and runs outside CI.
+Its failures stay listed in `signoff/pending` until fixed.
 
 Tools needed:
 
@@ -102,4 +118,4 @@ Tools needed:
 | `designs/` | design descriptions read by sign-off |
 | `scripts/` | the project's own short checks |
 | `doc/` | specification, plan, interface, design review and integration notes |
-| `runs/` | the run table and run records |
+| `runs/` | the run table, run records and layout pictures |
