@@ -28,7 +28,7 @@ commit 2136a5d, each in the run named in the last column (records in `runs/`).
 | lane setup and hold, SS, TT, FF, every mode | 0 ps | setup +11.1 ps (shift SS), +26.3 ps (func SS); hold +12.1 ps | runs/lane_rebuild |
 | top setup, every mode | 0 ps | -72.2 ps (func SS, coefficient port into the loader); -202.6 ps output setup in shift (scan_en through lane 3 to scan_out) | runs/top_route |
 | top hold | 0 ps | -81.3 ps (SS), -44.1 ps (FF), inside the coefficient loader | runs/top_route |
-| flat timing, both levels with parasitics | 0 ps | SS: setup -37.0 ps, hold -81.3 ps | `make verify-sta` |
+| flat timing, both levels with parasitics | 0 ps | SS: setup -37.0 ps, hold -81.3 ps; FF: setup +168.9 ps, hold -78.3 ps; hold into the LLR slices at the lane edges -32.8 to -68.3 ps | `make verify-sta` |
 | lane static IR drop at pass-2 power | 0.8% (its share) | 0.36% (49.9 mW) | runs/lane_rebuild |
 | top static IR drop | 1.6% (its share) | 4.90% VDD, 5.34% VSS | runs/top_route |
 | lane size, `FF_TAPS` = 4 | 54,000 cells planned (corrected from 27,000, review row C2) | 54,071 logic cells, 57,665 synthesized, 64,317 placed | runs/lane_rebuild |
@@ -65,7 +65,8 @@ or a failing test.
 
 - Top timing: the coefficient loader's capture registers are clocked 111 ps
   ahead of the other port registers, which gives the setup and hold misses
-  there and the port-skew miss; the BIST spine nets to lanes 2 and 3 need
+  there and the port-skew miss; flat timing shows hold misses of up to 68 ps
+  where each lane's LLR output register feeds its slice's hop register; the BIST spine nets to lanes 2 and 3 need
   repeaters or a middle register (slew up to 982 ps); the scan_en to scan_out
   path across the strip misses the shift budget.
 - Top supply: the static drop reaches 4.9% in lane 1 against 1.6%. The mesh
