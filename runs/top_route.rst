@@ -95,13 +95,27 @@ rtl                FAIL    628 registers in the loader and the TAP unpaired
 structure          FAIL    the two lockup latches had no [[allow]] entry
 crossings          FAIL    scan_in into the lanes had no [[crossing]] entry in
                            func, capture and bist
+levels             FAIL    the lane's passing report was older than the last
+                           change to ``rtl/top/osorno_teq.sv`` (its assertions),
+                           which the lane's bench reads
+record             ERROR   runs/signoff.csv has no row for the top yet
 =================  ======  ====================================================
 
-The last two were gaps in ``signoff/osorno_teq.toml``, which now lists the
-latches and the scan inputs. Each of the others stands in ``signoff/pending``
+Figures: 17,167 logic cells of the top's own (29,970 placed), 233,451 over
+both levels, 221.5 mW in pass 2 at TT, clock latency 750 ps at SS, DRC clean
+on the 278 windows the deck ran (``PASS drc``, 2,814 s).
+
+Structure and crossings were gaps in ``signoff/osorno_teq.toml``, which now
+lists the latches and the scan inputs. ``signoff run --only
+structure,crossings`` passes both on the same database. The lane's whole run
+is repeated on the current RTL for the levels check. Each of the others stands in ``signoff/pending``
 with its cause as far as we read it. Placement, grid, macros, equiv, gatesim,
 lvs, power, parasitics, corners, bench, coverage, sdc, constrained and
-exceptions passed in this run.
+exceptions, drc, mutants and goals passed in this run. The verdict line:
+
+::
+
+   SIGNOFF FAIL osorno_teq (not signed off): 20 passed; failed: rtl, structure, crossings, routing, ir, clocks, electrical, levels, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
 Not done: a second whole run after the configuration fixes, and any ECO on
 this database. A one-net repair of the M4 marker in a scratch copy (its wire

@@ -33,6 +33,8 @@ commit 2136a5d, each in the run named in the last column (records in `runs/`).
 | top static IR drop | 1.6% (its share) | 4.90% VDD, 5.34% VSS | runs/top_route |
 | lane size, `FF_TAPS` = 4 | 54,000 cells planned (corrected from 27,000, review row C2) | 54,071 logic cells, 57,665 synthesized, 64,317 placed | runs/lane_rebuild |
 | lane outline and utilization | 2:1 at 53% | 220.86 x 110.43 um, 55.5% routed | runs/lane_rebuild |
+| top size, own logic | about 12,000 cells planned; sign-off's bar 36,000 | 17,167 logic cells, 43% over the plan with the queues and slices of review rows C4 and C5; 233,451 over both levels | runs/top_route |
+| power, pass 2 at TT | none set | lane 49.9 mW, top 221.5 mW | runs/lane_rebuild, runs/top_route |
 | lane pins | long edge facing the spine, spine order | all on the south edge in order | `make check-floorplan` |
 | lane routing layers | M1 to M6 | M1 to M6, no router marker, DRC and LVS pass | runs/lane_rebuild |
 | top outline and channels | wide rectangle, channels at most 12 um | 980.64 x 136.62 um, channels 10.15 to 10.26 um | runs/top_scan_place |
@@ -44,7 +46,7 @@ commit 2136a5d, each in the run named in the last column (records in `runs/`).
 | four-state reset | no control output unknown | passes on the RTL and the final netlists | `make verify-reset-rtl verify-reset` |
 | coverage | 90% lines and branches | 98.1% lines, 97.5% branches (top); 97.8% and 97.7% (lane) | sign-off coverage |
 | bump pitch | 50 um checkerboard | 20 x 3 bumps at 50 um, checked by `scripts/bumps.tcl` | runs/top_scan_place |
-| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL (slack, clocks, electrical, ir, routing, rtl) | runs/lane_rebuild, runs/top_route |
+| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL (slack, clocks, electrical, ir, routing, rtl, record, and structure and crossings before their configuration entries) | runs/lane_rebuild, runs/top_route |
 
 The planned lane size of 27,000 cells was an estimate that the first
 synthesis corrected: every tap count from 4 to 7 gave 56,000 to 61,000 cells,
