@@ -108,7 +108,8 @@ on the 278 windows the deck ran (``PASS drc``, 2,814 s).
 Structure and crossings were gaps in ``signoff/osorno_teq.toml``, which now
 lists the latches and the scan inputs. ``signoff run --only
 structure,crossings`` passes both on the same database. The lane's whole run
-is repeated on the current RTL for the levels check. Each of the others stands in ``signoff/pending``
+was repeated on the current RTL (SIGNOFF PASS again, 28 checks), and
+``signoff run --only levels`` at the top then passes. Each of the others stands in ``signoff/pending``
 with its cause as far as we read it. Placement, grid, macros, equiv, gatesim,
 lvs, power, parasitics, corners, bench, coverage, sdc, constrained and
 exceptions, drc, mutants and goals passed in this run. The verdict line:

@@ -46,7 +46,7 @@ commit 2136a5d, each in the run named in the last column (records in `runs/`).
 | four-state reset | no control output unknown | passes on the RTL and the final netlists | `make verify-reset-rtl verify-reset` |
 | coverage | 90% lines and branches | 98.1% lines, 97.5% branches (top); 97.8% and 97.7% (lane) | sign-off coverage |
 | bump pitch | 50 um checkerboard | 20 x 3 bumps at 50 um, checked by `scripts/bumps.tcl` | runs/top_scan_place |
-| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL (slack, clocks, electrical, ir, routing, rtl, record, and structure and crossings before their configuration entries) | runs/lane_rebuild, runs/top_route |
+| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL (slack, clocks, electrical, ir, routing, rtl, record; structure, crossings and levels pass on their own reruns) | runs/lane_rebuild, runs/top_route |
 
 The planned lane size of 27,000 cells was an estimate that the first
 synthesis corrected: every tap count from 4 to 7 gave 56,000 to 61,000 cells,
