@@ -40,22 +40,22 @@ All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
 ``[-2^(n-1), 2^(n-1)-1]``. ``ssat6(x)`` clamps to the symmetric range
 ``[-31, 31]``.
 
-========================  =========  ============================================
-quantity                  bits       scale
-========================  =========  ============================================
-sample I, Q               8 signed   free; the test sets put unit energy at 64
-filter tap I, Q           10 signed  1.0 = 256
-symbol estimate (y, e, u, z)  12 signed  1.0 = 256
-linear gain ``g_lin``     12 unsigned  1.0 = 256
-gain factor ``gf``        8 unsigned  1.0 = 128
-symbol mean I, Q          10 signed  1.0 = 256
-symbol variance           12 unsigned  1.0 = 2,048
-noise variance ``nvar``   12 unsigned  1.0 = 2,048
-ring radius ``R1..R3``    12 unsigned  1.0 = 256
-radius ``r``              12 unsigned  1.0 = 256
-phase                     10 unsigned  1,024 = one turn
-LLR                       6 signed   0.5 nat; positive means bit 0 is likelier
-========================  =========  ============================================
+============================  ===========  =========================================
+quantity                      bits         scale
+============================  ===========  =========================================
+sample I, Q                   8 signed     free; the test sets put unit energy at 64
+filter tap I, Q               10 signed    1.0 = 256
+symbol estimate (y, e, u, z)  12 signed    1.0 = 256
+linear gain ``g_lin``         12 unsigned  1.0 = 256
+gain factor ``gf``            8 unsigned   1.0 = 128
+symbol mean I, Q              10 signed    1.0 = 256
+symbol variance               12 unsigned  1.0 = 2,048
+noise variance ``nvar``       12 unsigned  1.0 = 2,048
+ring radius ``R1..R3``        12 unsigned  1.0 = 256
+radius ``r``                  12 unsigned  1.0 = 256
+phase                         10 unsigned  1,024 = one turn
+LLR                           6 signed     0.5 nat; positive means bit 0 is likelier
+============================  ===========  =========================================
 
 A sample is 16 bits, I in the low byte and Q in the high byte.
 
@@ -66,16 +66,16 @@ A carrier (0 to 63) has a filter word and a demapper word of 256 bits each.
 
 Filter word:
 
-==============  =========================================================
-bits            field
-==============  =========================================================
-20t+9 : 20t     feedforward tap ``c_t`` I, ``t`` = 0 to 6
-20t+19 : 20t+10 feedforward tap ``c_t`` Q
-140+20i+9 : 140+20i   cancellation tap ``h_i`` I, ``i`` = 0 to 3
-140+20i+19 : 140+20i+10  cancellation tap ``h_i`` Q
-231 : 220       linear gain ``g_lin``
-255 : 232       reserved, ignored
-==============  =========================================================
+========================  =============================================
+bits                      field
+========================  =============================================
+20t+9 : 20t               feedforward tap ``c_t`` I, ``t`` = 0 to 6
+20t+19 : 20t+10           feedforward tap ``c_t`` Q
+140+20i+9 : 140+20i       cancellation tap ``h_i`` I, ``i`` = 0 to 3
+140+20i+19 : 140+20i+10   cancellation tap ``h_i`` Q
+231 : 220                 linear gain ``g_lin``
+255 : 232                 reserved, ignored
+========================  =============================================
 
 Taps at or above ``FF_TAPS`` are ignored. Cancellation tap ``h_0`` to ``h_3``
 weigh the means of segment symbols ``m-2``, ``m-1``, ``m+1`` and ``m+2``.
@@ -272,44 +272,44 @@ LLR fields. A symbol's five LLRs form 30 bits, LLR ``b`` (for label bit
 Top-level ports
 ---------------
 
-==================  =====  ========  =====================================================
-port                dir    clock     meaning
-==================  =====  ========  =====================================================
-clk, rst_n          in               core clock, core reset (asynchronous, active low)
-smp_tdata[63:0]     in     clk       four samples, sample 0 earliest at [15:0]
-smp_tvalid          in     clk
-smp_tready          out    clk
-smp_tlast           in     clk       high on beat 1,619 of a frame
-smp_tuser[6:0]      in     clk       on a frame's first beat: carrier [5:0], start of frame [6]
-llr_data[119:0]     out    clk       lane L's 30 LLR bits at [30L+29:30L]
-llr_valid           out    clk
-llr_ready           in     clk
-llr_lane_valid[3:0] out    clk       lane L's field holds a symbol
-llr_pass[3:0]       out    clk       0 = pass 1, 1 = pass 2, per lane
-llr_last[3:0]       out    clk       lane L's field is core symbol 809 of its pass
-llr_restart         out    clk       first LLR beat after a core reset
-apr_data[119:0]     in     clk       core symbol j of every segment in beat j, same layout
-apr_valid           in     clk
-apr_ready           out    clk
-apr_last            in     clk       beat 809
-apr_restart         in     clk       see "Restart"
-coef_valid          in     clk
-coef_ready          out    clk
-coef_addr[8:0]      in     clk       {table, carrier[5:0], quarter[1:0]}; table 0 filter, 1 demapper
-coef_data[63:0]     in     clk       bits [64q+63:64q] of the word
-ring_clk            in               register ring clock, 200 MHz
-ring_rst_n          in               ring reset (asynchronous, active low)
-ring_in_data[15:0]  in     ring_clk
-ring_in_valid       in     ring_clk
-ring_out_data[15:0] out    ring_clk
-ring_out_valid      out    ring_clk
-tck, trst_n         in               TAP clock and reset
-tms, tdi            in     tck
-tdo, tdo_en         out    tck       driven on the falling edge of tck
-scan_en, test_mode  in
-scan_in[71:0]       in               lane L chain c at 16L+c, top chain c at 64+c
-scan_out[71:0]      out
-==================  =====  ========  =====================================================
+====================  =====  ========  =====================================================
+port                  dir    clock     meaning
+====================  =====  ========  =====================================================
+clk, rst_n            in               core clock, core reset (asynchronous, active low)
+smp_tdata[63:0]       in     clk       four samples, sample 0 earliest at [15:0]
+smp_tvalid            in     clk
+smp_tready            out    clk
+smp_tlast             in     clk       high on beat 1,619 of a frame
+smp_tuser[6:0]        in     clk       on a frame's first beat: carrier [5:0], start of frame [6]
+llr_data[119:0]       out    clk       lane L's 30 LLR bits at [30L+29:30L]
+llr_valid             out    clk
+llr_ready             in     clk
+llr_lane_valid[3:0]   out    clk       lane L's field holds a symbol
+llr_pass[3:0]         out    clk       0 = pass 1, 1 = pass 2, per lane
+llr_last[3:0]         out    clk       lane L's field is core symbol 809 of its pass
+llr_restart           out    clk       first LLR beat after a core reset
+apr_data[119:0]       in     clk       core symbol j of every segment in beat j, same layout
+apr_valid             in     clk
+apr_ready             out    clk
+apr_last              in     clk       beat 809
+apr_restart           in     clk       see "Restart"
+coef_valid            in     clk
+coef_ready            out    clk
+coef_addr[8:0]        in     clk       {table, carrier[5:0], quarter[1:0]}; table 0 filter, 1 demapper
+coef_data[63:0]       in     clk       bits [64q+63:64q] of the word
+ring_clk              in               register ring clock, 200 MHz
+ring_rst_n            in               ring reset (asynchronous, active low)
+ring_in_data[15:0]    in     ring_clk
+ring_in_valid         in     ring_clk
+ring_out_data[15:0]   out    ring_clk
+ring_out_valid        out    ring_clk
+tck, trst_n           in               TAP clock and reset
+tms, tdi              in     tck
+tdo, tdo_en           out    tck       driven on the falling edge of tck
+scan_en, test_mode    in
+scan_in[71:0]         in               lane L chain c at 16L+c, top chain c at 64+c
+scan_out[71:0]        out
+====================  =====  ========  =====================================================
 
 A transfer on a valid/ready port happens at a rising clock edge where both are
 high.

@@ -84,17 +84,17 @@ Results
 
 Slack after routing is sign-off's, from extracted parasitics in the func mode.
 
-=================================  ===============  ===============  ===============
-figure                             placement        global route     routed
-=================================  ===============  ===============  ===============
-setup, slow                        +65.4 ps (ideal) +37.8 ps         +55.4 ps
-hold, worst corner                 -7.6 ps (ideal)  +10.0 ps         +2.4 ps (fast)
-overflow                           n/a              0                n/a
-DRC (router)                       n/a              n/a              0
-hold buffers                       0                3,128            3,128
-cells (netlist, no fill or taps)   53,841           n/a              58,026
-SLVT                               28.8%            27.2% (at CTS)   27.1%
-=================================  ===============  ===============  ===============
+=================================  ================  ===============  ===============
+figure                             placement         global route     routed
+=================================  ================  ===============  ===============
+setup, slow                        +65.4 ps (ideal)  +37.8 ps         +55.4 ps
+hold, worst corner                 -7.6 ps (ideal)   +10.0 ps         +2.4 ps (fast)
+overflow                           n/a               0                n/a
+DRC (router)                       n/a               n/a              0
+hold buffers                       0                 3,128            3,128
+cells (netlist, no fill or taps)   53,841            n/a              58,026
+SLVT                               28.8%             27.2% (at CTS)   27.1%
+=================================  ================  ===============  ===============
 
 The routed netlist holds 15,717 SLVT, 11,630 LVT and 30,679 RVT cells
 (``tclsh scripts/slvt_share.tcl``). The views for the top and the chain list

@@ -78,17 +78,17 @@ Timing
 Clocks are ideal. The lane views come from a placed lane without its clock
 tree, so the figures at the lane pins are estimates.
 
-=====================  =========================  ===================
+=====================  ==========================  =======================
 check                  previous run (224.64 lane)  this run
-=====================  =========================  ===================
-die (um)               995.22 x 138.51            980.64 x 136.62
-setup, slow, WNS (ps)  -1.7                       +3.8
-setup, slow, TNS (ps)  -6.6                       0
-setup, fast, WNS (ps)  +132.0                     +202.1
-hold, WNS (ps)         -41,042.7                  +3.9
-scan chains            none                       8 of 309 to 310
-SLVT                   18.1%                      18.5% (2,819 of 15,259)
-=====================  =========================  ===================
+=====================  ==========================  =======================
+die (um)               995.22 x 138.51             980.64 x 136.62
+setup, slow, WNS (ps)  -1.7                        +3.8
+setup, slow, TNS (ps)  -6.6                        0
+setup, fast, WNS (ps)  +132.0                      +202.1
+hold, WNS (ps)         -41,042.7                   +3.9
+scan chains            none                        8 of 309 to 310
+SLVT                   18.1%                       18.5% (2,819 of 15,259)
+=====================  ==========================  =======================
 
 The hold figure of the previous run came from the scan pins' hold
 multicycle, which counted launch cycles. With ``-hold -end`` it stays at the
