@@ -71,8 +71,10 @@ or a failing test.
   where each lane's LLR output register feeds its slice's hop register; the BIST spine nets to lanes 2 and 3 need
   repeaters or a middle register (slew up to 982 ps); the scan_en to scan_out
   path across the strip misses the shift budget.
-- Top supply: the static drop reaches 4.9% in lane 1 against 1.6%. The mesh
-  above the lanes is still to be analysed layer by layer.
+- Top supply: the static drop reaches 4.9% against 1.6%, at the lanes, which
+  the analysis loads as one terminal each at the centre, and 2.66% at the
+  top's own cells in the spine. The mesh is still to be analysed layer by
+  layer.
 - Top routing: the two coefficient SRAMs abut, and the router leaves one M4
   marker between them; a gap in the floorplan is the fix.
 - Top rtl check: 628 registers of the coefficient loader and the TAP are not
