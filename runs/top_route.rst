@@ -89,7 +89,9 @@ clocks             FAIL    port skew 110.9 ps against 44.5 (loader capture
                            lane 3's LLR slice
 electrical         FAIL    106 pins over 320 ps slew at SS, worst 982 ps on the
                            BIST bus to lane 3
-ir                 FAIL    4.90% VDD, 5.34% VSS against 1.6%, in lane 1
+ir                 FAIL    4.90% VDD, 5.34% VSS against 1.6%, at lanes 1 and 2,
+                           each loaded as one terminal at its centre; 2.66%
+                           at the top's own cells in the spine
 routing            FAIL    the one M4 marker between the SRAMs
 rtl                FAIL    628 registers in the loader and the TAP unpaired
 structure          FAIL    the two lockup latches had no [[allow]] entry
