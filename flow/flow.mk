@@ -83,10 +83,12 @@ lane-picture:
 	$(call picture,$(LANE_RESULTS)/3_place.odb,$(FLOW_BUILD)/teq_lane/3_place,700)
 	cp $(FLOW_BUILD)/teq_lane/3_place.png runs/teq_lane_place.png
 
-# The routed lane as the flow's final report draws it
+# A routed level as the flow's final report draws it
+final_picture = convert $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/final_all.webp.png -resize $(2)x -colors 64 \
+	  -strip runs/$(1)_final.png
+
 lane-final-picture:
-	convert $(FLOW_BUILD)/teq_lane/reports/asap7/teq_lane/base/final_all.webp.png -resize 1000x -colors 64 \
-	  -strip runs/teq_lane_final.png
+	$(call final_picture,teq_lane,1000)
 
 # Top
 TOP_STUB = $(FLOW_BUILD)/osorno_teq/teq_lane_stub.v

@@ -131,8 +131,6 @@ from = ["u_mbist*fail*"]
 reason = "the fail vector is still from the moment done rises until the next run, and MBIST_RESULT shows it only with the synchronized done"
 
 # Scan
-# With scan_en held low every flop takes D, so nothing moves from scan_in into a lane's chain.
-# Shift mode times these paths against clk at 10 ns.
 [[crossing]]
 scheme = "other"
 from = ["scan_in*"]

@@ -64,7 +64,5 @@ top-endpoints:
 	$(ORFS_TOP_RUN) run RUN_SCRIPT=$(abspath flow/endpoints.tcl) RUN_LOG_NAME_STEM=endpoints_$(ENDPOINT_STAGE) \
 	  ENDPOINT_STAGE=$(ENDPOINT_STAGE)
 
-# The routed top as the flow's final report draws it
 top-final-picture:
-	convert $(FLOW_BUILD)/osorno_teq/reports/asap7/osorno_teq/base/final_all.webp.png -resize 1400x -colors 64 \
-	  -strip runs/osorno_teq_final.png
+	$(call final_picture,osorno_teq,1400)
