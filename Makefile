@@ -57,13 +57,15 @@ ci-formal:
 	$(call ci_stamp,ends)
 
 # Every level from a clean checkout to GDS, each signed off, then the
-# project's own checks on the final netlists
+# project's own checks on the final netlists. The flow runs at THREADS cores,
+# so that a run repeats exactly. The lane's sign-off runs beside the top's
+# flow, which reads only the lane's views; the top's sign-off waits for both,
+# since its levels check reads the lane's report.
+SIGNOFF_LANE_THREADS ?= 6
 signoff:
-	$(MAKE) lane-synth lane-place lane-final lane-views
+	$(MAKE) FLOW_CORES=$(THREADS) lane-synth lane-place lane-final lane-views
 	$(MAKE) lane-chains LANE_CHAIN_SOURCE=6_final
-	signoff run signoff/teq_lane.toml -j $(THREADS) --out $(BUILD)/signoff/teq_lane
-	$(MAKE) top-synth top-lane-views top-eco top-final
-	$(MAKE) top-chains TOP_CHAIN_SOURCE=6_final
+	$(MAKE) -j2 signoff-lane signoff-top-build
 	signoff run signoff/osorno_teq.toml -j $(THREADS) --out $(BUILD)/signoff/osorno_teq
 	$(MAKE) check-floorplan
 	$(MAKE) top-check-floorplan TOP_CHECK_SOURCE=6_final
@@ -71,6 +73,14 @@ signoff:
 	tclsh scripts/slvt_share.tcl $(BUILD)/osorno_teq/6_final.v
 	$(MAKE) verify VERIFY_STAGE=6_final
 	$(MAKE) views
+
+.PHONY: signoff-lane signoff-top-build
+signoff-lane:
+	signoff run signoff/teq_lane.toml -j $(SIGNOFF_LANE_THREADS) --out $(BUILD)/signoff/teq_lane
+
+signoff-top-build:
+	$(MAKE) -j1 FLOW_CORES=$(THREADS) top-synth top-lane-views top-eco top-final
+	$(MAKE) -j1 top-chains TOP_CHAIN_SOURCE=6_final
 
 clean:
 	rm -rf $(BUILD)/*
