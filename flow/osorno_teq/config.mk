@@ -57,6 +57,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/osorno_teq/floorplan.tcl
 # Cell density of the LLR port logic's region at the middle
 export MERGER_DENSITY = 0.3
 export PDN_TCL = $(FLOW_DIR)/osorno_teq/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/osorno_teq/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_KEEP_MODULES = teq_tap teq_reset_sync
 

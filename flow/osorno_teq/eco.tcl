@@ -25,6 +25,10 @@ proc extract_routed { tag } {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# The flow's stages bar the weak and delay cells; without this the ECO's
+# repair_design put an HB1xp67 on lane 3's scan_out route (392 ps of slew,
+# 161 ps), where ECO 2 then missed shift output setup by 97.8 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 extract_routed before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -34,6 +38,38 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# What each signal net connects, and where each cell stands, before the
+# edits: a net whose pins, or whose cells' masters or places, differ after
+# them loses its wires and is routed again. Every other wire stays as the
+# flow's detailed route left it.
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc inst_place { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  dict set place_before [$inst getName] [inst_place $inst]
+}
+
+# The global router follows the edits from here, and keeps the guides of
+# every net that they leave alone.
+global_route -start_incremental
 
 # Leaf balancing
 # The tree's leaves were balanced on placement estimates, which read some
@@ -142,28 +178,52 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Routing again from a new global route
-# An incremental detailed route kept the old wires around the new cells and
-# broke them by the hundred thousand, so every signal and clock wire is
-# rebuilt from a fresh global route, as in the flow's own route stage.
+# Routing again on the kept guides
+# The first two ECOs destroyed every wire and routed again from a new global
+# route, which moved paths by up to 80 ps of setup and 20 ps of hold, more
+# than the repair margins. Here the incremental global route gives new guides
+# only to the nets whose pins, or whose cells' masters or places, changed;
+# every other net keeps the guides that the flow's route followed. Every
+# wire is then routed again on those guides: a detailed route that kept the
+# untouched wires and routed only the touched nets through them reported
+# 448,000 violations half way through its first pass, and was stopped.
 puts "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added"
+set touched {}
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] }]
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![dict exists $place_before [$inst getName]]
+           || [dict get $place_before [$inst getName]] != [inst_place $inst] } {
+        set changed 1
+        break
+      }
+    }
+  }
+  if { $changed } {
+    lappend touched $net
+  }
+  if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "ECO: [llength $touched] of [llength [$block getNets]] nets touched and given new guides"
 global_connect
+set route_layers {}
+append_env_var route_layers ENABLE_RESISTANCE_AWARE -resistance_aware 0
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
+
+# The flow's own detailed route arguments and antenna rounds
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-set route_layers {}
-append_env_var route_layers ENABLE_RESISTANCE_AWARE -resistance_aware 0
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-
-# The flow's own detailed route arguments and antenna rounds
 set route_args $access_args
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -171,7 +231,21 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-detailed_route {*}$route_args
+# The router can stop on a pin that it finds no access to (DRT-1231). The
+# ECO then falls back to what the first two ECOs did: a new global route of
+# every net, and a detailed route of it.
+if { [catch { detailed_route {*}$route_args } message] } {
+  puts "ECO: the detailed route on the kept guides stopped ($message); every net is routed again from a new global route"
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_again.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
+  detailed_route {*}$route_args
+}
 for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } { incr round } {
   if { ![repair_antennas] } {
     break
