@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # edits: a net whose pins, or whose cells' masters or places, differ after
 # them loses its wires and is routed again. Every other wire stays as the
 # flow's detailed route left it.
-proc net_pins { net } {
+proc eco_net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -53,18 +53,18 @@ proc net_pins { net } {
   }
   return [lsort $pins]
 }
-proc inst_place { inst } {
+proc eco_inst_place { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
   if { ![$net isSpecial] } {
-    dict set pins_before [$net getName] [net_pins $net]
+    dict set pins_before [$net getName] [eco_net_pins $net]
   }
 }
 set place_before [dict create]
 foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [inst_place $inst]
+  dict set place_before [$inst getName] [eco_inst_place $inst]
 }
 
 # The global router follows the edits from here, and keeps the guides of
@@ -194,12 +194,12 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] }]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [eco_net_pins $net] }]
   if { !$changed } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { ![dict exists $place_before [$inst getName]]
-           || [dict get $place_before [$inst getName]] != [inst_place $inst] } {
+           || [dict get $place_before [$inst getName]] != [eco_inst_place $inst] } {
         set changed 1
         break
       }
