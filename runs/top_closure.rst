@@ -314,3 +314,81 @@ then takes 102 ps. The lane's Liberty view was written with the lane's own
 input driver (a BUFx4 at the pin), so the top's run charges the lane side of
 this path for a sharp edge. Flat timing on ECO 2's netlists is in
 ``signoff/pending`` (verify-sta).
+
+Third build: the causes behind ECO 2
+------------------------------------
+
+Reading ECO 2's sign-off reports again before a third build showed that its
+slowest paths run through cells that the flow bars. The shift output path
+from lane 3:
+
+::
+
+   1   31.3118    0.3916    0.1611    6.2988 v wire11564/Y (HB1xp67_ASAP7_75t_SL)
+   ...
+                                       -0.0978   slack (VIOLATED)
+
+and most of its 28 slew misses sit on the ECO's own repeaters
+(``wire11550`` to ``wire11567``, up to 671 ps). The ECO script never called
+``set_dont_use``, which every stage of the flow does, so its
+``repair_design`` (new in ECO 2) used the platform's barred weak and delay
+cells. ECO 1 had no ``repair_design``; it met shift and came within 1.7 ps
+of setup.
+
+A second test on the same database separates the route from the repairs.
+The ECO was changed to keep every net's guides but those of the nets that it
+touched (``global_route -start_incremental`` before the edits, ``-end_incremental``
+after), and to route every wire again on those guides:
+
+::
+
+   ECO: 247 cells added
+   ECO: 1017 of 26958 nets touched and given new guides
+   [INFO GRT-0009] rerouting 925 nets.
+   [INFO DRT-0199]   Number of violations = 8165.    (first pass; the flow's own route: 7970)
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -209.5
+   worst slack min -14.2
+
+ECO 2, with the same repairs on a new global route, read -201.0 ps and
+-14.2 ps. So the new route was not what undid the repairs, as the ECO 2
+section above supposed; the barred cells were. A variant that kept the
+untouched nets' wires and routed only the touched nets through them had
+448,433 violations half way through its first pass and was stopped, as in
+the first trial.
+
+The hold miss has another cause. On ECO 2's database, at FF in the flow's
+SDC:
+
+::
+
+   Startpoint: coef_addr[0] (input port clocked by clk)
+   Endpoint: u_coef_loader/capture_addr[0]$_DFF_P_
+                      309.8  309.8   clock network delay (propagated)
+                        0.0  309.8 v input external delay
+     ... six BUFx2 hold buffers ...
+                      398.1  398.1   clock network delay (propagated)
+                             -30.1   slack (VIOLATED)
+
+The capture registers' clock arrives 88 ps after the budget's reference
+register at FF, while the leaves were balanced at SS; the ECO's hold repair
+ended at +15.0 ps in its own view and the routed result is 45 ps worse. The
+repairs run on the routed SPEF, but the nets that the leaf balancing and the
+repairs themselves change have no parasitics there, and the timer takes
+wire-load models for them (``EST-0027`` in the ECO's log). That is where the
+ECO's view and the routed result part; it has not been tested yet.
+
+The one DRC marker's M7 piece is pdngen's. Probes of pdngen alone on the
+floorplan database: without the lanes' macro grid, without the M8 and M9
+straps or without the M7-M8 cuts the 32 nm piece stays; with the M7 pattern
+moved 0.2 um east it grows to 160 nm at 978.560 um, and moved 0.3 um west it
+is gone. A hook after pdngen (``flow/osorno_teq/post_pdn.tcl``) removes any
+M7 piece narrower than the strap width and the cuts on it; on the probe it
+removed the piece and its 60 cut arrays and left no cut at that x.
+
+Commits 998cb00 and f330928 carry these changes: ``set_dont_use`` in the ECO,
+the ECO on kept guides (with a fallback to a new global route if the router
+stops), the pdngen hook, and new names for the ECO's own procedures
+(``net_pins`` shadowed a procedure that the timer calls with two arguments,
+and the first kept-guides run stopped on it after writing its database).

@@ -1,4 +1,11 @@
 # Post-route ECO at the top: clock leaves and hold on extracted parasitics
+#
+# Two passes, each routed and extracted: the clock leaves first, then slew,
+# setup and hold on the wires that the first pass leaves. Nets that an edit
+# changes have no parasitics in the extraction that came before it, and the
+# timer takes wire-load models for them; in one pass, the coefficient port's
+# capture clock read 326 ps at FF to the repairs and 398 ps once routed, and
+# its hold, repaired to +15 ps, came out at -30 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
@@ -34,15 +41,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 
+# Cells and their masters before the ECO
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# What each signal net connects, and where each cell stands, before the
-# edits: a net whose pins, or whose cells' masters or places, differ after
-# them loses its wires and is routed again. Every other wire stays as the
-# flow's detailed route left it.
+# What each signal net connects, and where each cell stands. A net whose
+# pins, or whose cells' masters or places, differ after a pass's edits gets
+# new guides from the incremental global route; every other net keeps the
+# guides that the flow's route followed.
 proc eco_net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -56,21 +64,110 @@ proc eco_net_pins { net } {
 proc eco_inst_place { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set pins_before [$net getName] [eco_net_pins $net]
+proc eco_snapshot { } {
+  global block pins_before place_before masters_before
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set pins_before [$net getName] [eco_net_pins $net]
+    }
+  }
+  set place_before [dict create]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set place_before [$inst getName] [eco_inst_place $inst]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  # The global router follows the edits from here.
+  global_route -start_incremental
+}
+
+# Legalize only what a pass added or resized
+proc eco_legalize { } {
+  global block masters_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-set place_before [dict create]
-foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [eco_inst_place $inst]
+
+# The flow's own detailed route arguments
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set route_args $access_args
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_layers {}
+append_env_var route_layers ENABLE_RESISTANCE_AWARE -resistance_aware 0
+
+# Routing a pass again on the kept guides
+# Only the nets that the pass touched get new guides; every wire is then
+# routed again on the guides. The first two ECOs routed the whole top from a
+# new global route. A detailed route that kept the untouched wires and routed
+# only the touched nets through them reported 448,000 violations half way
+# through its first pass, and was stopped.
+proc eco_route { tag } {
+  global block pins_before place_before route_args route_layers access_args
+  set touched 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [eco_net_pins $net] }]
+    if { !$changed } {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![dict exists $place_before [$inst getName]]
+             || [dict get $place_before [$inst getName]] != [eco_inst_place $inst] } {
+          set changed 1
+          break
+        }
+      }
+    }
+    incr touched $changed
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO $tag: $touched of [llength [$block getNets]] nets touched and given new guides"
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$tag.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
+  set args [concat $route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1]]
+  # The router can stop on a pin that it finds no access to (DRT-1231). The
+  # pass then falls back to what the first two ECOs did: a new global route
+  # of every net, and a detailed route of it.
+  if { [catch { detailed_route {*}$args } message] } {
+    puts "ECO $tag: the detailed route on the kept guides stopped ($message); every net is routed again from a new global route"
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    pin_access {*}$access_args
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${tag}_again.rpt \
+      {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
+    detailed_route {*}$args
+  }
 }
 
-# The global router follows the edits from here, and keeps the guides of
-# every net that they leave alone.
-global_route -start_incremental
-
+# Pass 1: clock leaves
+eco_snapshot
 # Leaf balancing
 # The tree's leaves were balanced on placement estimates, which read some
 # long branches up to 100 ps late. Here each leaf, and each lane with its
@@ -151,106 +248,35 @@ foreach inst [$block getInsts] {
   incr sram_buffers
 }
 
-# Port budgets against the balanced tree, then slew, setup and hold on the
-# routed wires
-# The new route moves paths after these repairs, so setup and hold are
-# repaired here with wider margins than in the flow. In the second build it
-# moved hold by up to 20 ps and setup by up to 80 ps, more than the margins
-# cover.
+eco_legalize
+puts "ECO clock: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added"
+eco_route clock
+if { ![design_is_routed] } {
+  error "ECO left unrouted nets after its clock pass"
+}
+extract_routed clock
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -digits 1
+
+# Pass 2: port budgets against the balanced tree, then slew, setup and hold
+# on the wires of the first pass. The new nets here are the repairs' own,
+# short buffer-to-pin nets, so the margins are kept for what the second
+# route moves.
+eco_snapshot
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-
-# Legalize only what the ECO added or resized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Routing again on the kept guides
-# The first two ECOs destroyed every wire and routed again from a new global
-# route, which moved paths by up to 80 ps of setup and 20 ps of hold, more
-# than the repair margins. Here the incremental global route gives new guides
-# only to the nets whose pins, or whose cells' masters or places, changed;
-# every other net keeps the guides that the flow's route followed. Every
-# wire is then routed again on those guides: a detailed route that kept the
-# untouched wires and routed only the touched nets through them reported
-# 448,000 violations half way through its first pass, and was stopped.
+eco_legalize
 puts "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added"
-set touched {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [eco_net_pins $net] }]
-  if { !$changed } {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { ![dict exists $place_before [$inst getName]]
-           || [dict get $place_before [$inst getName]] != [eco_inst_place $inst] } {
-        set changed 1
-        break
-      }
-    }
-  }
-  if { $changed } {
-    lappend touched $net
-  }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [llength $touched] of [llength [$block getNets]] nets touched and given new guides"
-global_connect
-set route_layers {}
-append_env_var route_layers ENABLE_RESISTANCE_AWARE -resistance_aware 0
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-
-# The flow's own detailed route arguments and antenna rounds
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set route_args $access_args
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-# The router can stop on a pin that it finds no access to (DRT-1231). The
-# ECO then falls back to what the first two ECOs did: a new global route of
-# every net, and a detailed route of it.
-if { [catch { detailed_route {*}$route_args } message] } {
-  puts "ECO: the detailed route on the kept guides stopped ($message); every net is routed again from a new global route"
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  pin_access {*}$access_args
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_again.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-  detailed_route {*}$route_args
-}
+eco_route data
 for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } { incr round } {
   if { ![repair_antennas] } {
     break
   }
-  detailed_route {*}$route_args
+  detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
