@@ -60,23 +60,34 @@ ci-formal:
 # project's own checks on the final netlists. The flow runs at THREADS cores,
 # so that a run repeats exactly. The lane's sign-off runs beside the top's
 # flow, which reads only the lane's views; the top's sign-off waits for both,
-# since its levels check reads the lane's report.
+# since its levels check reads the lane's report. A sign-off verdict other
+# than PASS does not stop the checks and views after it: each level's exit
+# status is kept beside its report, and the target fails at the end if
+# either was not 0.
 SIGNOFF_LANE_THREADS ?= 6
+SIGNOFF_STATUS = $(BUILD)/signoff/$(1).status
 signoff:
 	$(MAKE) FLOW_CORES=$(THREADS) lane-synth lane-place lane-final lane-views
 	$(MAKE) lane-chains LANE_CHAIN_SOURCE=6_final
 	$(MAKE) -j2 signoff-lane signoff-top-build
-	signoff run signoff/osorno_teq.toml -j $(THREADS) --out $(BUILD)/signoff/osorno_teq
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/osorno_teq.toml -j $(THREADS) --out $(BUILD)/signoff/osorno_teq; \
+	  echo $$? > $(call SIGNOFF_STATUS,osorno_teq)
 	$(MAKE) check-floorplan
 	$(MAKE) top-check-floorplan TOP_CHECK_SOURCE=6_final
 	tclsh scripts/slvt_share.tcl $(BUILD)/teq_lane/6_final.v
 	tclsh scripts/slvt_share.tcl $(BUILD)/osorno_teq/6_final.v
 	$(MAKE) verify VERIFY_STAGE=6_final
 	$(MAKE) views
+	@for level in teq_lane osorno_teq; do \
+	  echo "$$level: signoff run exited $$(cat $(BUILD)/signoff/$$level.status)"; done
+	@test "$$(cat $(call SIGNOFF_STATUS,teq_lane))" = 0 && test "$$(cat $(call SIGNOFF_STATUS,osorno_teq))" = 0
 
 .PHONY: signoff-lane signoff-top-build
 signoff-lane:
-	signoff run signoff/teq_lane.toml -j $(SIGNOFF_LANE_THREADS) --out $(BUILD)/signoff/teq_lane
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/teq_lane.toml -j $(SIGNOFF_LANE_THREADS) --out $(BUILD)/signoff/teq_lane; \
+	  echo $$? > $(call SIGNOFF_STATUS,teq_lane)
 
 signoff-top-build:
 	$(MAKE) -j1 FLOW_CORES=$(THREADS) top-synth top-lane-views top-eco top-final
