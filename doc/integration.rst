@@ -145,10 +145,13 @@ for by the chip.
 =======================  =============  ================  ==========================
 figure                   share          measured          run
 =======================  =============  ================  ==========================
-lane static drop         0.8%           0.36%             lane sign-off, rebuilt lane
-top static drop          1.6%           1.48% VDD, 1.40%  top sign-off, second build
-                                        VSS               (ECO 1 and ECO 2)
-lane power, pass 2, TT   none set       49.9 mW           lane sign-off, rebuilt lane
+lane static drop         0.8%           0.36%             lane sign-off, release run
+top static drop          1.6%           1.48% VDD, 1.40%  top sign-off, release run
+                                        VSS               (the same in ECO 1 and ECO 2)
+lane power, pass 2, TT   none set       49.9 mW           lane sign-off, release run
+top power, pass 2, TT    none set       218.9 mW, of      top sign-off, release run
+                                        it 206.1 mW in
+                                        lanes and SRAMs
 =======================  =============  ================  ==========================
 
 Power comes from sign-off's power check at TT, with the activity of the

@@ -36,6 +36,11 @@ top_closure, B         osorno_teq  grt        -107.6    -1,331.9    +9.8       0
 top_closure, C         osorno_teq  grt        -8.7      -126.1      +10.0      0         not run    n/a
 top_closure, ECO 1     osorno_teq  sign-off   -1.7      -1.7        -12.7      0         19,698     3,371 cells only
 top_closure, ECO 2     osorno_teq  sign-off   -97.8     see record  -20.8      0         1          3,391 cells only
+ECO, wires kept        osorno_teq  ECO        n/a       n/a         n/a        n/a       448,433    stopped
+ECO, guides kept       osorno_teq  ECO        -209.5    n/a         -14.2      0         0          n/a
+ECO, two passes        osorno_teq  sign-off   +13.5     0           +11.3      0         not run    n/a
+release, f330928       teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
+release, f330928       osorno_teq  sign-off   -9.8      see record  -25.1      0         0          3,388 cells only
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -51,5 +56,13 @@ The top rows from ``top_route.rst`` are at the slow corner in the flow's own
 SDC, where scan ports are timed at the core period with a multicycle, and
 the sign-off row gives the worst of its modes (output setup in shift, hold in
 func at SS) and the one routing marker left between the coefficient SRAMs.
-RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
+The three ECO rows (``top_closure.rst``, section Third build) ran in a
+scratch work area on the second build's routed database: the first was
+stopped half way through its router's first pass, the second gives the
+ECO's own extraction in the flow's SDC, and the third sign-off's timing
+checks only (slack, clocks, electrical, routing), with 55 pins over the slew
+limit. The release rows come from one ``make signoff`` from a clean
+checkout of commit f330928 (``top_closure.rst``, section Clean checkout at
+f330928); the top's worst setup is in func at SS, its hold at FF, and its
+shift output misses by 3.8 ps. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
 ``mutants.rst``.

@@ -392,3 +392,164 @@ the ECO on kept guides (with a fallback to a new global route if the router
 stops), the pdngen hook, and new names for the ECO's own procedures
 (``net_pins`` shadowed a procedure that the timer calls with two arguments,
 and the first kept-guides run stopped on it after writing its database).
+
+Two passes
+~~~~~~~~~~
+
+The ECO then became two routed passes (commit 595dd90): the clock leaves and
+the SRAM clock buffers first, routed on the kept guides and extracted; then
+``repair_design`` and setup and hold repair on those wires, routed again on
+the kept guides. On the second build's routed database, at five threads:
+
+::
+
+   ECO clock: 41 of 26478 nets touched and given new guides
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -75.6
+   worst slack min -9.7
+   [INFO RSZ-0038] Inserted 35 buffers in 40 nets.
+   [INFO RSZ-0032] Inserted 620 hold buffers.
+   ECO data: 1322 of 27133 nets touched and given new guides
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -72.3
+   worst slack min 12.2
+
+The setup figure is ``scan_out`` in the flow's SDC, whose six-cycle budget is
+110 ps tighter than sign-off's shift mode. Sign-off's timing checks on the
+finished database (``--only corners,parasitics,slack,clocks,electrical,routing``):
+
+======================  ====================================  ====================================
+check                   ECO 2                                 two passes (scratch)
+======================  ====================================  ====================================
+setup, func SS          -83.9 ps (8 endpoints)                +13.5 ps
+setup, shift SS         -97.8 ps (lane 3's ``scan_out``)      +32.3 ps
+hold, FF                -20.8 ps (28 endpoints)               +11.3 ps (shift), +12.3 ps (func)
+port skew               32.4 ps                               32.3 ps (FF), at most 44.45
+clock slew, TT          43.0 ps                               41.9 ps
+routing                 passes                                passes, 0 router violations
+electrical              28 pins over slew, 5 over             55 pins over slew at SS, worst
+                        capacitance                           353.1 ps (at most 320 ps)
+======================  ====================================  ====================================
+
+slack failed only on its row in ``signoff/pending``, under which nothing
+failed. The slew misses are two kinds: 53 pins in the demap SRAM's wrapper,
+up to 352.8 ps, where the worst reads on a 145-load net driven by
+``place4782`` (a BUFx10 from placement), and two BUFx2 repeaters that the second pass's ``repair_design`` put on the
+``scan_out`` return (``wire11569``, ``wire11570``), at 350 ps once routed.
+Both come from nets that an edit changed, which the timer still took with
+wire-load models. The next change is to put placement estimates under the
+extraction, so that a changed net is estimated from its placement, and to
+run ``repair_design`` again after the hold repair. A run of it on the clean
+checkout's routed database (below) was too slow beside the sign-off runs to
+end within the session and was stopped in its first pass; the change is
+not in the flow.
+
+Clean checkout at f330928
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` on a fresh clone of commit f330928 (the ECO in one
+pass, on kept guides, with the dont-use cells barred; the pdngen hook),
+started at 19:46 with an empty build folder. Two earlier starts, at 3afa45c
+and 998cb00, were stopped within 45 minutes, the first to take in the ECO's
+fixes and the second when the kept-guides run showed the ECO's procedure name
+clash; neither reached the top.
+
+The lane repeated its rebuild exactly: SIGNOFF PASS with setup +11.1 ps,
+hold +12.1 ps, 49.94 mW, die 24,390 um2; ``lock`` reads not applicable in a
+clone outside the project's folder. ``signoff run --release`` on the lane
+passed as well.
+
+The top's placement, tree and route repeated run C exactly (the ECO read the
+same -35.9 ps and -21.3 ps, padded 11 leaves and removed 246 pads). The
+one-pass ECO:
+
+::
+
+   [INFO RSZ-0038] Inserted 30 buffers in 34 nets.
+   [INFO RSZ-0032] Inserted 595 hold buffers.
+   ECO: 392 cells added
+   ECO: 1266 of 27103 nets touched and given new guides
+   [INFO DRT-0199]   Number of violations = 8319.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -106.1
+   worst slack min -17.3
+
+Sign-off on it, against ECO 2:
+
+======================  ====================================  ====================================
+check                   ECO 2                                 clean checkout, one pass
+======================  ====================================  ====================================
+setup, func SS          -83.9 ps (8 endpoints)                -9.8 ps (6 endpoints), ``llr_ready``
+                                                              to the LLR merger
+setup, shift SS         -97.8 ps                              -3.8 ps (1 endpoint, ``scan_out[59]``)
+hold, FF                -20.8 ps (28 endpoints)               -25.1 ps (54 endpoints), the
+                                                              coefficient port
+hold, TT                -0.1 ps (1 endpoint)                  -2.2 ps (3 endpoints), scan inputs
+                                                              in the demap SRAM's wrapper
+electrical              28 pins over slew, worst 695.8 ps;    2 pins over slew, worst 357.6 ps
+                        5 over capacitance                    (``place5685/A``), none over
+                                                              capacitance
+clocks, routing, lvs,   pass                                  pass
+ir, rtl
+======================  ====================================  ====================================
+
+With the barred cells gone, the slew misses fell from 28 pins to 2 and the
+shift output from -97.8 ps to -3.8 ps. Both remaining slew pins are fed by
+BUFx2 repeaters that the ECO's ``repair_design`` added (``wire11564``,
+``wire11567``), chosen while their nets had wire-load models only. The one
+DRC marker is gone with the M7 piece: drc failed only on its row in
+``signoff/pending``, which is removed, and LVS, routing, the static drop
+(1.48% VDD, 1.40% VSS), port skew (34.1 ps) and clock slew (43.6 ps) pass.
+The verdict line:
+
+::
+
+   SIGNOFF FAIL osorno_teq (not signed off): 25 passed; failed: drc; open: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The hold miss at the coefficient port is the one-pass mechanism read above: the two-pass ECO on the second
+build's routed database, which reads the same as this run's before the ECO,
+gives +11.3 ps.
+
+The recipe stopped there, since ``signoff run`` exits 1 on a failing verdict,
+before the floorplan checks, the SLVT share, ``make verify`` and
+``make views``. Those ran next in the same clone, by hand, with the
+recipe's own commands in its order (commit a826725 makes the recipe go on
+after a failing verdict and fail at its end):
+
+::
+
+   check_floorplan: PASS
+   Top floorplan: 4 lanes with channels of 10 to 12 um, 2 SRAMs west of them, pins on their edges
+   build/teq_lane/6_final.v: SLVT 15971 of 64317 cells (24.8%), LVT 11663, RVT 36683, SRAM 0; at most 32%
+   build/osorno_teq/6_final.v: SLVT 4094 of 26152 cells (15.7%), LVT 6760, RVT 15298, SRAM 0; at most 32%
+   RESET-X PASS: every control output is 0 or 1          (RTL, then the final netlists)
+   SCAN PASS: 16 chains, 1010 shift cycles                (lane)
+   SCAN PASS: 72 chains, 1016 shift cycles                (top)
+   BIST PASS: fail vector 0000 within 2654 clk cycles
+   BIST PASS: fail vector 0100 within 2654 clk cycles     (lane 2's statistics SRAM faulty)
+   slow func: setup WNS -6.2 ps, TNS -16.5 ps, hold WNS 10.4 ps, TNS 0.0 ps
+   fast func: setup WNS 201.2 ps, TNS 0.0 ps, hold WNS -31.4 ps, TNS -550.8 ps
+     u_lane1 hold through the lane edge: -5.9 ps to g_seg_slice[1].u_seg_slice/bus_room$_SDFF_PN0_/D
+   FLAT-STA FAIL: fast func, setup 201.2 ps, hold -31.4 ps
+
+Flat timing misses where the top's own run does (-9.8 ps and -25.1 ps
+there), with one path more: lane 1's ``bus_room`` return at FF, -5.9 ps
+flat, which the top's run does not list. Why the lane's view and the flat
+netlists part on that path has not been read.
+
+``make views`` then built every hand-off view and file of both levels from
+the release run's databases, and each of the eight SDCs read back alone with
+the figures it was written with (``SDC-READBACK PASS``).
+
+``signoff run --release`` on the same build folder (``-j 6``, beside
+``make verify`` and ``make views``): the lane passes; the top reads
+
+::
+
+   SIGNOFF FAIL osorno_teq (not signed off): 25 passed; failed: drc, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+where a release treats the open rows as failures and drc fails only on its
+stale row. Its DRC deck ran on 278 of the die's 1,386 windows, as in every
+top run.
+

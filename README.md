@@ -12,21 +12,69 @@ controller and an IEEE 1149.1 TAP.
 
 ## Status
 
-**Not signed off.** The lane, `teq_lane`, passes a whole `signoff` run in all
-four modes (SIGNOFF PASS), rebuilt from a clean build folder on the frozen RTL
-with the same figures as before. The top, `osorno_teq`, has had its second
-build, whose two post-route ECOs each went through a whole sign-off run
-(records in `runs/top_closure.rst`). Neither passes. ECO 2 closes the rtl
-check, the static drop, port skew, clock slew, routing and LVS; setup and hold
-misses of up to 98 ps, slew misses on 28 pins and one DRC marker remain.
-Every miss stands in `signoff/pending` with its figure. No release has been
-made.
+**Not signed off.** Release 1.0 is commit f330928, built by one
+`make signoff` from a clean checkout with an empty build folder (eight
+threads, 3 h 14 min to the top's verdict, then the recipe's remaining checks and views by
+hand with the same commands, because the recipe stopped at the top's failing
+verdict; commit a826725 fixes that). The lane, `teq_lane`, gives SIGNOFF
+PASS in all four modes, and `signoff run --release` passes on it. The top,
+`osorno_teq`, gives SIGNOFF FAIL: drc failed only on its stale row in
+`signoff/pending` (its one marker is gone, and the row is removed), and
+slack, electrical and the record are open:
 
-The lane's figures come from its rebuild at commit 0ec5f8e (flow unchanged
-since f6b2b69), the top's from the second build: the tree and global route of
-commit 0d298fe, ECO 1 with the ECO script as it stood between 0d298fe and
-795592a (before the write-order fix), and ECO 2 of commit 795592a, which is
-what `make signoff` now builds. Bench figures come from the sign-off runs.
+- setup -9.8 ps at SS (6 endpoints, `llr_ready` into the LLR merger), shift
+  output -3.8 ps (lane 3's `scan_out`), hold -25.1 ps at FF (54 endpoints at
+  the coefficient port) and -2.2 ps at TT (3 endpoints);
+- 2 pins over the slew limit, worst 357.6 ps against 320 ps.
+
+Every other check passes at the top, among them routing, DRC, LVS, the
+static drop, port skew, clock slew, the rtl equivalence and the bench. Each
+miss stands in `signoff/pending` with its figure and cause.
+
+After the release, commit 595dd90 makes the top's post-route ECO two routed
+passes (clock leaves first, then the repairs on the wires of the first
+pass). On the second build's routed database, which reads the same as the
+release run's before the ECO, sign-off's timing checks then pass in every
+mode and corner (setup +13.5 ps, hold +11.3 ps), with 55 pins over the slew
+limit (worst 353.1 ps). That ran in a scratch work area, stage by stage; it
+has not been run from a clean checkout, and no whole sign-off run has read
+it (records in `runs/top_closure.rst`, section Third build).
+
+Figures below come from the release run unless a row names another; bench
+figures come from the sign-off runs.
+
+## Release 1.0
+
+Commit f330928, built and checked by one `make signoff` from a clean
+checkout (the run above). What it delivers and what it does not:
+
+- `teq_lane`: SIGNOFF PASS, and `signoff run --release` PASS. Signed off.
+- `osorno_teq`: not signed off. `signoff run --release` on it gives
+  SIGNOFF FAIL (25 passed; failed: drc on its stale pending row, slack,
+  electrical and record, since a release allows nothing open). Open, each
+  with its best figure:
+  - top setup: -9.8 ps at SS in func, capture and bist, 6 endpoints
+    (`llr_ready` into the LLR merger); the two-pass ECO after the release
+    gives +13.5 ps in a scratch build;
+  - top shift output setup: -3.8 ps (lane 3's `scan_out[59]`); two-pass:
+    +32.3 ps;
+  - top hold: -25.1 ps at FF (54 endpoints at the coefficient port) and
+    -2.2 ps at TT; two-pass: +11.3 ps;
+  - top slew: 2 pins over 320 ps at SS, worst 357.6 ps; two-pass: 55 pins,
+    worst 353.1 ps;
+  - flat timing of both levels (`make verify-sta`): setup -6.2 ps at SS,
+    hold -31.4 ps at FF, the top's own misses, and -5.9 ps at FF on lane 1's
+    `bus_room` return, which the top's own run does not show;
+  - the top's row in `runs/signoff.csv`, written once the top passes.
+- Closed at the top in this release: DRC (the M7 piece behind the second
+  build's one marker is gone), LVS, routing, the static drop (1.48% and
+  1.40% against 1.6%), port skew (34.1 ps), clock slew (43.6 ps), the rtl
+  equivalence, bench, coverage and mutants.
+- Built from the release run's databases by `make views` (in the same
+  clone): for each level its GDS, LEF, final netlist, Liberty and SPEF at SS,
+  TT and FF, an SDC for each of func, shift, capture and bist (all eight read
+  back alone with the same figures), the pin order and the scan chain lists,
+  and the top's BIST and TAP sequence. They are generated, not committed.
 
 ## Targets
 
@@ -34,33 +82,33 @@ what `make signoff` now builds. Bench figures come from the sign-off runs.
 |---|---|---|---|
 | throughput, steady state | 1,700 cycles a frame | 1,700 (`bench_frame_cycles`) | bench, test=workload |
 | a-priori path, statistics read to scaled estimate | 11 cycles | 9 cycles | RTL latencies, `teq_lane_pkg` |
-| memory BIST, March C- on 14 SRAMs | 20,000 cycles, failing SRAM named | 2,654 cycles on the final netlists, fail vector 0000 clean and 0100 with lane 2's statistics SRAM faulty; 3,105 through the TAP on the RTL | `make verify-bist` (ECO 2), bench tap_bist |
-| lane setup and hold, SS, TT, FF, every mode | 0 ps | setup +11.1 ps (shift SS), hold +12.1 ps | lane sign-off, runs/lane_rebuild |
-| top setup, every mode | 0 ps | ECO 1: -1.7 ps at one endpoint (func SS, distributor), shift +26.7 ps; ECO 2: -83.9 ps (8 endpoints, distributor), -97.8 ps output setup in shift (lane 3's scan_out) | runs/top_closure |
-| top hold | 0 ps | ECO 1: -12.7 ps at FF (19 endpoints, coefficient port); ECO 2: -20.8 ps at FF (28 endpoints), -0.1 ps at TT | runs/top_closure |
-| top port skew | 44.5 ps | 32.4 ps (ECO 2), 25.9 ps (ECO 1) | runs/top_closure |
-| top clock slew at TT | 60 ps | 43.0 ps (ECO 2); 66.0 ps at 4 flops beside the demap SRAM in ECO 1 | runs/top_closure |
-| top slew and capacitance | Liberty and SDC limits | ECO 1: 85 pins over 320 ps at SS, worst 405 ps; ECO 2: 28 pins, worst 696 ps, 5 pins over capacitance | runs/top_closure |
-| flat timing, both levels with parasitics | 0 ps | ECO 1, SS: setup -32.0 ps (into lane 3 through its ready input), hold +8.6 ps; FF: setup +200.0 ps, hold -6.4 ps | `make verify-sta` |
+| memory BIST, March C- on 14 SRAMs | 20,000 cycles, failing SRAM named | 2,654 cycles on the final netlists, fail vector 0000 clean and 0100 with lane 2's statistics SRAM faulty; 3,105 through the TAP on the RTL | `make verify-bist` (release run), bench tap_bist |
+| lane setup and hold, SS, TT, FF, every mode | 0 ps | setup +11.1 ps (shift SS), hold +12.1 ps | release run, lane sign-off |
+| top setup, every mode | 0 ps | -9.8 ps (func SS, 6 endpoints, `llr_ready` into the LLR merger), shift output -3.8 ps (1 endpoint); two-pass ECO: +13.5 ps, shift +32.3 ps | release run; two-pass: scratch, runs/top_closure |
+| top hold | 0 ps | -25.1 ps at FF (54 endpoints, coefficient port), -2.2 ps at TT (3 endpoints); two-pass ECO: +11.3 ps | release run; two-pass: scratch, runs/top_closure |
+| top port skew | 44.5 ps | 34.1 ps | release run |
+| top clock slew at TT | 60 ps | 43.6 ps | release run |
+| top slew and capacitance | Liberty and SDC limits | 2 pins over 320 ps at SS, worst 357.6 ps, none over capacitance; two-pass ECO: 55 pins, worst 353.1 ps | release run; two-pass: scratch |
+| flat timing, both levels with parasitics | 0 ps | SS: setup -6.2 ps, hold +10.4 ps; FF: setup +201.2 ps, hold -31.4 ps | `make verify-sta`, release run |
 | lane static IR drop at pass-2 power | 0.8% (its share) | 0.36% (49.9 mW) | lane sign-off |
-| top static IR drop | 1.6% (its share) | 1.48% VDD, 1.40% VSS (ECO 1) | runs/top_closure |
+| top static IR drop | 1.6% (its share) | 1.48% VDD, 1.40% VSS | release run |
 | lane size, `FF_TAPS` = 4 | 54,000 cells planned (corrected from 27,000, review row C2) | 54,071 logic cells, 57,665 synthesized, 64,317 placed | runs/lane_rebuild |
 | lane outline and utilization | 2:1 at 53% | 220.86 x 110.43 um (die_area goal 24,000 to 24,400 um2: 24,390), 55.5% routed | lane sign-off |
-| top size, own logic | about 12,000 cells planned; sign-off's bar 36,000 | 17,141 logic cells, 18,491 synthesized; 233,425 over both levels | runs/top_closure |
-| power, pass 2 at TT | none set | lane 49.9 mW, top 218.8 mW (ECO 1) | lane sign-off, runs/top_closure |
+| top size, own logic | about 12,000 cells planned; sign-off's bar 36,000 | 17,141 logic cells, 18,491 synthesized; 233,425 over both levels | release run |
+| power, pass 2 at TT | none set | lane 49.9 mW, top 218.9 mW | release run |
 | lane pins | long edge facing the spine, spine order | all on the south edge in order | `make check-floorplan` |
 | lane routing layers | M1 to M6 | M1 to M6, no router marker, DRC and LVS pass | lane sign-off |
 | top outline and channels | wide rectangle, channels at most 12 um | 980.64 x 136.62 um, channels 10.15 to 10.26 um | `make top-check-floorplan` |
 | top pins | wide ports south in bus order, ring and TAP west | as required; `rst_n` west of the middle (review row C3) | `make top-check-floorplan` |
-| top routing and DRC | M1 to M7, no violation | ECO 2: no router marker, LVS clean, one DRC marker (a V7 enclosure where the M7 straps end at the east edge); ECO 1 had about 19,700 from the ECO's write order | runs/top_closure |
-| SLVT share | at most 32% a level | lane 24.8%, top 15.8% of their routed cells | `scripts/slvt_share.tcl` |
+| top routing and DRC | M1 to M7, no violation | no router marker, DRC (258 rules, on the 278 of 1,386 windows that the deck drew) and LVS pass; the M7 piece behind ECO 2's one marker is removed by the grid's hook | release run |
+| SLVT share | at most 32% a level | lane 24.8%, top 15.7% of their routed cells | `scripts/slvt_share.tcl`, release run |
 | scan chains, lane | 16, within 5% | 16 of 474 flops, lockup latch at each end; shift passes on the final netlists | `make verify-scan` |
-| scan chains, top | 8, within 5% | 8 of 475 to 476 flops, 2 lockup latches; all 72 chains shift on the final netlists | `make verify-scan` (ECO 2) |
-| four-state reset | no control output unknown | passes on the RTL and the final netlists | `make verify-reset-rtl verify-reset` (ECO 2) |
+| scan chains, top | 8, within 5% | 8 of 475 to 476 flops, 2 lockup latches; all 72 chains shift on the final netlists | `make verify-scan` (release run) |
+| four-state reset | no control output unknown | passes on the RTL and the final netlists | `make verify-reset-rtl verify-reset` (release run) |
 | coverage | 90% lines and branches | 98.4% lines, 98.1% branches (top); 97.8% and 97.7% (lane) | sign-off coverage |
 | mutants | sign-off's bars | pass at both levels; the top's three survivors proved equal to the RTL by SBY | sign-off mutants, `make formal-mutants` |
 | bump pitch | 50 um checkerboard | 20 x 3 bumps at 50 um, checked by `scripts/bumps.tcl` | `make top-bumps` |
-| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL | lane sign-off, runs/top_closure |
+| sign-off | SIGNOFF PASS at both levels | lane PASS, and `--release` passes; top FAIL (slack, electrical and record open) | release run |
 
 The planned lane size of 27,000 cells was an estimate that the first
 synthesis corrected: every tap count from 4 to 7 gave 56,000 to 61,000 cells,
@@ -79,30 +127,22 @@ or a failing test.
 
 ## Open work
 
-- Top timing after the post-route ECO. The ECO rebuilds every wire from a new
-  global route, which moves paths by more than its repair margins. ECO 1
-  came within 1.7 ps of setup and 12.7 ps of hold, ECO 2 ended 84 ps and
-  21 ps short. An ECO that keeps the untouched wires is the next step.
-- Shift output from lanes 2 and 3: the lanes launch `scan_out` on a falling
-  edge, which leaves 1 ns to the west edge, and the router keeps part of that
-  route on M2. ECO 1 met it by 26.7 ps, ECO 2 missed it by 97.8 ps. A
-  register at the west end of the spine on each lane's `scan_out` would take
-  it off the half cycle (an RTL change, not made).
-- Slew: data nets that the ECO's new route leaves long (28 to 85 pins, up to
-  696 ps). Clock slew passes since ECO 2 gives each coefficient SRAM a clock
-  buffer of its own.
-- Layout: one V7 enclosure marker where the new M7 straps end at the east
-  edge (`flow/osorno_teq/pdn.tcl`); routing and LVS pass.
-- Flat timing on ECO 2: setup -83.9 ps at SS and hold -11.1 ps at FF, the
-  same paths as the top's own run. On ECO 1 the two differed on one path, the
-  slice's ready into lane 3 (-32.0 ps flat, met in the top's run), because the
-  slice drove the lane pin at 114 ps of slew and the lane's view was written
-  for a sharp edge; on ECO 2 that path reads +10.2 ps flat.
-- `make signoff` from a clean checkout has not been run on this flow yet;
-  the figures above come from the stage-by-stage runs in `runs/`.
-- Release 1.0 waits for a design that passes. `make views` builds every
-  hand-off view and file from ECO 2's databases, and each SDC reads back
-  alone.
+- Top slack and slew. The release's ECO repairs in one pass, and the nets
+  that its clock leaf balancing changes are timed with wire-load models
+  there: the coefficient port's capture clock read 326 ps at FF to the
+  repairs and 398 ps once routed, hence the hold miss. The two-pass ECO
+  (commit 595dd90) closes the timing on the same routed design, but leaves
+  slew on nets that its own edits changed (a 145-load net in the demap
+  SRAM's wrapper, BUFx2 repeaters on the `scan_out` return). Placement
+  estimates under the ECO's extraction and a second `repair_design` after
+  hold repair are the next change; a run of it was stopped unfinished and
+  the change is not in the flow.
+- A `make signoff` from a clean checkout on the two-pass ECO, a whole
+  sign-off run on it, and a `--record` row for the top once it passes.
+- Flat timing on the release's netlists: its misses are the top's own
+  but one, lane 1's `bus_room` return at FF (-5.9 ps flat), where the lane's
+  view and the flat netlists part and the cause is not yet read
+  (`signoff/pending`, verify-sta).
 
 Each item stands in `signoff/pending` with its figure.
 
@@ -117,8 +157,10 @@ make signoff                            # every level from a clean checkout to G
 make views                              # hand-off views and files of both levels from their final databases, into build/views
 ```
 
-`make signoff` takes about five hours on eight threads and runs outside CI.
-Its failures stay listed in `signoff/pending` until fixed.
+`make signoff` took 3 h 14 min on eight threads to the top's sign-off verdict in the
+release run, and runs outside CI. It goes on to the checks and views whatever the
+verdicts, and fails at its end unless both levels pass. Its failures stay listed in
+`signoff/pending` until fixed.
 
 Tools needed:
 
