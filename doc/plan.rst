@@ -548,9 +548,13 @@ this 980 x 137 um strip poorly:
    its insertion, arrives with the latest leaf. Each chain is timed once it
    exists and padded from below, so no leaf passes the target.
 3. After detailed routing, an ECO measures the same arrivals on extracted
-   wires, adds or removes pads, repairs setup and hold, and routes again. The
+   wires, adds or removes pads, and routes again; only then, on the wires of
+   that route, does it repair slew, setup and hold, and route once more. Both
+   routes keep the guides of every net that the edits leave alone. The
    placement estimate reads long clock wires up to 100 ps late, which is more
-   than the skew that the port budgets allow (5% of the period, 44.5 ps).
+   than the skew that the port budgets allow (5% of the period, 44.5 ps), and
+   repairs made before the padded leaves are routed misjudge them: in one
+   pass the coefficient port's capture clock read 72 ps early at FF.
 
 Resets
 ------
