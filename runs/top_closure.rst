@@ -440,8 +440,8 @@ Both come from nets that an edit changed, which the timer still took with
 wire-load models. The next change is to put placement estimates under the
 extraction, so that a changed net is estimated from its placement, and to
 run ``repair_design`` again after the hold repair. A run of it on the clean
-checkout's routed database (below) was too slow beside the sign-off runs to
-end within the session and was stopped in its first pass; the change is
+checkout's routed database (below) ran too slowly beside the sign-off runs
+and was stopped in its first pass; the change is
 not in the flow.
 
 Clean checkout at f330928
