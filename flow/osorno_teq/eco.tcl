@@ -47,39 +47,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# What each signal net connects, and where each cell stands. A net whose
-# pins, or whose cells' masters or places, differ after a pass's edits gets
-# new guides from the incremental global route; every other net keeps the
-# guides that the flow's route followed.
-proc eco_net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc eco_inst_place { inst } {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Masters before a pass's edits, for its legalization
 proc eco_snapshot { } {
-  global block pins_before place_before masters_before
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] } {
-      dict set pins_before [$net getName] [eco_net_pins $net]
-    }
-  }
-  set place_before [dict create]
+  global block masters_before
   set masters_before [dict create]
   foreach inst [$block getInsts] {
-    dict set place_before [$inst getName] [eco_inst_place $inst]
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  # The global router follows the edits from here.
+  # The global router follows the edits from here: the nets that they change
+  # get new guides at -end_incremental (GRT-0009 counts them), and every other
+  # net keeps the guides that the last route followed.
   global_route -start_incremental
+}
+
+proc eco_destroy_wires { } {
+  global block
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 # Legalize only what a pass added or resized
@@ -121,48 +108,22 @@ append_env_var route_layers ENABLE_RESISTANCE_AWARE -resistance_aware 0
 # only the touched nets through them reported 448,000 violations half way
 # through its first pass, and was stopped.
 proc eco_route { tag } {
-  global block pins_before place_before route_args route_layers access_args
-  set touched 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set name [$net getName]
-    set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [eco_net_pins $net] }]
-    if { !$changed } {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if { ![dict exists $place_before [$inst getName]]
-             || [dict get $place_before [$inst getName]] != [eco_inst_place $inst] } {
-          set changed 1
-          break
-        }
-      }
-    }
-    incr touched $changed
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO $tag: $touched of [llength [$block getNets]] nets touched and given new guides"
+  global route_args route_layers access_args
+  eco_destroy_wires
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$tag.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-  set args [concat $route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1]]
+  set drt_args [concat $route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1]]
   # The router can stop on a pin that it finds no access to (DRT-1231). The
   # pass then falls back to what the first two ECOs did: a new global route
   # of every net, and a detailed route of it.
-  if { [catch { detailed_route {*}$args } message] } {
+  if { [catch { detailed_route {*}$drt_args } message] } {
     puts "ECO $tag: the detailed route on the kept guides stopped ($message); every net is routed again from a new global route"
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    eco_destroy_wires
     pin_access {*}$access_args
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${tag}_again.rpt \
       {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-    detailed_route {*}$args
+    detailed_route {*}$drt_args
   }
 }
 
