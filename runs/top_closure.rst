@@ -553,3 +553,11 @@ where a release treats the open rows as failures and drc fails only on its
 stale row. Its DRC deck ran on 278 of the die's 1,386 windows, as in every
 top run.
 
+
+Commit 8642a67 then removed the ECO's own snapshot of every net's pins and
+cells, which fed only a log line (the global router picks the changed nets
+from its callbacks and counts them in GRT-0009). The simplified procedures
+ran in a harness on the second build's routed database with
+``detailed_route`` stubbed to fail once: the fallback's pin access and new
+global route ran, and every wire was gone before each router call. No full
+ECO has run on that text.

@@ -138,7 +138,10 @@ or a failing test.
   hold repair are the next change; a run of it was stopped unfinished and
   the change is not in the flow.
 - A `make signoff` from a clean checkout on the two-pass ECO, a whole
-  sign-off run on it, and a `--record` row for the top once it passes.
+  sign-off run on it, and a `--record` row for the top once it passes. The
+  ECO script was simplified after its scratch run (commit 8642a67, a log-only
+  snapshot removed); that text has run only in a harness on a routed
+  database with the detailed router stubbed, not as a full ECO.
 - Flat timing on the release's netlists: its misses are the top's own
   but one, lane 1's `bus_room` return at FF (-5.9 ps flat), where the lane's
   view and the flat netlists part and the cause is not yet read
