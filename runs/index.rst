@@ -39,6 +39,9 @@ top_closure, ECO 2     osorno_teq  sign-off   -97.8     see record  -20.8      0
 ECO, wires kept        osorno_teq  ECO        n/a       n/a         n/a        n/a       448,433    stopped
 ECO, guides kept       osorno_teq  ECO        -209.5    n/a         -14.2      0         0          n/a
 ECO, two passes        osorno_teq  sign-off   +13.5     0           +11.3      0         not run    n/a
+clean start, 3afa45c   both        lane flow  n/a       n/a         n/a        n/a       not run    stopped
+clean start, 998cb00   both        lane flow  n/a       n/a         n/a        n/a       not run    stopped
+ECO, estimates         osorno_teq  ECO        n/a       n/a         n/a        n/a       not run    stopped
 release, f330928       teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 release, f330928       osorno_teq  sign-off   -9.8      see record  -25.1      0         0          3,388 cells only
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
@@ -64,5 +67,8 @@ checks only (slack, clocks, electrical, routing), with 55 pins over the slew
 limit. The release rows come from one ``make signoff`` from a clean
 checkout of commit f330928 (``top_closure.rst``, section Clean checkout at
 f330928); the top's worst setup is in func at SS, its hold at FF, and its
-shift output misses by 3.8 ps. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
+shift output misses by 3.8 ps. The two clean starts before it were stopped
+in the lane's flow to take in the ECO's fixes, and the estimates run (the
+ECO with placement estimates under its extraction, on the release's routed
+database) was stopped in its first pass, unfinished. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
 ``mutants.rst``.
