@@ -20,6 +20,12 @@ proc extract_routed { tag } {
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
+  # Placement estimates first, then the extraction over them: a net that a
+  # later edit changes is estimated again from its placement. Without them
+  # the timer took wire-load models for such nets (EST-0027), and the
+  # repairs put BUFx2 repeaters on long nets that read 342 to 358 ps of
+  # slew once routed.
+  estimate_parasitics -placement
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
@@ -230,6 +236,10 @@ set_propagated_clock [all_clocks]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+# Hold buffers can take over part of a wide net: on the second build one
+# drove 50 loads in the demap SRAM's wrapper at 353 ps of slew once routed.
+# Slew and capacitance are repaired again after them.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_legalize
 puts "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added"
 eco_route data
