@@ -28,6 +28,8 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(ABSTRACT_CORNER)
 set name $::env(DESIGN_NAME)
 write_timing_model -scene $corner -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+source [file dirname [info script]]/view_limits.tcl
+view_limit_inputs $::env(RESULTS_DIR)/${name}_$corner.lib $view_input_max_transition
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
 }

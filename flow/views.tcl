@@ -16,3 +16,5 @@ read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
+source [file dirname [info script]]/view_limits.tcl
+view_limit_inputs $::env(VIEW_LIB) $view_input_max_transition

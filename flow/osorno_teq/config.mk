@@ -130,3 +130,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # buffers than the ECO allows, so the hold margin is 15 ps.
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 15
+# Wide nets whose routed loads break the slew limit get their loads split in
+# groups of at most ECO_SPLIT_FANOUT, each behind a buffer at its centre. The
+# placement estimates read 136 ps at the loads of the 145-load BIST select in
+# the demap SRAM's wrapper, and the routed extraction 353 ps at SS and 366 ps
+# at FF, so repair_design, which sizes its repairs on estimates, saw nothing
+# to mend there. ECO_MAX_SLEW is the cell libraries' default_max_transition.
+export ECO_MAX_SLEW = 320
+export ECO_SPLIT_FANOUT = 24
+export ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L

@@ -133,6 +133,91 @@ proc eco_route { tag } {
   }
 }
 
+# Wide nets whose routed loads break the slew limit get their loads split
+# The loads are read on the last extraction with the limit less the slew
+# margin, as repair_design reads its own. A net of at least ECO_SPLIT_FANOUT
+# loads is cut, by x, into groups of at most that many, and each group gets a
+# buffer at its centre, fed from the old driver. Nets with fewer loads are
+# logged and left to repair_design.
+proc eco_split_routed_loads { tag } {
+  global block dbu
+  set limit [expr { $::env(ECO_MAX_SLEW) * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
+  set_max_transition $limit [current_design]
+  with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  set worst [dict create]
+  foreach line [split $report \n] {
+    if { [regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> pin lim slew slack] } {
+      # The report prints instance names plain; the database keeps their
+      # brackets escaped, and a pin's own name plain.
+      set slash [string last / $pin]
+      set term NULL
+      if { $slash > 0 } {
+        set inst [string map {[ \\[ ] \\]} [string range $pin 0 [expr { $slash - 1 }]]]
+        set term [$block findITerm $inst/[string range $pin [expr { $slash + 1 }] end]]
+      }
+      if { $term == "NULL" } {
+        set term [$block findITerm $pin]
+      }
+      if { $term == "NULL" } {
+        set term [$block findBTerm $pin]
+      }
+      if { $term == "NULL" || [$term getNet] == "NULL" } {
+        puts "ECO $tag: $pin reads $slew ps, and the database has no net for it"
+        continue
+      }
+      set net [[$term getNet] getName]
+      if { ![dict exists $worst $net] || [dict get $worst $net] < $slew } {
+        dict set worst $net $slew
+      }
+    }
+  }
+  set split 0
+  dict for {name slew} $worst {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] < $::env(ECO_SPLIT_FANOUT) } {
+      puts [format "ECO %s: %s reads %.1f ps at a load, over %.1f, with %d loads: left to repair_design" \
+        $tag $name $slew $limit [llength $loads]]
+      continue
+    }
+    set groups [expr { int(ceil([llength $loads] / double($::env(ECO_SPLIT_FANOUT)))) }]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {
+      list $iterm [lindex [[$iterm getInst] getLocation] 0] }]]
+    set size [expr { int(ceil([llength $sorted] / double($groups))) }]
+    for { set g 0 } { $g < $groups } { incr g } {
+      set members [lrange $sorted [expr { $g * $size }] [expr { ($g + 1) * $size - 1 }]]
+      if { [llength $members] == 0 } {
+        continue
+      }
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach member $members {
+        set iterm [lindex $member 0]
+        set inst [$iterm getInst]
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lassign [$inst getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set n [llength $members]
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [get_nets $name] -load_pins $pins \
+        -location [list [expr { $sx / $n / double($dbu) }] [expr { $sy / $n / double($dbu) }]] \
+        -buffer_name eco_split_${tag}_$split -net_name eco_split_${tag}_net_$split
+      incr split
+    }
+    puts [format "ECO %s: %s reads %.1f ps at a load, over %.1f: %d loads split over %d buffers" \
+      $tag $name $slew $limit [llength $loads] $groups]
+  }
+  return $split
+}
+
 # Pass 1: clock leaves
 eco_snapshot
 # Leaf balancing
@@ -234,11 +319,12 @@ eco_snapshot
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Ahead of the timing repairs, which then see the split's delay
+puts "ECO data: [eco_split_routed_loads data] buffers split wide nets"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 2 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-# Hold buffers can take over part of a wide net: on the second build one
-# drove 50 loads in the demap SRAM's wrapper at 353 ps of slew once routed.
-# Slew and capacitance are repaired again after them.
+# Hold buffers load the nets that the first repair_design sized, so slew
+# and capacitance are repaired again after them.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_legalize
 puts "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added"
