@@ -441,6 +441,16 @@ M2 is the most resistive routing layer, and the router still takes long
 so this is where a register in the middle, at the west end of the spine,
 would be the next step (see "Top closure, second build").
 
+Nets that end on a lane's input pin are repeated only if the pin has a limit.
+``write_timing_model`` gives a view's inputs none, so in the first three
+builds the lanes' ``scan_in`` and ``test_mode`` nets from the west edge
+reached lane 3 with one repeater near their source, at 2.1 to 3.8 ns of slew
+at the pin. The lane's views now give every input pin the cell libraries'
+320 ps (``flow/view_limits.tcl``): each pin feeds the input buffer inside the
+lane, and the lane's own sign-off drove its inputs from a BUFx4. The top's
+``repair_design`` then repeats those nets like any other, and sign-off
+checks the pins (run record "Top closure", section Fourth build).
+
 Top pins
 ~~~~~~~~
 

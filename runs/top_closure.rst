@@ -561,3 +561,115 @@ ran in a harness on the second build's routed database with
 ``detailed_route`` stubbed to fail once: the fallback's pin access and new
 global route ran, and every wire was gone before each router call. No full
 ECO has run on that text.
+
+Fourth build: the ECO's estimates, wide nets and the lanes' input pins
+-----------------------------------------------------------------------
+
+Estimates under the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit a5fd011 puts placement estimates under each of the ECO's extractions
+and runs ``repair_design`` again after the hold repair. In a scratch work
+area on the release run's routed database (seven threads, 60 minutes):
+
+::
+
+   worst slack max -35.9                      (before, as in the release)
+   worst slack min -21.3
+   Leaf balancing: 11 pads added, 246 removed
+   worst slack max -75.6                      (after the clock pass)
+   worst slack min -9.7
+   [INFO RSZ-0038] Inserted 35 buffers in 40 nets.
+   [INFO RSZ-0032] Inserted 218 hold buffers.
+   [INFO RSZ-0038] Inserted 1 buffers in 6 nets.        (repair_design after hold)
+   [INFO GRT-0009] rerouting 1182 nets.
+   worst slack max -29.6                      (after; scan_out in the flow's SDC)
+   worst slack min 11.6
+
+With estimates under them, the changed nets no longer read as wire-load
+models, and the hold repair needed 218 buffers where the two-pass ECO without
+them took 620. Sign-off's timing checks on the finished database
+(``--only corners,parasitics,slack,clocks,electrical,routing``):
+
+======================  ====================================
+check                   estimates (scratch)
+======================  ====================================
+setup                   +4.3 ps (func SS, inside the LLR merger)
+output setup            +38.0 ps
+hold                    +11.6 ps (func FF)
+port skew               32.8 ps (shift SS), at most 44.45
+clock slew, TT          42.4 ps
+routing                 passes, 0 router violations
+electrical              47 pins over slew at SS, 52 at FF, worst 353.3 ps
+                        at SS and 366.4 ps at FF, all on one net
+======================  ====================================
+
+slack failed only on its row in ``signoff/pending``. Flat timing of the same
+netlists (``make verify-sta``) passes: SS setup +1.7 ps (lane 3's credit
+return through the lane edge), hold +21.2 ps; FF setup +202.2 ps, hold
++11.5 ps.
+
+Every slew miss is on ``u_coef_loader/u_demap_sram/net4781``, the 145-load
+BIST select of the demap SRAM's write data, driven by ``place4782`` (BUFx10,
+from placement). No ECO edit touches it: it is the same in the routed
+database before the ECO. Its loads read, at the worst pin:
+
+::
+
+   placement estimate     135.6 ps
+   routed extraction      366.4 ps (FF), 353.3 ps (SS)
+   driver output          141.5 ps routed
+
+so every ``repair_design`` of the flow and of the ECO, which sizes its
+repairs on estimates, found nothing to mend there, and the earlier reading
+(a net changed by the ECO and timed with wire-load models) was wrong for
+this net. In the release's database the net has 48 loads: the one-pass ECO's
+repairs had moved the other 97 behind new cells, which is why that sign-off
+did not show it.
+
+Lane 1's ``bus_room`` return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release's netlists at FF the same path reads:
+
+::
+
+   top's own run (lane view)      u_lane1/clk 169.9 ps, u_lane1/seg_room 367.7 ps, D 385.5 ps, slack -0.8 ps
+   flat                           lane output buffer 352.4 ps, D 380.4 ps, slack -5.9 ps
+
+The capture clock is the same in both (374.6 ps); the flat data arrives
+5.1 ps earlier, the view's clock-to-output at FF being that much longer
+than the lane's own cells and wires give. The top's own run missed there
+too (by 0.8 ps): in the release the endpoint was short of the ECO's 15 ps
+hold margin, for the one-pass reason above. On the estimates run the flat
+FF hold is +11.5 ps over the whole design.
+
+The lanes' input pins
+~~~~~~~~~~~~~~~~~~~~~
+
+Reading every load over the limit less the margin in the ECO's own timer
+(a harness on the estimates run's routed database) listed, besides the net
+above, about 40 nets into lane 3's ``scan_in`` pins and the lanes'
+``test_mode``, at 0.4 to 3.8 ns:
+
+::
+
+   estimate:  u_lane3/scan_in[7] 3783.7     extracted: 3822.2
+   estimate:  u_lane3/test_mode  3193.1     extracted: 2090.0
+   estimate:  wire2441/Y           97.6     extracted:   42.9   (its driver)
+
+Estimate and extraction agree here; the nets are long spine wires with one
+repeater near their source. ``write_timing_model`` gives a view's input pins
+no ``max_transition``, so neither the top's ``repair_design`` nor sign-off
+had a limit to check at a lane's input, and each of those pins feeds the
+input buffer inside the lane. Commit f257772 gives every input pin of the
+lane's views the cell libraries' limit (320 ps) and splits, in the ECO's
+second pass, each net of 24 loads or more whose routed loads read over the
+limit less the slew margin. With the limited views, the top's placement
+repair found 121 slew violations where the release's found 61, and inserted
+404 buffers in 120 nets where it inserted 204 in 58; the tree's hold repair
+then inserted 7,132 buffers where it inserted 5,047 (the buffered scan inputs
+now meet the lanes' hold constraints of up to 132 ps sooner). In the
+harness, the split cut net4781 into 7 groups of at most 24 loads (45 ps at
+the worst load, estimated) and five other nets of 64 to 81 loads, 29
+buffers in all.

@@ -135,7 +135,7 @@ proc eco_route { tag } {
 
 # Wide nets whose routed loads break the slew limit get their loads split
 # The loads are read on the last extraction with the limit less the slew
-# margin, as repair_design reads its own. A net of at least ECO_SPLIT_FANOUT
+# margin, as repair_design reads its own. A signal net of at least ECO_SPLIT_FANOUT
 # loads is cut, by x, into groups of at most that many, and each group gets a
 # buffer at its centre, fed from the old driver. Nets with fewer loads are
 # logged and left to repair_design.
@@ -175,6 +175,11 @@ proc eco_split_routed_loads { tag } {
   set split 0
   dict for {name slew} $worst {
     set net [$block findNet $name]
+    if { [$net getSigType] == "CLOCK" } {
+      puts [format "ECO %s: clock net %s reads %.1f ps at a load, over %.1f: left to the tree" \
+        $tag $name $slew $limit]
+      continue
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
