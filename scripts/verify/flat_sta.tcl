@@ -27,7 +27,24 @@ set ::clock_tree_built $propagated
 
 # Constraints
 # The top SDC does not name the lane's SRAM, so its derate comes from the
-# lane SDC and is repeated here.
+# lane SDC and is repeated here. Its port budgets take as reference the
+# register nearest the clock's mean arrival when the SDC is read, so the
+# parasitics are read before it too: read only after it, the reference was
+# chosen on wires of zero length, a register at 301.4 ps at FF where
+# sign-off reports a mean arrival of 340.9 ps, and the coefficient port's
+# hold read -4.6 ps flat where sign-off reads at least +12.6 ps.
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set parasitics [expr { $::env(STA_LANE_SPEF) ne "" && $::env(STA_TOP_SPEF) ne "" }]
+proc read_parasitics {} {
+  global lanes
+  read_spef $::env(STA_TOP_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(STA_LANE_SPEF)
+  }
+}
+if { $parasitics } {
+  read_parasitics
+}
 set ::env(TEQ_MODE) func
 read_sdc $::env(STA_SDC)
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
@@ -37,19 +54,14 @@ if { $propagated } {
 }
 
 # Parasitics
-# Read after the SDC, whose output loads are timed right only with the SPEF
-# read after them. The top's SPEF goes first: read after the lanes', it
+# Read again after the SDC, whose output loads are timed right only with the
+# SPEF read after them. The top's SPEF goes first: read after the lanes', it
 # replaced the lane's part of every net that crosses a lane edge, so each
 # lane output lost its 25 fF inside the lane and hold through the lane edges
 # read 200 ps short. The CTS dummy loads drive nothing and have no
 # parasitics, and every other driver must have them.
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set parasitics [expr { $::env(STA_LANE_SPEF) ne "" && $::env(STA_TOP_SPEF) ne "" }]
 if { $parasitics } {
-  read_spef $::env(STA_TOP_SPEF)
-  foreach lane $lanes {
-    read_spef -path $lane $::env(STA_LANE_SPEF)
-  }
+  read_parasitics
   with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   # The list runs from the first count to the partial one. A non-greedy
   # regexp over it stalled for minutes where most drivers were missing.
