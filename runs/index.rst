@@ -44,6 +44,11 @@ clean start, 998cb00   both        lane flow  n/a       n/a         n/a        n
 ECO, estimates         osorno_teq  ECO        n/a       n/a         n/a        n/a       not run    stopped
 release, f330928       teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 release, f330928       osorno_teq  sign-off   -9.8      see record  -25.1      0         0          3,388 cells only
+ECO, estimates again   osorno_teq  sign-off   +4.3      0           +11.6      0         not run    n/a
+views limited, scratch osorno_teq  ECO        n/a       n/a         -87.3      0         not run    stopped
+clean start, a5fd011   both        top route  n/a       n/a         n/a        n/a       not run    stopped
+clean, f257772         teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
+clean, f257772         osorno_teq  sign-off   -2.5      -3.0        +12.6      0         0          3,442 cells only
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -70,5 +75,14 @@ f330928); the top's worst setup is in func at SS, its hold at FF, and its
 shift output misses by 3.8 ps. The two clean starts before it were stopped
 in the lane's flow to take in the ECO's fixes, and the estimates run (the
 ECO with placement estimates under its extraction, on the release's routed
-database) was stopped in its first pass, unfinished. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
+database) was stopped in its first pass, unfinished; it ran again to the end
+on the same database at commit a5fd011 (``top_closure.rst``, section Fourth
+build), with sign-off's timing checks only. The views-limited row is a
+scratch run from the release's global placement with the lane's limited
+views, stopped in the ECO's second route with hold at -87.3 ps in the ECO's
+own view. The last rows come from one ``make signoff`` in a clean clone,
+started at a5fd011, stopped in the top's detailed route and run again at
+f257772, where make kept the lane's flow and rebuilt the top from its
+floorplan (section Clean checkout at f257772): the top misses setup by 2.5 ps
+and the clock slew limit on one leaf. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
 ``mutants.rst``.

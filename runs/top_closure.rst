@@ -665,11 +665,196 @@ had a limit to check at a lane's input, and each of those pins feeds the
 input buffer inside the lane. Commit f257772 gives every input pin of the
 lane's views the cell libraries' limit (320 ps) and splits, in the ECO's
 second pass, each net of 24 loads or more whose routed loads read over the
-limit less the slew margin. With the limited views, the top's placement
-repair found 121 slew violations where the release's found 61, and inserted
-404 buffers in 120 nets where it inserted 204 in 58; the tree's hold repair
-then inserted 7,132 buffers where it inserted 5,047 (the buffered scan inputs
-now meet the lanes' hold constraints of up to 132 ps sooner). In the
+limit less the slew margin. With the limited views on the release's global
+placement (the scratch run below), the top's placement repair found 121 slew
+violations where the release's found 61, and inserted 404 buffers in 120
+nets where it inserted 204 in 58; the tree's hold repair then inserted 7,132
+buffers where it inserted 5,047 (the buffered scan inputs meet the lanes'
+hold constraints of up to 132 ps sooner). From a clean checkout, with a
+global placement made with the limited views, the figures are 51, 208 in 50
+nets and 5,536 (section Clean checkout at f257772). In the
 harness, the split cut net4781 into 7 groups of at most 24 loads (45 ps at
 the worst load, estimated) and five other nets of 64 to 81 loads, 29
 buffers in all.
+
+Limited views from the release's placement (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch run took the release's global placement (``3_3_place_gp``) with the
+limited lane views, and ran the flow on from its placement repair with commit
+f257772's ECO (seven threads). Placement repair and the tree's hold repair
+read as above; global route met its own setup and hold (+0.8 ps, +10.0 ps).
+The ECO:
+
+::
+
+   worst slack max -82.6                      (before)
+   worst slack min -13.3
+   Leaf balancing on routed wires: stage 19.4 ps, target 602.8 ps
+   Leaf balancing: 0 pads added, 1291 removed
+   worst slack max -32.6                      (after the clock pass)
+   worst slack min -131.9
+   ECO data: clknet_4_1__leaf_clk_regs reads 704.9 ps at a load, over 256.0: 38 loads split over 2 buffers
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.   (-87.3 ps, 15 buffers)
+
+The clock pass removed 1,291 pads, five times the release's 246, and left a
+leaf net at 705 ps of slew, which the split then cut with signal buffers.
+The run was stopped in its second route. Commit 0a3d8d9 keeps the split off
+clock nets. Why the leaf balancing removed so many pads here, where the same
+flow from a clean checkout (below) removed 401, has not been read; it starts
+from a global placement made with the release's views, so it is not a run
+that a checkout reproduces, and the leaf balancing has no check on the slew
+of a net whose pads it removes.
+
+Clean checkout at f257772
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` started at 00:27 on a fresh clone of commit a5fd011
+with an empty build folder. When commit f257772 landed, the run was in the
+top's detailed route (02:10); it was stopped, the clone pulled f257772, and
+``make signoff`` ran again in it. Make kept what the new commit does not touch
+(the lane's flow and the top's synthesis); it rebuilt the lane's views (their
+script changed), the top from its floorplan on (the views are its inputs),
+and ran both sign-offs again. The commits in between change nothing that the
+lane's flow or the top's synthesis read, so the run stands for a clean
+checkout of f257772. Commit 0a3d8d9 came later; it changes only what the
+ECO's split does with clock nets, and in this run the split found no net to
+cut.
+
+The lane: SIGNOFF PASS again with the same figures (setup +11.1 ps, hold
++12.1 ps, 49.94 mW).
+
+.. image:: osorno_teq_final.png
+
+The routed top of this run, as the flow's final picture draws it.
+
+The top's flow with the limited views: placement repair found 51 slew
+violations and inserted 208 buffers in 50 nets (the release: 61, and 204 in
+58); the tree's hold repair inserted 5,536 buffers (5,047). The ECO:
+
+::
+
+   worst slack max -68.1                      (before)
+   worst slack min -9.5
+   Leaf balancing on routed wires: stage 19.7 ps, target 582.9 ps
+   Leaf balancing: 0 pads added, 401 removed
+   worst slack max -80.3                      (after the clock pass)
+   worst slack min -22.0
+   [INFO RSZ-0038] Inserted 38 buffers in 38 nets.
+   ECO data: 0 buffers split wide nets
+   [INFO RSZ-0032] Inserted 229 hold buffers.
+   [INFO RSZ-0038] Inserted 2 buffers in 4 nets.        (repair_design after hold)
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -86.9                      (after; scan_out in the flow's SDC)
+   worst slack min 9.8
+
+Sign-off on it, against the release:
+
+======================  ====================================  ====================================
+check                   release (f330928)                     clean checkout (f257772)
+======================  ====================================  ====================================
+setup, func SS          -9.8 ps (6 endpoints)                 -2.5 ps (2 endpoints), ``llr_ready``
+                                                              to ``u_llr_merger/llr_data[39]``
+setup, shift output     -3.8 ps (``scan_out[59]``)            +28.0 ps
+hold                    -25.1 ps at FF (54 endpoints)         +12.6 ps (FF), +22.5 ps (TT)
+electrical              2 pins over slew, worst 357.6 ps      passes (worst 293.9 ps at FF, at a
+                                                              leaf buffer's input), with the lanes'
+                                                              input pins checked now
+port skew               34.1 ps                               39.6 ps (shift FF), at most 44.45
+clock slew, TT          43.6 ps                               91.5 ps on 3 pins, at most 60
+drc, lvs, routing       pass                                  pass (258 rules, 0 router violations)
+ir                      1.48% VDD, 1.40% VSS                  1.48% VDD, 1.40% VSS
+power, TT               218.9 mW                              219.0 mW
+======================  ====================================  ====================================
+
+::
+
+   SIGNOFF FAIL osorno_teq (not signed off): 25 passed; failed: clocks, electrical; open: slack, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+electrical failed only on its row in ``signoff/pending``, under which nothing
+failed; the row is removed. Two misses are left.
+
+The setup miss is the port path that the release missed too, now by 2.5 ps:
+
+::
+
+   Startpoint: llr_ready (input port clocked by clk)
+   Endpoint: u_llr_merger/llr_data[39]$_DFFE_PP_
+                              0.3550    0.9362 ^ input external delay
+     1    4.5109    0.0274    0.0107    0.9469 ^ llr_ready (in)
+     1    4.3019    0.0381    0.0441    0.9910 ^ hold12795/Y (BUFx2_ASAP7_75t_R)
+     2    3.0223    0.0236    0.0350    1.0260 ^ input259/Y (BUFx2_ASAP7_75t_L)
+    10   10.6315    0.0793    0.0262    1.0522 v u_llr_merger/_3766_/Y (NOR2x2_ASAP7_75t_SL)
+    ...
+                                        1.3404   data arrival time
+    ...                                -0.0025   slack (VIOLATED)
+
+A hold buffer of 44 ps sits on the input ahead of its fanout into the
+merger's enables. The ECO's setup repair could not reach it: in the flow's
+SDC, ``scan_out``'s six-cycle budget is 110 ps tighter than sign-off's shift
+mode, and the repair ended held at -92.6 ps on ``scan_out[59]``
+(``RSZ-0062``). Giving the flow's SDC sign-off's shift budget for
+``scan_out``, so that the repair spends itself on paths that sign-off times,
+is the next change; it has not been made.
+
+The clock slew miss is one leaf of the tree: ``clknet_leaf_124_clk_regs``
+drives 25 registers of the segment slice under lane 1, which lie in a row
+115 um long and 2 um high, from a BUFx12f at its east end; the far registers
+read 91.5 ps at TT. Of the 165 leaves, two reach further than 60 um from
+their buffer (94 and 104 um). The top's configuration sets no
+``CTS_CLUSTER_DIAMETER``; why the tree built these two leaves has not been
+read. A leaf that long can be cut in two by a copy of its buffer on the same
+input net, which keeps the depth; that ECO has not been written.
+
+The recipe then ran the project's own checks on the run's netlists:
+
+::
+
+   check_floorplan: PASS
+   Top floorplan: 4 lanes with channels of 10 to 12 um, 2 SRAMs west of them, pins on their edges
+   build/teq_lane/6_final.v: SLVT 15971 of 64317 cells (24.8%), LVT 11663, RVT 36683, SRAM 0; at most 32%
+   build/osorno_teq/6_final.v: SLVT 4106 of 26771 cells (15.3%), LVT 6978, RVT 15687, SRAM 0; at most 32%
+   RESET-X PASS: every control output is 0 or 1          (RTL, then the final netlists)
+   SCAN PASS: 16 chains, 1010 shift cycles                (lane)
+   SCAN PASS: 72 chains, 1016 shift cycles                (top)
+   BIST PASS: fail vector 0000 within 2654 clk cycles
+   BIST PASS: fail vector 0100 within 2654 clk cycles     (lane 2's statistics SRAM faulty)
+   slow func: setup WNS -3.5 ps, TNS -4.9 ps, hold WNS 28.5 ps, TNS 0.0 ps
+   fast func: setup WNS 200.7 ps, TNS 0.0 ps, hold WNS -4.6 ps, TNS -78.4 ps
+   FLAT-STA FAIL: slow func, setup -3.5 ps, hold 28.5 ps
+
+Every path through a lane edge passes flat at both corners (hold at least
+11.5 ps at FF, on lane 1's ``bus_room`` return). The SS setup miss is the
+top's own ``llr_ready`` path. The FF hold miss is the coefficient port,
+``coef_data[31]`` to ``u_coef_loader/capture_data[31]``, -4.6 ps flat,
+where sign-off's worst hold at FF over the whole top is +12.6 ps. The launch
+side shows why: the port's budget is referred to a register whose clock
+arrives at 301.4 ps flat, where sign-off reports a mean arrival of 340.9 ps.
+The SDC picks as reference the register nearest the clock's mean arrival at
+the moment it is read, and the flat script read it before any SPEF, so the
+choice was made on wires of zero length. A copy of the script that reads the
+SPEF before the SDC as well gave, on the same netlists at FF, setup
++209.0 ps and hold +11.5 ps. Commit bbb4fb8 makes that the script.
+
+``make verify`` failed there, and the recipe stops at a failing check of its
+own, so ``make views`` ran next by hand in the same clone: every view and
+hand-off file of both levels was built, and each of the eight SDCs read back
+alone with the figures it was written with (``SDC-READBACK PASS``).
+
+``make verify-sta`` with that script (commit bbb4fb8, pulled into the same
+clone) on the same netlists and extraction:
+
+::
+
+   slow func: setup WNS 4.9 ps, TNS 0.0 ps, hold WNS 28.5 ps, TNS 0.0 ps
+   FLAT-STA PASS: slow func, setup 4.9 ps, hold 28.5 ps
+   fast func: setup WNS 209.0 ps, TNS 0.0 ps, hold WNS 11.5 ps, TNS 0.0 ps
+     u_lane1 hold through the lane edge: 11.5 ps to g_seg_slice[1].u_seg_slice/bus_room$_SDFF_PN0_/D
+   FLAT-STA PASS: fast func, setup 209.0 ps, hold 11.5 ps
+
+Flat timing and the top's own run still part on the ports: flat reads
++4.9 ps of setup at SS where sign-off reads -2.5 ps on the ``llr_ready``
+path. Flat timing picks its reference register from the mean over every
+register of both levels, the top's run from its own netlist, where each lane
+is one cell; the port paths' figures differ by that choice, which has not
+been aligned.
