@@ -674,7 +674,7 @@ hold constraints of up to 132 ps sooner). From a clean checkout, with a
 global placement made with the limited views, the figures are 51, 208 in 50
 nets and 5,536 (section Clean checkout at f257772). In the
 harness, the split cut net4781 into 7 groups of at most 24 loads (45 ps at
-the worst load, estimated) and five other nets of 64 to 81 loads, 29
+the worst load, estimated) and six other nets of 64 to 81 loads, 29
 buffers in all.
 
 Limited views from the release's placement (stopped)

@@ -134,85 +134,53 @@ proc eco_route { tag } {
 }
 
 # Wide nets whose routed loads break the slew limit get their loads split
-# The loads are read on the last extraction with the limit less the slew
-# margin, as repair_design reads its own. A signal net of at least ECO_SPLIT_FANOUT
-# loads is cut, by x, into groups of at most that many, and each group gets a
-# buffer at its centre, fed from the old driver. Nets with fewer loads are
-# logged and left to repair_design.
+# Each signal net of at least ECO_SPLIT_FANOUT loads is read on the last
+# extraction against the limit less the slew margin, as repair_design reads
+# its own. One over it is cut, by x, into groups of at most that many, and
+# each group gets a buffer at its centre, fed from the old driver. Clock nets
+# are left to the tree, and narrower nets to repair_design.
 proc eco_split_routed_loads { tag } {
   global block dbu
   set limit [expr { $::env(ECO_MAX_SLEW) * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
-  set_max_transition $limit [current_design]
-  with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
-  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-  set worst [dict create]
-  foreach line [split $report \n] {
-    if { [regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> pin lim slew slack] } {
-      # The report prints instance names plain; the database keeps their
-      # brackets escaped, and a pin's own name plain.
-      set slash [string last / $pin]
-      set term NULL
-      if { $slash > 0 } {
-        set inst [string map {[ \\[ ] \\]} [string range $pin 0 [expr { $slash - 1 }]]]
-        set term [$block findITerm $inst/[string range $pin [expr { $slash + 1 }] end]]
-      }
-      if { $term == "NULL" } {
-        set term [$block findITerm $pin]
-      }
-      if { $term == "NULL" } {
-        set term [$block findBTerm $pin]
-      }
-      if { $term == "NULL" || [$term getNet] == "NULL" } {
-        puts "ECO $tag: $pin reads $slew ps, and the database has no net for it"
-        continue
-      }
-      set net [[$term getNet] getName]
-      if { ![dict exists $worst $net] || [dict get $worst $net] < $slew } {
-        dict set worst $net $slew
-      }
-    }
-  }
   set split 0
-  dict for {name slew} $worst {
-    set net [$block findNet $name]
-    if { [$net getSigType] == "CLOCK" } {
-      puts [format "ECO %s: clock net %s reads %.1f ps at a load, over %.1f: left to the tree" \
-        $tag $name $slew $limit]
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" } {
       continue
     }
-    set loads {}
+    set iterms {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
-        lappend loads $iterm
+        lappend iterms $iterm
       }
     }
-    if { [llength $loads] < $::env(ECO_SPLIT_FANOUT) } {
-      puts [format "ECO %s: %s reads %.1f ps at a load, over %.1f, with %d loads: left to repair_design" \
-        $tag $name $slew $limit [llength $loads]]
+    if { [llength $iterms] < $::env(ECO_SPLIT_FANOUT) } {
       continue
     }
+    set loads [lmap iterm $iterms { list $iterm [lindex [[$iterm getInst] getLocation] 0] \
+      [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
+    set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property [lindex $load 2] slew_max }]]
+    if { $slew <= $limit } {
+      continue
+    }
+    set name [$net getName]
     set groups [expr { int(ceil([llength $loads] / double($::env(ECO_SPLIT_FANOUT)))) }]
-    set sorted [lsort -integer -index 1 [lmap iterm $loads {
-      list $iterm [lindex [[$iterm getInst] getLocation] 0] }]]
+    set sorted [lsort -integer -index 1 $loads]
     set size [expr { int(ceil([llength $sorted] / double($groups))) }]
     for { set g 0 } { $g < $groups } { incr g } {
       set members [lrange $sorted [expr { $g * $size }] [expr { ($g + 1) * $size - 1 }]]
       if { [llength $members] == 0 } {
         continue
       }
-      set pins {}
       set sx 0
       set sy 0
       foreach member $members {
-        set iterm [lindex $member 0]
-        set inst [$iterm getInst]
-        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        lassign [$inst getLocation] x y
+        lassign [[[lindex $member 0] getInst] getLocation] x y
         incr sx $x
         incr sy $y
       }
       set n [llength $members]
-      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [get_nets $name] -load_pins $pins \
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [get_nets $name] \
+        -load_pins [lmap member $members { lindex $member 2 }] \
         -location [list [expr { $sx / $n / double($dbu) }] [expr { $sy / $n / double($dbu) }]] \
         -buffer_name eco_split_${tag}_$split -net_name eco_split_${tag}_net_$split
       incr split
