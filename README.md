@@ -47,7 +47,9 @@ the cell libraries' 320 ps slew limit, without which the top's flow left
 spine nets into lane 3 at up to 3.8 ns and sign-off had no limit there to
 check; the ECO splits wide nets whose routed loads break the slew limit
 (f257772), and leaves clock nets alone (0a3d8d9, after the clean run's ECO,
-in which the split found nothing to cut); flat timing reads the parasitics
+in which the split found nothing to cut; 6d369aa then made the split read
+load slews directly, checked only in a harness, where it cut the same nets);
+flat timing reads the parasitics
 before the SDC as well, so that its port budgets refer to a register chosen
 on the extracted tree (bbb4fb8).
 
