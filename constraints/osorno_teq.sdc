@@ -111,10 +111,18 @@ if {$test_pins eq "free"} {
     set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode scan_in[*]}]
     set_multicycle_path -hold -end 10 -from [get_ports {scan_en test_mode scan_in[*]}]
     # The lanes launch scan_out on the falling edge of their last lockup latch, which leaves
-    # half a shift period before the output budget (1 ns). Six core periods less half of one
-    # give 889.5 ps here, where eleven gave the flow 5.3 ns and it left the feedthroughs slow.
+    # half a shift period before the output budget: 5000 - 4000 = 1000 ps in shift mode.
+    # Six core periods less half of one give 889.5 ps after the same budget, where eleven
+    # gave the flow 5.3 ns and it left the feedthroughs slow. The output delay here is
+    # therefore 110.5 ps less than the budget, so that the flow times these outputs in
+    # shift mode's 1000 ps window: with 889.5 ps the post-route setup repair stalled on
+    # scan_out[59] at -92.6 ps, which shift mode passes, and never reached the port
+    # paths behind it.
     set_multicycle_path -setup 6 -to [get_ports scan_out[*]]
     set_multicycle_path -hold -end 5 -to [get_ports scan_out[*]]
+    set scan_out_window [expr { 10000 / 2 - 4000 }]
+    set_output_delay {*}$core -max [expr { 6 * $core_period - $core_period / 2.0 - $scan_out_window }] \
+        [get_ports scan_out[*]]
 } elseif {$mode ne "shift"} {
     # With scan_en held low every flop takes D, so nothing travels from scan_in through SI.
     # Shift mode times these paths.

@@ -122,6 +122,9 @@ export CLOCK_PAD_STEP = 40
 # A leaf or flop more than this many um of repair buffers below its tree
 # buffer is moved to a nearer one
 export CLOCK_STRAY_LIMIT = 250
+# A flop more than this many um from its leaf's driver is moved to the
+# nearest leaf driver
+export CLOCK_LEAF_REACH = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Post-route ECO

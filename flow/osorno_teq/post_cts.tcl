@@ -140,6 +140,59 @@ if { $moved > 0 } {
   estimate_parasitics -placement
 }
 
+# Far sinks
+# The builder's sink clustering leaves a few flops on a leaf far from the
+# rest of its cluster: one seg slice flop 80 um west of a leaf of 24 along
+# the spine, driven from the far end, read 91.5 ps of clock slew at TT
+# against 60 ps, and a leaf that reached two lane-2 flops 95 um east of its
+# 18 read 73.2 ps, while every leaf that reaches 50 um or less read 37 ps
+# or less. A flop more than CLOCK_LEAF_REACH from its leaf's driver goes onto
+# the nearest leaf driver, which the leaf balancing below then times with
+# its new load.
+set leaf_reach [expr { $::env(CLOCK_LEAF_REACH) * $dbu }]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] } {
+    lappend leaf_drivers [list $inst {*}[$inst getLocation]]
+  }
+}
+set far_sinks 0
+foreach {leaf driver_x driver_y} [concat {*}$leaf_drivers] {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { $inst == $leaf || [string match clkload* [$inst getName]]
+         || [[$inst getMaster] getType] == "BLOCK" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance <= $leaf_reach } {
+      continue
+    }
+    set best $leaf
+    set best_distance $distance
+    foreach {candidate candidate_x candidate_y} [concat {*}$leaf_drivers] {
+      set d [expr { abs($x - $candidate_x) + abs($y - $candidate_y) }]
+      if { $d < $best_distance } {
+        set best $candidate
+        set best_distance $d
+      }
+    }
+    if { $best != $leaf } {
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "Far sink %s, %.0f um from %s, moved to %s at %.0f um" [$inst getName] \
+        [expr { $distance / double($dbu) }] [$leaf getName] [$best getName] \
+        [expr { $best_distance / double($dbu) }]]
+      incr far_sinks
+    }
+  }
+}
+puts "Far sinks moved: $far_sinks"
+if { $far_sinks > 0 } {
+  estimate_parasitics -placement
+}
+
 # Leaf balancing
 # The builder leaves about 170 ps between its earliest and latest leaves
 # on this strip of a floorplan, while the sinks of one leaf lie within a
