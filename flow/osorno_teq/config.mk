@@ -125,6 +125,9 @@ export CLOCK_STRAY_LIMIT = 250
 # A flop more than this many um from its leaf's driver is moved to the
 # nearest leaf driver
 export CLOCK_LEAF_REACH = 60
+# Loads of a tree net more than this many um from its driver are grouped
+# behind tree buffers of their own
+export CLOCK_BRANCH_REACH = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Post-route ECO

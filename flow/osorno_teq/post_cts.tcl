@@ -193,6 +193,104 @@ if { $far_sinks > 0 } {
   estimate_parasitics -placement
 }
 
+# Long branches
+# Three level-4 buffers beside the spine near x = 105 um drive the leaves of
+# the control region, up to 140 um away over the wire that the builder laid:
+# placement estimates read 282 ps of slew at TT at the inputs of the leaf
+# drivers on one of them, 132 ps and 118 ps on two more, and the routed
+# extraction read the same, inside the electrical limit but slow edges into
+# the leaves. The loads of a tree net that lie more than CLOCK_BRANCH_REACH
+# from its driver are grouped by place, each group at most that wide, and
+# each group is driven through a chain of tree buffers from the old net to
+# its centre, one at least every CLOCK_BRANCH_REACH along the way, so that
+# no wire of the tree is longer than that.
+set branch_reach [expr { $::env(CLOCK_BRANCH_REACH) * $dbu }]
+# A lane's clock pin, not its origin, is where its branch ends
+proc load_location { iterm } {
+  if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+    set box [$iterm getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return [[$iterm getInst] getLocation]
+}
+set branch_buffers 0
+set branch_chains 0
+foreach driver [$block getInsts] {
+  if { ![regexp {^clkbuf_[0-9]} [$driver getName]] } {
+    continue
+  }
+  set net [[$driver findITerm Y] getNet]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { $inst == $driver || [string match clkload* [$inst getName]] } {
+      continue
+    }
+    lassign [load_location $iterm] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $branch_reach } {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 $far] {
+    lassign $load x y
+    if { [llength $group] > 0 } {
+      set xs [concat [lmap member $group { lindex $member 0 }] $x]
+      set ys [concat [lmap member $group { lindex $member 1 }] $y]
+      if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $branch_reach } {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  if { [llength $group] > 0 } {
+    lappend groups $group
+  }
+  foreach group $groups {
+    set n [llength $group]
+    set centre_x [expr { [tcl::mathop::+ {*}[lmap member $group { lindex $member 0 }]] / $n }]
+    set centre_y [expr { [tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / $n }]
+    set distance [expr { abs($centre_x - $driver_x) + abs($centre_y - $driver_y) }]
+    set stages [expr { max(1, int(ceil($distance / double($branch_reach)))) }]
+    set previous $net
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      # Along the x leg first, then the y leg, as a route would run
+      set along [expr { $distance * $stage / $stages }]
+      set dx [expr { $centre_x - $driver_x }]
+      set leg_x [expr { min($along, abs($dx)) }]
+      set x [expr { $driver_x + ($dx < 0 ? -$leg_x : $leg_x) }]
+      set dy [expr { $centre_y - $driver_y }]
+      set leg_y [expr { min($along - $leg_x, abs($dy)) }]
+      set y [expr { $driver_y + ($dy < 0 ? -$leg_y : $leg_y) }]
+      set buffer [odb::dbInst_create $block $lane_pad_master clkbuf_branch_$branch_buffers]
+      $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block clknet_branch_$branch_buffers]
+      $previous setSigType CLOCK
+      [$buffer findITerm Y] connect $previous
+      incr branch_buffers
+    }
+    foreach member $group {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    puts [format "Long branch %s: %d loads %.0f um away, %d tree buffers" [$driver getName] $n \
+      [expr { $distance / double($dbu) }] $stages]
+    incr branch_chains
+  }
+}
+puts "Long branches: $branch_chains, $branch_buffers tree buffers"
+if { $branch_buffers > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Leaf balancing
 # The builder leaves about 170 ps between its earliest and latest leaves
 # on this strip of a floorplan, while the sinks of one leaf lie within a
