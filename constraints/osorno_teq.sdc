@@ -121,8 +121,18 @@ if {$test_pins eq "free"} {
     set_multicycle_path -setup 6 -to [get_ports scan_out[*]]
     set_multicycle_path -hold -end 5 -to [get_ports scan_out[*]]
     set scan_out_window [expr { 10000 / 2 - 4000 }]
-    set_output_delay {*}$core -max [expr { 6 * $core_period - $core_period / 2.0 - $scan_out_window }] \
-        [get_ports scan_out[*]]
+    set scan_out_delay [expr { 6 * $core_period - $core_period / 2.0 - $scan_out_window }]
+    set_output_delay {*}$core -max $scan_out_delay [get_ports scan_out[*]]
+    # scan_en also reaches scan_out through each lane's AND gate, a path that shift mode
+    # times in 10000 - 4000 - 4000 = 2000 ps. Eleven core periods less the budget and the
+    # output delay above leave it 1889.5 ps, and the post-route setup repair stalled there
+    # on scan_out[59] at -36.7 ps, leaving the lockup latches' paths to these outputs
+    # short. The input delay of the scan pins here is therefore 3889.5 ps, which gives that
+    # path shift mode's 2000 ps and the paths into flops 5889.5 ps, still 110.5 ps less
+    # than shift mode's 6000.
+    set scan_feedthrough_window [expr { 10000 - 4000 - 4000 }]
+    set_input_delay {*}$core -max [expr { 11 * $core_period - $scan_out_delay - $scan_feedthrough_window }] \
+        [get_ports {scan_en test_mode scan_in[*]}]
 } elseif {$mode ne "shift"} {
     # With scan_en held low every flop takes D, so nothing travels from scan_in through SI.
     # Shift mode times these paths.
