@@ -553,6 +553,17 @@ this 980 x 137 um strip poorly:
    same level, and a lone flop more than 250 um below its leaf goes onto the
    nearest leaf. In the second build this moved the coefficient port's two
    capture leaves, which the builder had hung 570 um east, and one spine flop.
+   Then two reach rules, both at 60 um, which keep every clock wire short
+   enough for its edge (in the clean run at f257772, on M5, a 140 um branch
+   with several loads read 282 ps of slew on estimates, and a leaf whose
+   farthest flop lay 94 um from its driver read 91.5 ps at TT against 60 ps,
+   while leaves that reach 50 um or less read 37 ps or less): a flop more
+   than 60 um from its leaf's driver
+   goes onto the nearest leaf driver, and the loads of a tree net more than
+   60 um from its driver are grouped by place, each group at most 60 um
+   across, and driven through a chain of BUFx12f tree buffers at most 60 um
+   apart. The repeater spacing for clock nets is thus 60 um on M5, the
+   tree's layer.
    It then pads every leaf driver and each lane's clock pin with BUFx2 stages
    (a lane's chain ends in a BUFx12f) until each leaf, and each lane's pin plus
    its insertion, arrives with the latest leaf. Each chain is timed once it

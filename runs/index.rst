@@ -49,6 +49,15 @@ views limited, scratch osorno_teq  ECO        n/a       n/a         -87.3      0
 clean start, a5fd011   both        top route  n/a       n/a         n/a        n/a       not run    stopped
 clean, f257772         teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 clean, f257772         osorno_teq  sign-off   -2.5      -3.0        +12.6      0         0          3,442 cells only
+far sinks, scratch     osorno_teq  cts        -18.7     -18.7       +9.0       n/a       not run    n/a
+far sinks, scratch     osorno_teq  grt        +1.8      0           +10.0      0         not run    n/a
+far sinks, scratch     osorno_teq  ECO        n/a       n/a         n/a        n/a       not run    stopped
+long branches, scratch osorno_teq  cts        +0.2      0           +9.6       n/a       not run    n/a
+long branches, scratch osorno_teq  grt        +2.6      0           +10.0      0         not run    n/a
+clean, 343fdbe         teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
+clean, 343fdbe         osorno_teq  cts        -6.3      -6.3        +9.7       n/a       not run    n/a
+clean, 343fdbe         osorno_teq  grt        +0.2      0           +10.1      0         not run    n/a
+clean, 343fdbe         osorno_teq  sign-off   -5.7      -20.9       +10.5      0         0          3,478 cells only
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -84,5 +93,13 @@ own view. The last rows come from one ``make signoff`` in a clean clone,
 started at a5fd011, stopped in the top's detailed route and run again at
 f257772, where make kept the lane's flow and rebuilt the top from its
 floorplan (section Clean checkout at f257772): the top misses setup by 2.5 ps
-and the clock slew limit on one leaf. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
+and the clock slew limit on one leaf. The two scratch rows after them took
+that run's placement through the new tree stage (section Fifth build): the
+far-sinks run also carries the flow's shift window on ``scan_out`` and was
+stopped in the ECO's second route, the long-branches run was stopped after
+global route. The last rows come from one ``make signoff`` in a clean clone
+that took in commits 5328709 and 343fdbe before the top's first stage
+(section Clean checkout at 343fdbe): the clock slew is closed, and the top
+misses setup by 5.7 ps (func, capture and bist at SS) and its shift output
+by 4.3 ps. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
 ``mutants.rst``.

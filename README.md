@@ -13,50 +13,53 @@ controller and an IEEE 1149.1 TAP.
 ## Status
 
 **Not signed off.** The lane, `teq_lane`, gives SIGNOFF PASS in all four
-modes. The top, `osorno_teq`, misses by two items in the latest run, one
-`make signoff` in a clean clone at commit f257772 (eight threads; started at
-a5fd011 and run again at f257772 once it landed, make keeping the lane's
-flow and rebuilding the top from its floorplan; `runs/top_closure.rst`,
-section Clean checkout at f257772):
+modes. The top, `osorno_teq`, misses by two setup items in the latest run, one
+`make signoff THREADS=8` in a clean clone of commit 343fdbe (started at
+6028e98; the clone pulled 5328709 and 343fdbe while the lane's flow was in
+placement, before any stage of the top; `runs/top_closure.rst`, section
+Clean checkout at 343fdbe):
 
-- setup -2.5 ps at SS in func, capture and bist, 2 endpoints (`llr_ready`
-  into the LLR merger), on a path that carries a 44 ps hold buffer on the
-  input;
-- clock slew 91.5 ps at TT against 60 ps on 3 pins, the far end of one clock
-  leaf 115 um long.
+- setup -5.7 ps at SS in func, capture and bist, 10 endpoints (20.9 ps in
+  all), `llr_ready` into the LLR merger, the worst with its capture
+  register clocked 88 ps ahead of the register that the port budgets refer
+  to;
+- shift output setup -4.3 ps at SS, lane 3's last lockup latch to
+  `scan_out[60]` over the top's return to the west edge.
 
-Every other check passes at the top: hold (+12.6 ps), shift output
-(+28.0 ps), electrical (now with the lanes' input pins checked), port skew
-(39.6 ps), DRC, LVS, routing, the static drop (1.48% VDD, 1.40% VSS), the
-rtl equivalence, bench, coverage and mutants. The verdict line is
-`SIGNOFF FAIL osorno_teq (not signed off): 25 passed; failed: clocks,
-electrical; open: slack, record; not applicable: lock, frozen, antenna,
-rebuilt, faults`, where electrical failed only on its stale row in
+Every other check passes at the top: the clock slew now (35.7 ps at TT
+against 60; 91.5 ps in the run before), hold (+10.5 ps at FF), electrical
+(worst 319.2 ps at SS against 320 ps, one buffer input in the distributor),
+port skew (40.9 ps against 44.45), DRC, LVS, routing, the static drop (1.48%
+VDD, 1.40% VSS), the rtl equivalence, bench, coverage and mutants. The
+verdict line is `SIGNOFF FAIL osorno_teq (not signed off): 26 passed;
+failed: clocks; open: slack, record; not applicable: lock, frozen, antenna,
+rebuilt, faults`, where clocks failed only on its stale row in
 `signoff/pending` (removed). Each miss stands in `signoff/pending` with its
-figure and cause. The project's own checks on that run's netlists pass:
-floorplan, SLVT share, four-state reset, scan shift through all 72 chains,
-BIST, and flat timing once its script read the parasitics before the SDC
-(commit bbb4fb8; the recipe's own run of it, with the script before, missed
-by 3.5 ps and 4.6 ps on port paths, and stopped the recipe, so `make views`
-ran next by hand in the same clone).
+figure and cause.
 
-What changed since release 1.0 (commit f330928): the top's post-route ECO
-runs in two routed passes with placement estimates under each extraction
-(commits 595dd90, a5fd011); the lane's Liberty views give their input pins
-the cell libraries' 320 ps slew limit, without which the top's flow left
-spine nets into lane 3 at up to 3.8 ns and sign-off had no limit there to
-check; the ECO splits wide nets whose routed loads break the slew limit
-(f257772), and leaves clock nets alone (0a3d8d9, after the clean run's ECO,
-in which the split found nothing to cut; 6d369aa then made the split read
-load slews directly, checked only in a harness, where it cut the same nets);
-flat timing reads the parasitics
-before the SDC as well, so that its port budgets refer to a register chosen
-on the extracted tree (bbb4fb8).
+The project's own checks on that run's netlists all pass: floorplan, SLVT
+share (24.8% and 14.7%), four-state reset, scan shift through all 72
+chains, BIST, and flat timing (SS: setup +6.7 ps, hold +21.0 ps; FF: setup
++199.1 ps, hold +5.5 ps). Flat timing reads +6.7 ps on the setup paths where
+sign-off reads -5.7 ps at the top: the two refer the port budgets to
+different registers.
 
-![Routed top, clean run at f257772](runs/osorno_teq_final.png)
+What changed since the run before (commit f257772): the flow's SDC times the
+lanes' `scan_out` in shift mode's window (5328709), so that the ECO's setup
+repair no longer stalls 110 ps short on a path that sign-off passes; the
+tree's hook moves a flop more than 60 um from its leaf's driver onto the
+nearest leaf (5328709), and drives the loads of a tree net more than 60 um
+from its driver through tree buffers at most 60 um apart (343fdbe), which
+closed the clock slew (35.7 ps at the registers) and took the worst slew on
+a clock net at TT from 284 ps to 90.4 ps (a root repair buffer's net that
+drives pad buffers). After the run, commit a1da65d gives the flow shift mode's
+window on `scan_en`'s path through each lane's scan-out gate too, where the
+run's ECO repair stalled instead.
+
+![Routed top, clean run at 343fdbe](runs/osorno_teq_final.png)
 
 The routed top of that run (the flow's final picture, `make
-top-final-picture`). Figures below come from the clean run at f257772 unless
+top-final-picture`). Figures below come from the clean run at 343fdbe unless
 a row names another; bench figures come from the sign-off runs.
 
 ## Release 1.0
@@ -103,31 +106,31 @@ not:
 | a-priori path, statistics read to scaled estimate | 11 cycles | 9 cycles | RTL latencies, `teq_lane_pkg` |
 | memory BIST, March C- on 14 SRAMs | 20,000 cycles, failing SRAM named | 2,654 cycles on the final netlists, fail vector 0000 clean and 0100 with lane 2's statistics SRAM faulty; 3,105 through the TAP on the RTL | `make verify-bist` (clean run), bench tap_bist |
 | lane setup and hold, SS, TT, FF, every mode | 0 ps | setup +11.1 ps (shift SS), hold +12.1 ps | clean run and release, lane sign-off |
-| top setup, every mode | 0 ps | -2.5 ps (func, capture and bist at SS, 2 endpoints, `llr_ready` into the LLR merger); shift output +28.0 ps | clean run |
-| top hold | 0 ps | +12.6 ps (FF), +22.5 ps (TT), +28.5 ps (SS) | clean run |
-| top port skew | 44.5 ps | 39.6 ps (shift, FF) | clean run |
-| top clock slew at TT | 60 ps | 91.5 ps on 3 pins of one leaf (`clknet_leaf_124_clk_regs`), every other pin within | clean run |
-| top slew and capacitance | Liberty and SDC limits, and 320 ps at the lanes' inputs | none over; worst 293.9 ps at FF, 16.2 fF | clean run |
-| flat timing, both levels with parasitics | 0 ps | SS: setup +4.9 ps, hold +28.5 ps; FF: setup +209.0 ps, hold +11.5 ps (the recipe's run, with the script before bbb4fb8: SS setup -3.5 ps, FF hold -4.6 ps) | `make verify-sta`, clean run's netlists, script of bbb4fb8 |
+| top setup, every mode | 0 ps | -5.7 ps (func, capture and bist at SS, 10 endpoints, `llr_ready` into the LLR merger); shift output -4.3 ps (lane 3's latch to `scan_out[60]`) | clean run |
+| top hold | 0 ps | +10.5 ps (FF), +18.9 ps (TT), +31.0 ps (SS) | clean run |
+| top port skew | 44.5 ps | 40.9 ps (SS) | clean run |
+| top clock slew at TT | 60 ps | 35.7 ps, no pin over | clean run |
+| top slew and capacitance | Liberty and SDC limits, and 320 ps at the lanes' inputs | none over; worst 319.2 ps at SS (`u_distributor/place5431/A`), 14.4 fF | clean run |
+| flat timing, both levels with parasitics | 0 ps | SS: setup +6.7 ps, hold +21.0 ps; FF: setup +199.1 ps, hold +5.5 ps (lane 1's edge into its BIST slice) | `make verify-sta`, clean run |
 | lane static IR drop at pass-2 power | 0.8% (its share) | 0.36% (49.9 mW) | lane sign-off |
 | top static IR drop | 1.6% (its share) | 1.48% VDD, 1.40% VSS | clean run |
 | lane size, `FF_TAPS` = 4 | 54,000 cells planned (corrected from 27,000, review row C2) | 54,071 logic cells, 57,665 synthesized, 64,317 placed | runs/lane_rebuild |
 | lane outline and utilization | 2:1 at 53% | 220.86 x 110.43 um (die_area goal 24,000 to 24,400 um2: 24,390), 55.5% routed | lane sign-off |
-| top size, own logic | about 12,000 cells planned; sign-off's bar 36,000 | 17,141 logic cells, 18,491 synthesized, 26,771 placed; 233,425 over both levels | clean run |
-| power, pass 2 at TT | none set | lane 49.9 mW, top 219.0 mW | clean run |
+| top size, own logic | about 12,000 cells planned; sign-off's bar 36,000 | 17,141 logic cells, 18,491 synthesized, 27,289 placed; 233,425 over both levels | clean run |
+| power, pass 2 at TT | none set | lane 49.9 mW, top 220.3 mW | clean run |
 | lane pins | long edge facing the spine, spine order | all on the south edge in order | `make check-floorplan` |
 | lane routing layers | M1 to M6 | M1 to M6, no router marker, DRC and LVS pass | lane sign-off |
 | top outline and channels | wide rectangle, channels at most 12 um | 980.64 x 136.62 um, channels 10.15 to 10.26 um | `make top-check-floorplan` |
 | top pins | wide ports south in bus order, ring and TAP west | as required; `rst_n` west of the middle (review row C3) | `make top-check-floorplan` |
 | top routing and DRC | M1 to M7, no violation | no router marker, DRC (258 rules) and LVS pass | clean run |
-| SLVT share | at most 32% a level | lane 24.8%, top 15.3% of their routed cells | `scripts/slvt_share.tcl`, clean run |
+| SLVT share | at most 32% a level | lane 24.8%, top 14.7% of their routed cells | `scripts/slvt_share.tcl`, clean run |
 | scan chains, lane | 16, within 5% | 16 of 474 flops, lockup latch at each end; shift passes on the final netlists | `make verify-scan` |
 | scan chains, top | 8, within 5% | 8 of 475 to 476 flops, 2 lockup latches; all 72 chains shift on the final netlists | `make verify-scan` (clean run) |
 | four-state reset | no control output unknown | passes on the RTL and the final netlists | `make verify-reset-rtl verify-reset` (clean run) |
 | coverage | 90% lines and branches | 98.4% lines, 98.1% branches (top); 97.8% and 97.7% (lane) | sign-off coverage |
 | mutants | sign-off's bars | pass at both levels; the top's three survivors proved equal to the RTL by SBY | sign-off mutants, `make formal-mutants` |
 | bump pitch | 50 um checkerboard | 20 x 3 bumps at 50 um, checked by `scripts/bumps.tcl` | `make top-bumps` |
-| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL (clocks and slack; record open) | clean run; lane `--release` passes in the release |
+| sign-off | SIGNOFF PASS at both levels | lane PASS; top FAIL (slack; record open) | clean run; lane `--release` passes in the release |
 
 The planned lane size of 27,000 cells was an estimate that the first
 synthesis corrected: every tap count from 4 to 7 gave 56,000 to 61,000 cells,
@@ -146,26 +149,33 @@ or a failing test.
 
 ## Open work
 
-- Top setup: -2.5 ps at 2 endpoints from `llr_ready`, through a 44 ps hold
-  buffer on that input. The ECO's setup repair stops on `scan_out[59]`,
-  whose budget in the flow's SDC is 110 ps tighter than in sign-off's shift
-  mode; giving the flow sign-off's budget there is the next change, not yet
-  made.
-- Top clock slew: one leaf of 25 registers 115 um long reads 91.5 ps at TT
-  (another reaches 104 um and passes). The tree's leaf reach is not limited
-  (`CTS_CLUSTER_DIAMETER` is unset), and the cause has not been read; a copy
-  of the leaf's buffer on the same input net would cut it in two at the same
-  depth. Not written.
-- The ECO's leaf balancing has no check on the slew of a net whose pads it
-  removes: in a scratch run from the release's global placement it removed
-  1,291 pads, left a leaf at 705 ps and ended with hold at -87.3 ps
-  (stopped).
+- Top setup: -5.7 ps at SS on the `llr_ready` paths into the LLR merger.
+  The port budgets refer to the register nearest the mean arrival of all
+  the clock's registers (689.7 ps at SS), while the port registers' own
+  mean is 647.2 ps, and the worst capture register is clocked at 601.8 ps;
+  a 37 ps hold buffer sits behind the input buffer. Balancing the port
+  registers' leaves to the reference, not to the latest leaf, is not
+  written.
+- Top shift output: -4.3 ps at SS from lane 3's last lockup latch to
+  `scan_out[60]`; the top's return took 679.5 ps where the run before took
+  542.3 ps on the same kind of path. The ECO's repair never reached it,
+  having stalled on `scan_en`'s path through the lane's scan-out gate;
+  commit a1da65d gives that path shift mode's window in the flow, checked
+  on a scratch ECO only (below), not through a clean run.
+- The ECO's leaf balancing set its routed target at 685.2 ps in the clean
+  run at 343fdbe (582.9 ps in the run before) and added 355 pads; which leaf
+  set it has not been read, and clock power rose from 5.1 to 6.5 mW. The
+  balancing still has no check on the slew of a net whose pads it removes.
+- The far-sink rule moves whatever hangs on a leaf net more than 60 um from
+  its driver; in the clean run it moved one BUFx16f repair buffer with its
+  loads, not only flops.
+- The worst electrical pin reads 319.2 ps at SS against 320 ps
+  (`u_distributor/place5431/A`): it passes with 0.8 ps to spare.
 - The lane views' 5 ps of optimism at FF on clock-to-output against flat
   timing (lane 1's `bus_room` return, `runs/top_closure.rst`, section
   Fourth build) is covered only by the ECO's 15 ps hold margin.
 - Flat timing and the top's own run refer the port budgets to different
-  registers (flat picks from both levels' registers): on the `llr_ready`
-  path flat reads +4.9 ps where sign-off reads -2.5 ps. Not aligned.
+  registers (flat picks from both levels' registers). Not aligned.
 - A `--record` row for the top, once it passes; a new release.
 
 Each item stands in `signoff/pending` with its figure where sign-off checks
@@ -183,8 +193,8 @@ make views                              # hand-off views and files of both level
 ```
 
 `make signoff` took 3 h 14 min on eight threads to the top's sign-off verdict in the
-release run (the top from its floorplan to its verdict took 2 h 35 min in the
-latest run), and runs outside CI. It goes on to the checks and views whatever the
+release run, and 3 h 41 min in the latest, which shared the machine with two
+scratch runs for its first two hours; it runs outside CI. It goes on to the checks and views whatever the
 verdicts, and fails at its end unless both levels pass. Its failures stay listed in
 `signoff/pending` until fixed.
 
