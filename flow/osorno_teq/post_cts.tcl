@@ -142,13 +142,14 @@ if { $moved > 0 } {
 
 # Far sinks
 # The builder's sink clustering leaves a few flops on a leaf far from the
-# rest of its cluster: one seg slice flop 80 um west of a leaf of 24 along
+# rest of its cluster: one seg slice flop 82 um west of a leaf of 23 along
 # the spine, driven from the far end, read 91.5 ps of clock slew at TT
 # against 60 ps, and a leaf that reached two lane-2 flops 95 um east of its
-# 18 read 73.2 ps, while every leaf that reaches 50 um or less read 37 ps
-# or less. A flop more than CLOCK_LEAF_REACH from its leaf's driver goes onto
-# the nearest leaf driver, which the leaf balancing below then times with
-# its new load.
+# 17 read 73.2 ps, while every leaf that reaches 50 um or less read 37 ps
+# or less. A flop (or clock gate) more than CLOCK_LEAF_REACH from its leaf's
+# driver goes onto the nearest leaf driver, which the leaf balancing below
+# then times with its new load. Buffers on a leaf net stay: the first
+# version moved a BUFx16f repair buffer with its loads.
 set leaf_reach [expr { $::env(CLOCK_LEAF_REACH) * $dbu }]
 set leaf_drivers {}
 foreach inst [$block getInsts] {
@@ -160,7 +161,7 @@ set far_sinks 0
 foreach {leaf driver_x driver_y} [concat {*}$leaf_drivers] {
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
-    if { $inst == $leaf || [string match clkload* [$inst getName]]
+    if { $inst == $leaf || ![[$inst getMaster] isSequential]
          || [[$inst getMaster] getType] == "BLOCK" } {
       continue
     }
