@@ -40,9 +40,12 @@ figure and cause.
 The project's own checks on that run's netlists all pass: floorplan, SLVT
 share (24.8% and 14.7%), four-state reset, scan shift through all 72
 chains, BIST, and flat timing (SS: setup +6.7 ps, hold +21.0 ps; FF: setup
-+199.1 ps, hold +5.5 ps). Flat timing reads +6.7 ps on the setup paths where
-sign-off reads -5.7 ps at the top: the two refer the port budgets to
-different registers.
++199.1 ps, hold +5.5 ps), and the recipe's `make views` built every view
+and hand-off file of both levels, each of the eight SDCs reading back alone
+with the figures it was written with. Flat timing reads +6.7 ps on the setup
+paths where sign-off reads -5.7 ps at the top: the two refer the port budgets
+to different registers. The recipe ended with its own failure, as it must
+while the top fails sign-off.
 
 What changed since the run before (commit f257772): the flow's SDC times the
 lanes' `scan_out` in shift mode's window (5328709), so that the ECO's setup
@@ -163,12 +166,18 @@ or a failing test.
   commit a1da65d gives that path shift mode's window in the flow, checked
   on a scratch ECO only (below), not through a clean run.
 - The ECO's leaf balancing set its routed target at 685.2 ps in the clean
-  run at 343fdbe (582.9 ps in the run before) and added 355 pads; which leaf
-  set it has not been read, and clock power rose from 5.1 to 6.5 mW. The
-  balancing still has no check on the slew of a net whose pads it removes.
-- The far-sink rule moves whatever hangs on a leaf net more than 60 um from
-  its driver; in the clean run it moved one BUFx16f repair buffer with its
-  loads, not only flops.
+  run at 343fdbe (582.9 ps in the run before) and added 355 pads; clock
+  power rose from 5.1 to 6.5 mW. The target came from `wire6598`, a BUFx16f
+  repair buffer on a clock leaf net that drives flops of its own: the
+  balancing counts any driver of register clock pins as a leaf, and that
+  one, moved by the far-sink rule, was the latest (re-read on the run's
+  pre-ECO extraction). Keeping such buffers out of the target is not
+  written. The balancing still has no check on the slew of a net whose pads
+  it removes.
+- The far-sink rule moved whatever hung on a leaf net more than 60 um from
+  its driver; in the clean run it moved that BUFx16f repair buffer with its
+  loads, not only flops. Commit 3b22156 limits it to flops and clock
+  gates, checked at the tree stage only (`runs/top_closure.rst`).
 - The worst electrical pin reads 319.2 ps at SS against 320 ps
   (`u_distributor/place5431/A`): it passes with 0.8 ps to spare.
 - The lane views' 5 ps of optimism at FF on clock-to-output against flat
