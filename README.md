@@ -163,8 +163,14 @@ or a failing test.
   `scan_out[60]`; the top's return took 679.5 ps where the run before took
   542.3 ps on the same kind of path. The ECO's repair never reached it,
   having stalled on `scan_en`'s path through the lane's scan-out gate;
-  commit a1da65d gives that path shift mode's window in the flow, checked
-  on a scratch ECO only (below), not through a clean run.
+  commit a1da65d gives that path shift mode's window in the flow. A scratch
+  ECO with it on the same detailed route reached the latch's path and
+  stopped at -8.8 ps in the flow; sign-off then read -6.2 ps on the shift
+  output and -4.4 ps on the `llr_ready` paths (`runs/top_closure.rst`,
+  section The ECO again with a1da65d). Two stages of the return take 119
+  and 122 ps each over long wires; the plan's repeater spacing for this
+  return (BUFx12f every 100 to 130 um, on M4 and M6) is left to
+  `repair_design` and not enforced by the flow.
 - The ECO's leaf balancing set its routed target at 685.2 ps in the clean
   run at 343fdbe (582.9 ps in the run before) and added 355 pads; clock
   power rose from 5.1 to 6.5 mW. The target came from `wire6598`, a BUFx16f
