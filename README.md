@@ -48,16 +48,18 @@ to different registers. The recipe ended with its own failure, as it must
 while the top fails sign-off.
 
 What changed since the run before (commit f257772): the flow's SDC times the
-lanes' `scan_out` in shift mode's window (5328709), so that the ECO's setup
-repair no longer stalls 110 ps short on a path that sign-off passes; the
-tree's hook moves a flop more than 60 um from its leaf's driver onto the
+lanes' lockup-latch paths to `scan_out` in shift mode's window (5328709),
+which the flow had given 110.5 ps less; the tree's hook moves a flop more than 60 um from its leaf's driver onto the
 nearest leaf (5328709), and drives the loads of a tree net more than 60 um
 from its driver through tree buffers at most 60 um apart (343fdbe), which
 closed the clock slew (35.7 ps at the registers) and took the worst slew on
 a clock net at TT from 284 ps to 90.4 ps (a root repair buffer's net that
-drives pad buffers). After the run, commit a1da65d gives the flow shift mode's
-window on `scan_en`'s path through each lane's scan-out gate too, where the
-run's ECO repair stalled instead.
+drives pad buffers). The run's ECO repair then stalled on `scan_en`'s path
+through each lane's scan-out gate, which the flow still gave 110.5 ps less
+than shift mode; commit a1da65d, after the run, gives that path shift
+mode's window too, and commit 3b22156 limits the far-sink rule to flops and
+clock gates. Neither has been through a clean run; a scratch ECO with
+a1da65d is in Open work below.
 
 ![Routed top, clean run at 343fdbe](runs/osorno_teq_final.png)
 
