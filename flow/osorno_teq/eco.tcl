@@ -1,7 +1,8 @@
 # Post-route ECO at the top: clock leaves and hold on extracted parasitics
 #
 # Two passes, each routed and extracted: the clock leaves first, then slew,
-# setup and hold on the wires that the first pass leaves. Nets that an edit
+# setup and hold on the wires that the first pass leaves; and a third, setup
+# alone, where the second leaves setup short of its margin. Nets that an edit
 # changes have no parasitics in the extraction that came before it, and the
 # timer takes wire-load models for them; in one pass, the coefficient port's
 # capture clock read 326 ps at FF to the repairs and 398 ps once routed, and
@@ -301,24 +302,55 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_legalize
 puts "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added"
-eco_route data
-for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } { incr round } {
-  if { ![repair_antennas] } {
-    break
+
+# A pass's route, antenna repair, database and extraction
+proc eco_route_and_extract { route_tag extraction_tag } {
+  global route_args
+  eco_route $route_tag
+  for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } { incr round } {
+    if { ![repair_antennas] } {
+      break
+    }
+    detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   }
-  detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  if { ![design_is_routed] } {
+    error "ECO left unrouted nets"
+  }
+
+  # Written before the extraction, which drops the router's patches and left
+  # about 20,000 minimum-area markers in the first ECO's database.
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+  extract_routed $extraction_tag
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_clock_skew -digits 1
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+eco_route_and_extract data after
 
-if { ![design_is_routed] } {
-  error "ECO left unrouted nets"
+# Pass 3: setup alone on the wires of the second pass
+# The second pass's hold buffers and its route take back some of what its
+# setup repair gained. In the clean run at 343fdbe and in a scratch ECO on
+# its detailed route with commit a1da65d's SDC, the second pass ended at
+# -32.7 and -6.6 ps in the flow's view, and sign-off missed setup by 5.7 and
+# 4.4 ps (llr_ready into the LLR merger) and shift output by 4.3 and 6.2 ps
+# (lane 3's latch to scan_out[60]). A setup repair alone on that scratch
+# database's extraction, at ECO_FINAL_SETUP_MARGIN, resized 17 cells (11 up,
+# 6 to a faster threshold) and added none; after its route the flow read
+# +10.0 ps, and sign-off +9.9 ps of setup, +12.6 ps on the shift output and
+# hold unchanged at +10.5 ps. The pass runs only where setup is short of
+# that margin, since its route takes about 25 minutes.
+if { [worst_slack -max] < $::env(ECO_FINAL_SETUP_MARGIN) } {
+  eco_snapshot
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -max_buffer_percent 1 -verbose
+  report_worst_slack -min -digits 1
+  eco_legalize
+  puts "ECO final: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added in all"
+  eco_route_and_extract final final
+} else {
+  puts "ECO final: setup meets [set ::env(ECO_FINAL_SETUP_MARGIN)] ps, no third pass"
 }
-
-# Written before the extraction, which drops the router's patches and left
-# about 20,000 minimum-area markers in the first ECO's database.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-
-extract_routed after
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_clock_skew -digits 1
