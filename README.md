@@ -58,8 +58,13 @@ drives pad buffers). The run's ECO repair then stalled on `scan_en`'s path
 through each lane's scan-out gate, which the flow still gave 110.5 ps less
 than shift mode; commit a1da65d, after the run, gives that path shift
 mode's window too, and commit 3b22156 limits the far-sink rule to flops and
-clock gates. Neither has been through a clean run; a scratch ECO with
-a1da65d is in Open work below.
+clock gates. On scratch databases built from that run's detailed route,
+the ECO with a1da65d left -4.4 ps and -6.2 ps, and one more pass that
+repairs setup alone on its routed wires passed every slack item of
+sign-off's timing checks (setup +9.9 ps, shift output +12.6 ps, hold
++10.5 ps; `runs/top_closure.rst`, section A setup-only pass); commit
+42ea6ef makes that pass the ECO's third. None of the three commits has been
+through a clean run, and the top is not signed off until one passes.
 
 ![Routed top, clean run at 343fdbe](runs/osorno_teq_final.png)
 
@@ -154,6 +159,9 @@ or a failing test.
 
 ## Open work
 
+- One `make signoff` from a clean checkout with commits a1da65d, 3b22156 and
+  42ea6ef, whose setup-only third ECO pass closed both setup misses on a
+  scratch database (below).
 - Top setup: -5.7 ps at SS on the `llr_ready` paths into the LLR merger.
   The port budgets refer to the register nearest the mean arrival of all
   the clock's registers (689.7 ps at SS), while the port registers' own
