@@ -166,8 +166,9 @@ or a failing test.
   The port budgets refer to the register nearest the mean arrival of all
   the clock's registers (689.7 ps at SS), while the port registers' own
   mean is 647.2 ps, and the worst capture register is clocked at 601.8 ps;
-  a 37 ps hold buffer sits behind the input buffer. Balancing the port
-  registers' leaves to the reference, not to the latest leaf, is not
+  a 37 ps hold buffer sits behind the input buffer. The setup-only pass
+  reached +9.9 ps on a scratch database by resizing; balancing the port
+  registers' leaves to the reference, which would remove the cause, is not
   written.
 - Top shift output: -4.3 ps at SS from lane 3's last lockup latch to
   `scan_out[60]`; the top's return took 679.5 ps where the run before took
@@ -177,10 +178,11 @@ or a failing test.
   ECO with it on the same detailed route reached the latch's path and
   stopped at -8.8 ps in the flow; sign-off then read -6.2 ps on the shift
   output and -4.4 ps on the `llr_ready` paths (`runs/top_closure.rst`,
-  section The ECO again with a1da65d). Two stages of the return take 119
-  and 122 ps each over long wires; the plan's repeater spacing for this
-  return (BUFx12f every 100 to 130 um, on M4 and M6) is left to
-  `repair_design` and not enforced by the flow.
+  section The ECO again with a1da65d), and the setup-only pass after it
+  +12.6 ps. Two stages of the return take 119 and 122 ps each over long
+  wires; the plan's repeater spacing for this return (BUFx12f every 100 to
+  130 um, on M4 and M6) is left to `repair_design` and not enforced by the
+  flow.
 - The ECO's leaf balancing set its routed target at 685.2 ps in the clean
   run at 343fdbe (582.9 ps in the run before) and added 355 pads; clock
   power rose from 5.1 to 6.5 mW. The target came from `wire6598`, a BUFx16f
