@@ -352,5 +352,5 @@ if { [worst_slack -max] < $::env(ECO_FINAL_SETUP_MARGIN) } {
   puts "ECO final: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added in all"
   eco_route_and_extract final final
 } else {
-  puts "ECO final: setup meets [set ::env(ECO_FINAL_SETUP_MARGIN)] ps, no third pass"
+  puts "ECO final: setup meets $::env(ECO_FINAL_SETUP_MARGIN) ps, no third pass"
 }

@@ -196,6 +196,9 @@ or a failing test.
   its driver; in the clean run it moved that BUFx16f repair buffer with its
   loads, not only flops. Commit 3b22156 limits it to flops and clock
   gates, checked at the tree stage only (`runs/top_closure.rst`).
+- The ECO's third pass repairs setup only and does not repair hold after
+  its resizing; in the scratch run hold stayed at +10.5 ps, and sign-off's
+  hold check is what guards it.
 - The worst electrical pin reads 319.2 ps at SS against 320 ps
   (`u_distributor/place5431/A`): it passes with 0.8 ps to spare.
 - The lane views' 5 ps of optimism at FF on clock-to-output against flat
