@@ -60,6 +60,10 @@ clean, 343fdbe         osorno_teq  grt        +0.2      0           +10.1      0
 clean, 343fdbe         osorno_teq  sign-off   -5.7      -20.9       +10.5      0         0          3,478 cells only
 ECO again, a1da65d     osorno_teq  sign-off   -6.2      see record  +10.5      0         not run    n/a
 setup-only pass        osorno_teq  sign-off   +9.9      0           +10.5      0         not run    n/a
+clean, d074726         teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
+clean, d074726         osorno_teq  cts        +2.4      0           +9.3       n/a       not run    n/a
+clean, d074726         osorno_teq  grt        +0.4      0           +10.1      0         not run    n/a
+clean, d074726         osorno_teq  sign-off   +6.4      0           +8.4       0         0          3,420 cells only
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -99,12 +103,18 @@ and the clock slew limit on one leaf. The two scratch rows after them took
 that run's placement through the new tree stage (section Fifth build): the
 far-sinks run also carries the flow's shift window on ``scan_out`` and was
 stopped in the ECO's second route, the long-branches run was stopped after
-global route. The last rows come from one ``make signoff`` in a clean clone
+global route. The next rows come from one ``make signoff`` in a clean clone
 that took in commits 5328709 and 343fdbe before the top's first stage
 (section Clean checkout at 343fdbe): the clock slew is closed, and the top
 misses setup by 5.7 ps (func, capture and bist at SS) and its shift output
-by 4.3 ps. The last row is a scratch ECO on that run's detailed route with
+by 4.3 ps. The row after them is a scratch ECO on that run's detailed route with
 commit a1da65d's SDC, with sign-off's timing checks only: shift output
--6.2 ps, setup -4.4 ps; the setup-only pass on its routed database (now the
-ECO's third pass) passed every slack item of those checks. RTL freeze is declared at commit 1a1bcd0. Mutant survivors are in
+-6.2 ps, setup -4.4 ps; the setup-only pass on its routed database (the next
+row, now the ECO's third pass) passed every slack item of those checks. The last four rows
+come from one ``make signoff`` in a clean clone of commit d074726 (section
+Clean checkout at d074726): every check of both levels passed, the top's
+worst setup is its shift output at SS and its hold at FF, and its verdict
+failed only on the two stale rows of ``signoff/pending``, which were then
+removed; ``--record`` and ``--release`` ran on the same build. RTL freeze is
+declared at commit 1a1bcd0. Mutant survivors are in
 ``mutants.rst``.
