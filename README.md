@@ -46,14 +46,16 @@ with the figures it was written with. The recipe itself ended with its own
 failure, since the top's verdict carried the two stale rows; with them
 removed, nothing in the run failed.
 
-What closed it since the run at 343fdbe (setup -5.7 ps, shift output
+What changed since the run at 343fdbe (setup -5.7 ps, shift output
 -4.3 ps): the far-sink rule of the tree's hook moves flops and clock gates
-only (3b22156), so no repair buffer lands on another leaf and the ECO's
-routed leaf target fell from 685.2 to 621.9 ps, which removed 126 pads
-where that run added 355 and brought the port registers within 16.3 ps of
-their mean (40.9 ps before); and the flow's SDC gives `scan_en`'s path
-through each lane's scan-out gate shift mode's window (a1da65d), so the
-ECO's setup repair no longer stalls there. The ECO's third pass (42ea6ef)
+only (3b22156), so it no longer moves a repair buffer onto another leaf, as
+it had moved the buffer that set that run's routed leaf target (685.2 ps,
+355 pads added). Here the target was 621.9 ps and the ECO removed 126 pads,
+and the port registers lie within 16.3 ps of their mean (40.9 ps before);
+which driver set this run's target was not read. The flow's SDC gives
+`scan_en`'s path through each lane's scan-out gate shift mode's window
+(a1da65d), and the ECO's setup repair, which had stalled there, ended at
++20.6 ps in the flow's view. The ECO's third pass (42ea6ef)
 was not needed in this run: the second left setup at +13.9 ps in the flow's
 view, above its 10 ps margin.
 
@@ -68,8 +70,7 @@ a row names another; bench figures come from the sign-off runs.
 Commit d074726's design and flow, built by the one `make signoff` above and
 released from the files of commit cba23d2: the same, with the pending list
 emptied (1572312) and the top's row in `runs/signoff.csv` (cba23d2), neither
-of which the flow reads. Release 1.0
-(f330928) signed off the lane only.
+of which the flow reads. Release 1.0 (f330928) signed off the lane only.
 
 - `teq_lane`: SIGNOFF PASS, and `signoff run --release` SIGNOFF PASS.
 - `osorno_teq`: `signoff run --release` SIGNOFF PASS (29 passed, record
