@@ -51,8 +51,10 @@ What changed since the run at 343fdbe (setup -5.7 ps, shift output
 only (3b22156), so it no longer moves a repair buffer onto another leaf, as
 it had moved the buffer that set that run's routed leaf target (685.2 ps,
 355 pads added). Here the target was 621.9 ps and the ECO removed 126 pads,
-and the port registers lie within 16.3 ps of their mean (40.9 ps before);
-which driver set this run's target was not read. The flow's SDC gives
+and the port registers lie within 16.3 ps of their mean (40.9 ps before).
+Read again on the ECO's pre-ECO extraction, this target came from a tree
+leaf, `clkbuf_leaf_43_clk_regs`, with eight other leaves without pads
+within 4.3 ps of it. The flow's SDC gives
 `scan_en`'s path through each lane's scan-out gate shift mode's window
 (a1da65d), and the ECO's setup repair, which had stalled there, ended at
 +20.6 ps in the flow's view. The ECO's third pass (42ea6ef)
@@ -144,11 +146,11 @@ showed and that no check fails on:
   leaf, so a repair buffer below a leaf can set the routed target for every
   other leaf (it did in the run at 343fdbe: 685.2 ps, 355 pads added, clock
   power 6.5 mW). Since 3b22156 the tree's hook no longer moves such buffers,
-  and the target was 621.9 ps in the clean run at d074726; which driver set
-  it there was not read. Keeping repair buffers out of the target is not
+  and the target was 621.9 ps in the clean run at d074726, set there by a
+  tree leaf. Keeping repair buffers out of the target is not
   written, and the balancing has no check on the slew of a net whose pads it
-  removes (the clock slew at TT rose from 35.7 to 46.0 ps as it removed 126
-  pads; the limit is 60).
+  removes (the clock slew at TT was 46.0 ps in the run where it removed 126
+  pads, 35.7 ps in the run before; the limit is 60).
 - The ECO's third pass (42ea6ef) ran only on a scratch database; in the
   clean run the second pass left +13.9 ps and the third did not run. It
   repairs setup only and does not repair hold after its resizing.
