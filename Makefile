@@ -12,6 +12,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/scripts.mk
+include eco/eco.mk
 
 # Lock, design, bench, coverage and mutants at both levels, the lane through
 # placement with its checks, early sign-off at both levels, and the formal proofs of

@@ -7,7 +7,10 @@ changes, and the budgets. Rows R1 to R13 come from that review. Rows S1 to S6
 come from a second review of the revised plan, and their fixes are written into
 the specification. Rows C1 to C3 review changes made to the architecture
 after the first synthesis and the first runs of the reference model, and C4
-and C5 changes that the first placed and routed top called for. Severity is high where a case loses or corrupts data or
+and C5 changes that the first placed and routed top called for. Rows E1 to E5
+review the plan of the metal-only change (spare cells and a revision number in
+a new base, then STATUS bit 1 as an ECO on it), and rows F1 to F7 review the
+base's change itself, worked through its RTL and flow. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -281,3 +284,112 @@ configurations.
        rate. Lane to port takes 3 edges instead of 2.
      - the top unit bench llr_ports (full rate, back-pressure, reset with full
        queues), workload, backpressure, sign-off timing
+   * - E1
+     - A decoder sends one 809-beat frame and then good frames. A framing flag
+       whose count restarts at every ``apr_last`` is set once and reads clean
+       after a clear, while the lanes, which count every beat modulo 810 from
+       the restart, stay a symbol off until a core reset.
+     - high
+     - The splitter counts used beats modulo 810 whatever ``apr_last`` says,
+       the used ``apr_restart`` beat being beat 0, and a core reset clears
+       count and flag, so the flag is set again in every misframed frame. The
+       interface gives worked examples for 809 and 811 beats.
+     - the misframed case in the core_reset run, the model's tests of both
+       examples, and the ECO's bench patch (STATUS bit 1 checked)
+   * - E2
+     - The lane asserted that ``apr_last`` falls on its beat 809, so any test
+       of a misframed stream stopped the simulation, and the lanes cannot
+       change in a metal-only ECO.
+     - high
+     - The base specifies a lane on a misframed stream (no hang, FIFO
+       accounting kept, output undefined until a core reset). The lane never
+       reads ``apr_last``, its assertions check that accounting, and the
+       protocol check moved to the bench's decoder monitor.
+     - the core_reset run on the base RTL (where the STATUS bit 1 check of the
+       bench patch fails) and on the ECO's patched copy (where it passes)
+   * - E3
+     - A spare scan flop with its clock tied stops the top's stitch, which
+       takes every scan flop by its clock, one left off the chains is
+       untestable, and ASAP7 has no scan flop with a reset.
+     - high
+     - Spare flops are clocked by their region's clock, swapped to scan flops
+       and stitched with D tied. Spare gates supply the reset.
+     - scan shift through every chain on the base, and on the ECO's final
+       netlist
+   * - E4
+     - The frozen check's ``layers`` lists the layers that must stay unchanged.
+       Listing those that the ECO routes on fails every rerouted net, and
+       dropping the entry hides where the ECO touched.
+     - medium
+     - ``layers`` names M1 and the M8 and M9 mesh, and the README gives
+       nets_rerouted against the nets that the netlist patch names.
+     - the ECO's sign-off frozen check
+   * - E5
+     - Rebuilding the base from an older commit in the ECO's run compares the
+       ECO with that rebuild, not with the released base, and a shallow clone
+       cannot reach the commit.
+     - high
+     - After the base's release rtl/, flow/ and constraints/ stay as released
+       and the change lives in eco/. The base's fingerprint (instances,
+       masters, places and a base-layer digest) is recorded from its release
+       run, and the ECO stops where a rebuild differs.
+     - make eco-check-base, seen to fail once on a changed base
+   * - F1
+     - The lane's spare grid came from a pitch and the window column's width,
+       which follows the logic's area. At 40.8 um the column took 2 columns of
+       groups instead of 1, and the floorplan stopped on 29 points for 26
+       groups.
+     - high
+     - Each region's grid is set as columns x rows in the flow settings. The
+       flow still stops if points and groups differ.
+     - every lane floorplan (FLW-0721)
+   * - F2
+     - The gate-level reset check copies the clock-gate model file once for
+       each ICG cell, so kit-cell models added to that file were defined 30
+       times.
+     - high
+     - The spare and tie cell models stand in a file of their own, read by the
+       RTL simulations only.
+     - make verify (reset check on RTL and netlists)
+   * - F3
+     - The ring node, top BIST and lane unit benches list their sources by name
+       and missed the revision and spare modules.
+     - medium
+     - Their lists gained the new modules and the cell models.
+     - make unit-top, make unit-lane
+   * - F4
+     - The ECO's make targets applied a bench patch that did not exist yet.
+     - medium
+     - eco/bench.patch holds the bench's revision 1 checks.
+     - make eco-bench
+   * - F5
+     - The interface said that a lane closes its room 16 beats before a frame's
+       end until the next frame's radii are staged. The RTL never did, and with
+       that rule the last frame before an idle source could not finish its pass
+       2. An 811-beat frame opens the next lane frame early, possibly before
+       its radii are staged, which the lane asserted could not happen.
+     - medium
+     - The interface now describes the RTL: room is the statistics FIFO's
+       space, and the decoder's order stages radii in time. On a misframed
+       stream the lane goes on with the radii it holds (output undefined), and
+       the staging assertion was removed because a misframed stream may break
+       it.
+     - workload and every other run (pass-2 LLRs checked on good streams), the
+       misframed case
+   * - F6
+     - After an 809-beat frame a lane completes its frame only with the next
+       frame's first beat, so a decoder that waits for pass-2 LLRs before
+       sending the next a-priori frame deadlocks.
+     - medium
+     - The interface states that the decoder never waits for pass-2 LLRs before
+       it sends a-priori beats, and that after a short last frame the lane's
+       pass 2 waits for a core reset.
+     - the misframed case
+   * - F7
+     - The splitter still registered ``apr_last`` for four lane pins that
+       nothing reads, four flops and long wires that served no function.
+     - low
+     - The splitter no longer reads ``apr_last`` in revision 0 and the top ties
+       the lanes' pins. Revision 1 reads it in spare cells beside the splitter.
+     - structure (the top's unread input stands under allow with its reason),
+       the ECO's equivalence

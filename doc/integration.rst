@@ -129,6 +129,19 @@ The master must space its requests to this node as the Osorno-TEQ interface
 gives them (section Packet spacing), and resend any request that returns to it
 unexecuted.
 
+REVISION (address 0x006) gives the metal revision of the part. Its bits come
+from tie cells that only a change of the metal layers can rewire, so parts
+made from one set of base layers differ only in this number and in the
+metal-only changes that it counts. Software reads it before it relies on a
+later change:
+
+========  =============================================================
+revision  change
+========  =============================================================
+0         base layers of release 2.1
+1         STATUS bit 1, the a-priori framing error
+========  =============================================================
+
 Power
 -----
 
@@ -182,6 +195,13 @@ The decoder's turnaround, from a frame's last pass-1 LLR to its first
 a-priori beat, should stay within the window given in the Osorno-TEQ
 interface (section A-priori port), so that no lane waits. A longer turnaround
 is safe and only slows the sample port once it passes about 640 cycles.
+
+A frame of 809 or 811 a-priori beats is not detected by the lanes, which
+count beats and keep going with every later frame a symbol off, so their
+pass-2 LLRs are wrong until the next core reset. From revision 1, STATUS bit 1
+flags it, again in every later frame. Software that sees it should reset the
+core (which the decoder follows with its restart) rather than only clear the
+bit.
 
 Front end
 ---------

@@ -134,12 +134,13 @@ core symbol ``j`` of all four segments, lane L's at ``[30L+29:30L]`` in the
 same layout as the LLR port, and ``apr_last`` is high on beat 809. The decoder
 may send frame ``n``'s first beat only after it has received every pass-1 LLR of
 ``n`` from all four lanes, and frames return in order. ``apr_ready`` is high
-only when all four lanes have room. Between frames, a lane opens its room
-only once it holds the header of the frame whose a-priori data comes next and
-has loaded that frame's demapper set, and it closes the room 16 beats before
-the end of the frame. ``apr_ready`` therefore falls for a few cycles between
-frames. After a reset the lanes show room before any header has arrived, and
-the splitter takes and drops beats until the restart pairing described below.
+only when all four lanes have room, which is space in their statistics
+FIFOs. A lane stages a frame's radii once it holds the frame's header and the
+previous frame's a-priori stream has begun, so the rule that a frame's
+a-priori beats follow its pass-1 LLRs also ensures that the radii are ready
+for the frame's first beat. After a reset the lanes show
+room before any header has arrived, and the splitter takes and drops beats
+until the restart pairing described below.
 The decoder must not hold back LLR beats while
 it waits for ``apr_ready``.
 
@@ -156,6 +157,58 @@ the ``llr_restart`` beat. The splitter accepts and drops a-priori beats until
 its own ``llr_restart`` beat has been transferred and then a beat arrives with
 ``apr_restart`` = 1, at least two cycles later. That beat and the ones after it
 are used. ``apr_restart`` is ignored at other times.
+
+Misframed a-priori stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The splitter and every lane count the a-priori beats that they use modulo
+810, whatever ``apr_last`` says. The used beat that carries ``apr_restart`` is
+beat 0, and a core reset clears the count. From revision 1 (see REVISION), a
+used beat whose ``apr_last`` differs from (count = 809) sets the a-priori
+framing error, STATUS bit 1. In revision 0 that bit reads 0.
+
+A decoder that sends a frame of 809 or 811 beats shifts every later frame by
+a symbol until a core reset, because both sides keep counting. The error is
+therefore set again in every later frame, and a clear lasts only until the
+next misframed beat. A core reset clears the count and the flag, and the
+restart pairing that follows starts the count afresh. Two examples, each with
+good frames of 810 beats before and after the bad one:
+
+=====  =====  ==============================  ===============================
+frame  beats  count at its first, last beat   beats that set STATUS[1]
+=====  =====  ==============================  ===============================
+0      810    0, 809                          none
+1      809    0, 808                          the last (``apr_last`` at 808)
+2      810    809, 808                        the first (count 809 without
+                                              ``apr_last``) and the last
+3 on   810    809, 808                        as frame 2
+=====  =====  ==============================  ===============================
+
+=====  =====  ==============================  ===============================
+frame  beats  count at its first, last beat   beats that set STATUS[1]
+=====  =====  ==============================  ===============================
+0      810    0, 809                          none
+1      811    0, 0                            beat 809 (count 809 without
+                                              ``apr_last``) and the last
+                                              (``apr_last`` at 0)
+2      810    1, 0                            beat 808 (count 809) and the last
+3 on   810    1, 0                            as frame 2
+=====  =====  ==============================  ===============================
+
+A lane takes the beat at count 0 as symbol 0 of its next frame and never
+reads ``apr_last``. On a misframed stream a lane therefore neither hangs nor
+loses its accounting. Its statistics FIFO reserves 812 slots for every 810
+beats that the lane counts and frees them as pass 2 reads them, so
+``apr_room``, both FIFOs and the LLR port go on at their normal pace. Pass-1
+LLRs stay correct, but from the first misframed frame the statistics that pass
+2 uses belong to shifted symbols, so pass-2 LLRs are undefined until a core
+reset. After a short frame a lane waits in that frame's pass 2 for the beat
+that completes its count, which only the decoder's next frame supplies, so the
+decoder must never wait for pass-2 LLRs before it sends a frame's a-priori
+beats. If no frame follows, that pass 2 waits until a core reset. After a long
+frame, the extra beat opens the lane's next frame, possibly before the lane
+has staged that frame's radii, and the lane then goes on with the radii that
+it holds.
 
 Coefficient port
 ----------------
@@ -233,12 +286,23 @@ address  name         type  contents
 0x000    ID           RO    0x7E51
 0x001    SCRATCH      RW    reset 0
 0x002    STATUS       W1C   [0] framing error, sticky (an error in the cycle of a
-                            clear wins)
+                            clear wins); [1] a-priori framing error, sticky, the
+                            same way (revision 1 on; 0 in revision 0)
 0x003    FRAMES_IN    RO    frames started by the distributor, wraps
 0x004    PASSES_OUT   RO    lane passes completed (``llr_last`` bits transferred),
                             wraps
 0x005    BIST         RO    [15] done, [14] busy, [13:0] fail vector of the last run
+0x006    REVISION     RO    [7:0] metal revision, [15:8] 0
 =======  ===========  ====  ========================================================
+
+STATUS bit 0 is set by an error of the sample port (see Sample port) and bit 1
+by an error of the a-priori port (see Misframed a-priori stream). Writing 1 to
+a bit clears it, writing 0 leaves it, and a core reset clears both.
+
+REVISION counts the metal-only changes that a part carries. Each bit is
+driven by a tie cell, with a tie cell of the other value placed beside it, so
+a change of the metal layers alone can set it. Revision 0 is the first base
+layers, and revision 1 adds STATUS bit 1.
 
 Packet spacing
 ~~~~~~~~~~~~~~
@@ -566,7 +630,7 @@ llr_pass            out  0 = pass 1, 1 = pass 2
 llr_last            out  core symbol 809
 apr_valid           in
 apr_data[29:0]      in
-apr_last            in
+apr_last            in   not read (the lane counts its beats)
 apr_room            out  the statistics FIFO can take 16 more beats of the
                          current frame
 bist_en             in   BIST owns the SRAMs

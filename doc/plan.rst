@@ -132,9 +132,9 @@ most. Lane 3 holds the whole of frame ``n`` (812 slots) from the end of the
 stream until its pass 2 of ``n`` starts at ``T_n + 3,763``, and the stream of
 ``n+1`` starts only as that pass drains ``n`` at the same rate. The peak is
 thus 812 of 1,024 slots whatever the turnaround. ``apr_room`` drops above
-1,000 slots, and it also closes 16 beats before each frame's end until the soft
-mapper holds the next frame's demapper set, so a-priori frames cannot run into
-each other.
+1,000 slots. The next frame's radii are staged long before its first a-priori
+beat, because that beat follows the frame's pass 1, so room needs no rule at
+the frame boundary.
 
 Decoder turnaround
 ------------------
@@ -762,3 +762,134 @@ drain covers with room to spare. Start and done cross between tck and clk throug
 synchronizers, and the fail vector is held stable once done is set. The
 testbench's tap_bist run measures the whole TAP sequence, from shifting the
 start to capturing the result (the ``bist_cycles`` figure).
+
+Spare cells
+-----------
+
+A change found after the base layers are made must be done in the metal
+layers alone, so both levels carry spare cells from the first base that has
+them (release 2.1). They are instantiated in the RTL as groups
+(``teq_spare_group``), so synthesis, equivalence and the netlists all see
+them, and the flow places each group at a point of a fixed grid over its
+region. Every input of a group is tied low by the group's own tie cell, and no
+output drives a net.
+
+A group holds the cells that small fixes are usually built from, at the
+drive strengths that the flow's own repairs choose:
+
+==============================  ======  ====================================
+cell                            count   typical use
+==============================  ======  ====================================
+DFFHQNx1 (scan flop in layout)  4       state, a pipeline stage
+NAND2x1, NOR2x1                 3, 3    decode, gating, the reset
+AND2x2, OR2x2                   1, 1
+XOR2x1, XNOR2x1                 2, 1    counters, compares
+NAND3x1, NOR3x1                 1, 1    wider decode
+AOI21x1, OAI21x1, AOI22x1       1 each  muxes, set and clear terms
+INVx2                           2
+BUFx2, BUFx4f                   1, 1    a long wire, fanout
+TIELOx1                         1       ties every input
+==============================  ======  ====================================
+
+That is 25 cells and about 3.5 um2 a group, all LVT. ASAP7 has no scan flop
+with a reset and the design resets synchronously, so a spare flop that a
+change takes gets its reset from a spare gate (an AND with the region's reset
+copy), as synthesis builds it for every other register.
+
+The flops are swapped for SDFH scan flops with the rest of the design and
+stitched into the chains by position, with their D input still tied, so a
+flop that a change takes is already on a chain and its clock pin already on
+a leaf of the region's tree. The chains stay balanced because the stitch
+counts them like any flop. The gates and the tie cell are marked dont_touch
+before the floorplan's dead-logic removal and tie fanout repair, so no
+repair, resize or ECO step removes, sizes or moves them, and their supply
+pins are joined by the script that marks them, since global connection skips
+dont_touch cells. The flops cannot be dont_touch, because the tree builder
+stops on such a sink. They outlive the dead-logic removal as dont_touch and
+are released by the scan swap. Every cell of a group is placed FIRM, so
+placement, legalization and the post-route ECO leave it where it stands.
+
+Sizing
+~~~~~~
+
+The first change that the spares must take is revision 1 (STATUS bit 1, see
+the interface description, section Registers). Mapped onto spare cells it
+needs, by hand count:
+
+====================================================  =====  ==============
+part                                                  flops  gates
+====================================================  =====  ==============
+beat count modulo 810, with enable, wrap and reset    10     about 35
+count = 809 and its compare with apr_last             1      about 10
+STATUS bit 1: set, clear and read mux                 1      about 10
+error pulse to the registers, 570 um along the spine  0      4 to 6 buffers
+====================================================  =====  ==============
+
+The splitter's control registers stand at about x = 586 um in the spine,
+inside the stretch of the LLR middle region. That stretch gets a group every
+18 um, so 8 groups (32 flops, 160 gates) lie within 100 um of them, and the
+change takes about a third of them. The rest of the spine gets a group about
+every 85 um, which gives a buffer at that spacing for a wire along it, and the
+control region gets three groups, one of them under the SRAMs.
+
+=====  ========================================  =====  =====  ======  ===================
+level  region                                    grid   pitch  groups  cells
+=====  ========================================  =====  =====  ======  ===================
+lane   strip south of the SRAMs                  8 x 1  27 um  8
+lane   column between bank 0 and bank 1          1 x 3  28 um  3
+lane   column between bank 1 and the stats SRAM  5 x 3  25 um  15
+lane   total                                                   26      650, 1.0% of 64,300
+top    control region west of its SRAMs          1 x 2  67 um  2
+top    control region under its SRAMs            1 x 1  35 um  1
+top    spine west of the middle stretch          5 x 1  83 um  5
+top    middle stretch (merger, splitter)         8 x 1  18 um  8
+top    spine east of the middle stretch          4 x 1  89 um  4
+top    total                                                   20      500, 1.9% of 26,500
+=====  ========================================  =====  =====  ======  ===================
+
+Cell counts are those of release 2.0's final netlists. Groups are numbered in
+the order of the table, and within a region row by row from the south, west to
+east.
+Each region's columns and rows are flow settings, the region itself is found
+from the placed macros, and the flow stops if the points and the groups in the
+RTL differ in number.
+
+Revision number
+~~~~~~~~~~~~~~~
+
+REVISION's eight bits each have a TIELOx1 and a TIEHIx1 side by side in the
+control region, beside the registers' read mux, and the RTL connects one of
+them. A metal change moves a bit to the other cell. Both are dont_touch and
+FIRM like the spares.
+
+Metal-only change
+-----------------
+
+A change made after release 2.1 leaves rtl/, the flow and the constraints as
+that release has them, so that make rebuilds the base exactly, and lives in
+eco/: a patch of the RTL and the bench, applied to a copy of the sources for
+synthesis and simulation, a netlist patch, and the script that applies the
+netlist patch to the rebuilt base's routed top.
+
+The netlist patch is written by hand from the RTL change. It names every
+spare cell that it takes, the tie cells whose outputs it moves, and every
+connection, by instance and pin: a spare input joins the net on a named pin
+of the base (a register's output, a port), a net that the patch creates, or
+stays tied. Where the change breaks into an existing path, the patch
+disconnects the named pin and joins it to a new net.
+
+The script first compares the rebuilt base with the fingerprint recorded
+from release 2.1's run (each level's instances, masters and places, and a
+digest of the base layers) and stops if they differ. It then checks every
+named spare exists and is unused (inputs on its group's tie, output open),
+and stops on a missing or used one. It makes the connections in the
+database, and reroutes only the nets that the patch touched: every other net
+is held as it stands, so the router cannot move a neighbour or a clock trunk,
+as it does on a full detailed route. Extraction, timing, GDS and the views
+follow as for the base.
+
+The ECO has its own sign-off configuration with the same limits, a frozen
+table that holds the base layers, placement, pins, pin order and outline of
+the rebuilt base, and the layers that the change must not touch (M1 and the
+M8 and M9 supply mesh). Equivalence compares the final netlist with the
+synthesis of the patched RTL.

@@ -75,17 +75,20 @@ lane-chains:
 lane-orfs:
 	$(ORFS_LANE) $(ORFS_TARGET)
 
-# Placement pictures for the run records
+# Layout pictures for the README and the run records
+# Without antialiasing each pixel takes the colour of the cell at its
+# centre, so the PNG keeps the legend's few colours and a cell narrower
+# than a pixel is not washed out to a tint.
 picture = PICTURE_DB=$(1) PICTURE_SVG=$(2).svg PICTURE_WIDTH=$(3) \
-	  openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl && convert $(2).svg -colors 24 -strip $(2).png
+	  openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl && convert +antialias $(2).svg -strip $(2).png
 
 lane-picture:
 	$(call picture,$(LANE_RESULTS)/3_place.odb,$(FLOW_BUILD)/teq_lane/3_place,700)
 	cp $(FLOW_BUILD)/teq_lane/3_place.png runs/teq_lane_place.png
 
-# A routed level as the flow's final report draws it
-final_picture = convert $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/final_all.webp.png -resize $(2)x -colors 64 \
-	  -strip runs/$(1)_final.png
+# A routed level, drawn like the placement without the supply mesh
+final_picture = $(call picture,$(FLOW_BUILD)/$(1)/6_final.odb,$(FLOW_BUILD)/$(1)/6_final,$(2)) \
+	  && cp $(FLOW_BUILD)/$(1)/6_final.png runs/$(1)_final.png
 
 lane-final-picture:
 	$(call final_picture,teq_lane,1000)

@@ -253,3 +253,136 @@ proc trace_scan_chain { block chain } {
   }
   return [list $stages error "chain $chain ends on an open output"]
 }
+
+# Spare groups by index, from their instance names g_spare[N].u_group/...
+proc spare_groups { block } {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^g_spare\\?\[(\d+)\\?\]\.u_group/} [$inst getName] -> index] } {
+      dict lappend groups $index $inst
+    }
+  }
+  return $groups
+}
+
+# Centres of a grid of columns x rows over a rectangle, row by row from the
+# south
+proc grid_points { x_lo y_lo x_hi y_hi grid } {
+  lassign [split $grid x] columns rows
+  set points {}
+  for { set row 0 } { $row < $rows } { incr row } {
+    for { set column 0 } { $column < $columns } { incr column } {
+      lappend points [list [expr { $x_lo + ($column + 0.5) * ($x_hi - $x_lo) / $columns }] \
+                           [expr { $y_lo + ($row + 0.5) * ($y_hi - $y_lo) / $rows }]]
+    }
+  }
+  return $points
+}
+
+# Occupied spans of each row, in DBU, from every placed instance and the
+# given keep-out margin around blocks
+proc row_occupancy { block block_margin } {
+  set spans [dict create]
+  foreach row [$block getRows] {
+    dict set spans [$row getName] {}
+  }
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set margin [expr { [[$inst getMaster] isBlock] ? $block_margin : 0 }]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if { [$box yMax] + $margin > [$row_box yMin] && [$box yMin] - $margin < [$row_box yMax] } {
+        dict lappend spans [$row getName] [list [expr { [$box xMin] - $margin }] [expr { [$box xMax] + $margin }]]
+      }
+    }
+  }
+  return $spans
+}
+
+# Places a group's cells side by side in the rows nearest (x, y), at most
+# width um to a row, on free sites. The cells are FIRM, so that placement,
+# repair and the tree leave them where they stand.
+proc place_cluster { block insts x y width spans_name } {
+  upvar 1 $spans_name spans
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [lsort -command [list row_distance [expr { round($y * $dbu) }]] [$block getRows]]
+  set start [expr { round(($x - $width / 2.0) * $dbu) }]
+  set limit [expr { round($width * $dbu) }]
+  set pending $insts
+  foreach row $rows {
+    if { [llength $pending] == 0 } {
+      break
+    }
+    # Only row pieces that hold the point, which macros may cut off
+    set row_box [$row getBBox]
+    set center [expr { round($x * $dbu) }]
+    if { $center < [$row_box xMin] || $center >= [$row_box xMax] } {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set cursor [expr { [$row_box xMin] + (max($start - [$row_box xMin], 0) / $site) * $site }]
+    set end [expr { $cursor + $limit }]
+    set row_spans [dict get $spans [$row getName]]
+    while { [llength $pending] > 0 } {
+      set inst [lindex $pending 0]
+      set cell_width [[$inst getMaster] getWidth]
+      set moved 1
+      while { $moved } {
+        set moved 0
+        foreach span $row_spans {
+          lassign $span lo hi
+          if { $cursor < $hi && $cursor + $cell_width > $lo } {
+            set cursor [expr { [$row_box xMin] + (($hi - [$row_box xMin] + $site - 1) / $site) * $site }]
+            set moved 1
+          }
+        }
+      }
+      if { $cursor + $cell_width > $end || $cursor + $cell_width > [$row_box xMax] } {
+        break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      lappend row_spans [list $cursor [expr { $cursor + $cell_width }]]
+      set cursor [expr { $cursor + $cell_width }]
+      set pending [lrange $pending 1 end]
+    }
+    dict set spans [$row getName] $row_spans
+  }
+  if { [llength $pending] > 0 } {
+    utl::error FLW 720 "[llength $pending] cells of a cluster at ($x, $y) found no free site"
+  }
+}
+
+proc row_distance { y first second } {
+  set first_distance [expr { abs([[$first getBBox] yMin] - $y) }]
+  set second_distance [expr { abs([[$second getBBox] yMin] - $y) }]
+  return [expr { $first_distance - $second_distance }]
+}
+
+# Places spare group N at the Nth point; the counts must agree
+proc place_spare_groups { block points width } {
+  set margin [expr { round($::env(SPARE_BLOCK_MARGIN) * [$block getDbUnitsPerMicron]) }]
+  set groups [spare_groups $block]
+  if { [dict size $groups] != [llength $points] } {
+    utl::error FLW 721 "[dict size $groups] spare groups in the netlist, [llength $points] points on the spare grid"
+  }
+  set spans [row_occupancy $block $margin]
+  set cells 0
+  for { set index 0 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points $index] x y
+    set insts [lsort -command compare_inst_names [dict get $groups $index]]
+    place_cluster $block $insts $x $y $width spans
+    incr cells [llength $insts]
+    puts [format "Spare group %d: %d cells at (%.1f, %.1f) um" $index [llength $insts] $x $y]
+  }
+  puts "Spare grid: [llength $points] groups, $cells cells"
+  return $spans
+}
+
+proc compare_inst_names { first second } {
+  return [string compare [$first getName] [$second getName]]
+}

@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] $net
     }
   }
+  # Spare flops are dont_touch only to outlive the dead-logic removal
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   dict for {pin net} $nets {

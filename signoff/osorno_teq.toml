@@ -143,6 +143,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 open while its clock is low holds the shifted bit half a cycle, so the chain can cross between clk and ring_clk flops"
 
+# apr_last in revision 0
+[[allow]]
+what = "unread_input"
+names = ["apr_last"]
+reason = "the lanes count a-priori beats and never read apr_last, and revision 0 has no framing check; revision 1 reads it in spare cells beside the splitter"
+
+# Spare cells and the revision number
+[[coverage.exclude]]
+module = "teq_spare_group"
+reason = "spare cells for metal-only changes: every input is tied low and no output is read"
+
+[[coverage.exclude]]
+module = "teq_revision"
+reason = "tie cells set each bit, and only a metal change moves one, so no run can toggle them; the ring run reads the value"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

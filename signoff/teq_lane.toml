@@ -89,6 +89,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for SDFH scan flops after floorplan and stitches the chains after placement"
 
+# The lane counts its a-priori beats itself
+[[allow]]
+what = "unread_input"
+names = ["apr_last"]
+reason = "the lane counts a-priori beats modulo 810 and never reads apr_last, so that a misframed stream cannot upset its statistics FIFO; the pin keeps its place in the spine's order, and the top ties it"
+
+# Spare cells
+[[coverage.exclude]]
+module = "teq_spare_group"
+reason = "spare cells for metal-only changes: every input is tied low and no output is read"
+
 # The lockup latch at the end of each chain
 [[allow]]
 what = "latch"

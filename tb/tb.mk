@@ -2,7 +2,7 @@
 TB_DIR := $(BUILD)/tb/bench
 TB_RTL := rtl/lane/teq_lane_pkg.sv \
 	$(filter-out rtl/lane/teq_lane_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
-TB_SOURCES := tb/cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/teq_sram_model.sv \
+TB_SOURCES := tb/cells.sv tb/kit_cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/teq_sram_model.sv \
 	$(TB_RTL) tb/osorno_teq_tb.sv
 TB_PERIOD := 0.889
 

@@ -61,6 +61,15 @@ export POST_PDN_TCL = $(FLOW_DIR)/osorno_teq/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_KEEP_MODULES = teq_tap teq_reset_sync
 
+# Spare groups, 20 over the control region, the spine and its middle
+# stretch at pitches of about 60, 90 and 18 um (plan, Spare cells), and the
+# revision ties beside the registers
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/spare_keep.tcl
+export SPARE_GRID = 1x2 1x1 5x1 8x1 4x1
+export SPARE_CLUSTER_WIDTH = 6
+export SPARE_BLOCK_MARGIN = 1
+export REVISION_TIE_POINT = 12 30
+
 # Signals on M2 to M7, supply up to M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

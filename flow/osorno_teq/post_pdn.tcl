@@ -42,3 +42,5 @@ foreach net [$block getNets] {
   }
 }
 puts "post_pdn: $removed_straps narrow M7 pieces and $removed_cuts cut arrays on them removed"
+
+source $::env(FLOW_DIR)/osorno_teq/spares.tcl

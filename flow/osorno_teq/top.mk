@@ -83,4 +83,4 @@ top-endpoints:
 	  ENDPOINT_STAGE=$(ENDPOINT_STAGE)
 
 top-final-picture:
-	$(call final_picture,osorno_teq,1400)
+	$(call final_picture,osorno_teq,1000)

@@ -54,6 +54,14 @@ export PDN_TCL = $(FLOW_DIR)/teq_lane/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_KEEP_MODULES = teq_tap teq_reset_sync
 
+# Spare groups, 26 at a pitch of about 26 um over the logic: the strip
+# under the SRAMs and the two columns between them (plan, Spare cells)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/spare_keep.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/teq_lane/spares.tcl
+export SPARE_GRID = 8x1 1x3 5x3
+export SPARE_CLUSTER_WIDTH = 6
+export SPARE_BLOCK_MARGIN = 2
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -27,7 +27,7 @@ module teq_lane
 
   input  logic        apr_valid,
   input  logic [29:0] apr_data,
-  input  logic        apr_last,
+  input  logic        apr_last,    // not read, the lane counts its beats
   output logic        apr_room,
 
   input  logic        bist_en,
@@ -45,6 +45,10 @@ module teq_lane
 );
 
   localparam int TAG_W = 3;
+
+  // Spare cell groups for metal-only changes, one for each point of the
+  // flow's spare grid
+  localparam int SPARE_GROUPS = 26;
   localparam logic [31:0] NEUTRAL_STAT = {12'd2048, 10'd0, 10'd0};
 
   // The CORDIC carries each symbol's LLR scale beside its tag
@@ -63,7 +67,6 @@ module teq_lane
   logic         beat_header;
   logic         beat_last;
   logic         apr_in_valid;
-  logic         apr_in_last;
   logic [29:0]  apr_in_llr;
 
   always_ff @(posedge clk) begin
@@ -86,7 +89,6 @@ module teq_lane
     beat_header <= seg_header;
     beat_last   <= seg_last;
     apr_in_llr  <= apr_data;
-    apr_in_last <= apr_last;
   end
 
   // Records and sample buffer
@@ -127,6 +129,7 @@ module teq_lane
   logic         stage_load;
   logic         stage_bank;
   logic         apr_first;
+  logic         apr_final;
 
   // BIST
   logic         sram_bist_en;
@@ -243,8 +246,8 @@ module teq_lane
     .stats_frame_done (stats_frame_done),
     .stats_read       (stats_read),
     .apr_valid        (apr_in_valid),
-    .apr_last         (apr_in_last),
     .apr_first        (apr_first),
+    .apr_final        (apr_final),
     .llr_pop          (llr_pop),
     .sym_valid        (sym_valid),
     .sym_pos          (sym_pos),
@@ -441,7 +444,7 @@ module teq_lane
     .clk             (clk),
     .rst_n           (lane_rst_n),
     .apr_valid       (apr_in_valid),
-    .apr_last        (apr_in_last),
+    .apr_final       (apr_final),
     .space           (apr_room),
     .in_valid        (soft_valid),
     .in_stat         (soft_stat),
@@ -455,6 +458,13 @@ module teq_lane
     .sram_bist_addr  (sram_bist_addr),
     .sram_bist_data  (sram_bist_data)
   );
+
+  // Spare cells
+  for (genvar group = 0; group < SPARE_GROUPS; group++) begin : g_spare
+    teq_spare_group u_group (
+      .clk (clk)
+    );
+  end
 
   // Scan chains are stitched after synthesis. Until then each chain end is a
   // constant, and the AND keeps scan_out quiet outside shift.

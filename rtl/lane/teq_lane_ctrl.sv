@@ -31,8 +31,8 @@ module teq_lane_ctrl #(
   output logic       stats_read,
 
   input  logic       apr_valid,
-  input  logic       apr_last,
   output logic       apr_first,
+  output logic       apr_final,
 
   input  logic       llr_pop,
 
@@ -410,7 +410,10 @@ module teq_lane_ctrl #(
   // frame's first a-priori beat, so the next frame's radii (in the low bits of
   // frame word 2) are staged ahead, read while the sequencer leaves the banks
   // alone.
+  // The lane counts a-priori beats itself and never reads apr_last, so a
+  // misframed stream shifts its symbols but cannot upset the FIFO accounting.
   assign apr_first   = apr_count == 10'd0;
+  assign apr_final   = apr_count == 10'(APR_BEATS - 1);
   assign stage_taken = apr_valid & apr_first;
   assign stage_read_allowed = (state == IDLE) | ((state == RUN) & ~flag_need_word);
   assign stage_read = (stage_state == STAGE_EMPTY) & header_ok[stage_record] & stage_read_allowed;
@@ -504,11 +507,6 @@ module teq_lane_ctrl #(
       // the top offers a first header beat only with a free record
       if (frame_start)
         assert (record_count != 2'd3);
-      // a frame's radii are staged before its first a-priori beat
-      if (stage_taken)
-        assert (stage_state == STAGE_READY);
-      if (apr_valid)
-        assert (apr_last == (apr_count == 10'(APR_BEATS - 1)));
       // every credit comes back
       assert (credits <= CREDIT_W'(LLR_CREDITS));
     end

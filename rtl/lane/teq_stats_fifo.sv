@@ -9,7 +9,7 @@ module teq_stats_fifo (
   input  logic         rst_n,
 
   input  logic         apr_valid,
-  input  logic         apr_last,
+  input  logic         apr_final,
   output logic         space,
 
   input  logic         in_valid,
@@ -89,7 +89,7 @@ module teq_stats_fifo (
   // Pointers and occupancy
   assign write_pointer_next = write_pointer + {8'd0, write};
   assign read_pointer_next  = read_pointer + {8'd0, read};
-  assign slots_used_next = slots_used + {10'd0, apr_valid} + (apr_valid && apr_last ? 11'd2 : 11'd0)
+  assign slots_used_next = slots_used + {10'd0, apr_valid} + (apr_valid && apr_final ? 11'd2 : 11'd0)
                            - (read ? 11'd4 : 11'd0);
 
   always_ff @(posedge clk) begin
@@ -132,6 +132,8 @@ module teq_stats_fifo (
       if (read)
         assert (write_pointer != read_pointer);
       assert (slots_used <= 11'(SLOTS));
+      // every stored word was reserved, on a misframed stream too
+      assert (slots_used >= {write_pointer - read_pointer, 2'b00});
       // a deferred write never meets a second read
       if (write_later)
         assert (!read);

@@ -51,6 +51,8 @@ module osorno_teq #(
   output logic [71:0]  scan_out
 );
 
+  localparam int SPARE_GROUPS = 20;
+
   // Core reset
   // Every region runs on its own copy of the synchronizer output, registered
   // once, so all units enter and leave reset at the same edge while no reset
@@ -223,7 +225,6 @@ module osorno_teq #(
 
   logic [3:0]  lane_apr_valid;
   logic [29:0] lane_apr_data [4];
-  logic [3:0]  lane_apr_last;
   logic [3:0]  lane_apr_room;
 
   teq_apr_splitter u_apr_splitter (
@@ -233,12 +234,10 @@ module osorno_teq #(
     .apr_data     (apr_data),
     .apr_valid    (apr_valid),
     .apr_ready    (apr_ready),
-    .apr_last     (apr_last),
     .apr_restart  (apr_restart),
     .restart_sent (restart_sent),
     .lane_valid   (lane_apr_valid),
     .lane_data    (lane_apr_data),
-    .lane_last    (lane_apr_last),
     .lane_room    (lane_apr_room)
   );
 
@@ -362,6 +361,9 @@ module osorno_teq #(
   );
 
   // Lanes
+  // A lane counts its a-priori beats and never reads apr_last, so its pins
+  // are tied. In revision 0 the port's apr_last is not read either; revision 1
+  // checks the framing with spare cells beside the splitter.
   teq_lane u_lane0 (
     .clk        (clk),
     .rst_n      (lane_rst_n[0]),
@@ -378,7 +380,7 @@ module osorno_teq #(
     .llr_last   (lane_llr_last[0]),
     .apr_valid  (lane_apr_valid[0]),
     .apr_data   (lane_apr_data[0]),
-    .apr_last   (lane_apr_last[0]),
+    .apr_last   (1'b0),
     .apr_room   (lane_apr_room[0]),
     .bist_en    (lane_bist_en[0]),
     .bist_write (lane_bist_write[0]),
@@ -409,7 +411,7 @@ module osorno_teq #(
     .llr_last   (lane_llr_last[1]),
     .apr_valid  (lane_apr_valid[1]),
     .apr_data   (lane_apr_data[1]),
-    .apr_last   (lane_apr_last[1]),
+    .apr_last   (1'b0),
     .apr_room   (lane_apr_room[1]),
     .bist_en    (lane_bist_en[1]),
     .bist_write (lane_bist_write[1]),
@@ -440,7 +442,7 @@ module osorno_teq #(
     .llr_last   (lane_llr_last[2]),
     .apr_valid  (lane_apr_valid[2]),
     .apr_data   (lane_apr_data[2]),
-    .apr_last   (lane_apr_last[2]),
+    .apr_last   (1'b0),
     .apr_room   (lane_apr_room[2]),
     .bist_en    (lane_bist_en[2]),
     .bist_write (lane_bist_write[2]),
@@ -471,7 +473,7 @@ module osorno_teq #(
     .llr_last   (lane_llr_last[3]),
     .apr_valid  (lane_apr_valid[3]),
     .apr_data   (lane_apr_data[3]),
-    .apr_last   (lane_apr_last[3]),
+    .apr_last   (1'b0),
     .apr_room   (lane_apr_room[3]),
     .bist_en    (lane_bist_en[3]),
     .bist_write (lane_bist_write[3]),
@@ -500,6 +502,15 @@ module osorno_teq #(
       !lane_apr_valid[lane] || $past(lane_apr_room[lane], 1) || $past(lane_apr_room[lane], 2) ||
       $past(lane_apr_room[lane], 3) || $past(lane_apr_room[lane], 4) || $past(lane_apr_room[lane], 5) ||
       $past(lane_apr_room[lane], 6) || $past(lane_apr_room[lane], 7) || $past(lane_apr_room[lane], 8));
+  end
+
+  // Spare cells
+  // One group for each point of the flow's spare grid over the control
+  // region, the spine slices and the merger and splitter region.
+  for (genvar group = 0; group < SPARE_GROUPS; group++) begin : g_spare
+    teq_spare_group u_group (
+      .clk (clk)
+    );
   end
 
   // Top scan chains

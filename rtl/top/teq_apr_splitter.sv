@@ -14,14 +14,12 @@ module teq_apr_splitter (
   input  logic [119:0] apr_data,
   input  logic         apr_valid,
   output logic         apr_ready,
-  input  logic         apr_last,
   input  logic         apr_restart,
 
   input  logic         restart_sent,
 
   output logic [3:0]   lane_valid,
   output logic [29:0]  lane_data [4],
-  output logic [3:0]   lane_last,
   input  logic [3:0]   lane_room
 );
 
@@ -31,7 +29,6 @@ module teq_apr_splitter (
   logic       restart_seen;
   logic       paired;
   logic       taken;
-  logic       taken_last;
   logic       taken_marked;
   logic       use_beat;
 
@@ -70,10 +67,6 @@ module teq_apr_splitter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    taken_last <= apr_last;
-  end
-
   // Restart pairing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,12 +96,8 @@ module teq_apr_splitter (
     always_ff @(posedge clk) begin
       if (!lane_rst_n[lane]) begin
         lane_valid[lane] <= 1'b0;
-        lane_last[lane]  <= 1'b0;
       end else begin
         lane_valid[lane] <= use_beat;
-        if (use_beat) begin
-          lane_last[lane] <= taken_last;
-        end
       end
     end
 

@@ -30,6 +30,7 @@ module teq_regs (
   localparam logic [9:0] ADDR_FRAMES_IN  = 10'h003;
   localparam logic [9:0] ADDR_PASSES_OUT = 10'h004;
   localparam logic [9:0] ADDR_BIST       = 10'h005;
+  localparam logic [9:0] ADDR_REVISION   = 10'h006;
   localparam logic [15:0] ID_VALUE       = 16'h7E51;
 
   logic        request_seen;
@@ -40,12 +41,17 @@ module teq_regs (
   logic [15:0] frames_in;
   logic [15:0] passes_out;
   logic [15:0] read_value;
+  logic [7:0]  revision;
 
   teq_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_seen)
+  );
+
+  teq_revision u_revision (
+    .revision (revision)
   );
 
   // Handshake
@@ -71,6 +77,7 @@ module teq_regs (
       ADDR_FRAMES_IN:  read_value = frames_in;
       ADDR_PASSES_OUT: read_value = passes_out;
       ADDR_BIST:       read_value = {bist_done, bist_busy, bist_fail};
+      ADDR_REVISION:   read_value = {8'd0, revision};
       default:         read_value = '0;
     endcase
   end

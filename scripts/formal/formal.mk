@@ -2,7 +2,7 @@
 
 FORMAL_BUILD = $(abspath $(BUILD))/formal
 FORMAL_DIR = scripts/formal
-FORMAL_SOURCES = $(wildcard rtl/*/*.sv) tb/cells.sv \
+FORMAL_SOURCES = $(wildcard rtl/*/*.sv) tb/cells.sv tb/kit_cells.sv \
 	$(addprefix $(FORMAL_DIR)/,miter.tcl harness.sv macros.sv access.v mutant.sby)
 
 # The controls must fail. The bench catches mutant 106, and mutant 8 fails

@@ -43,7 +43,7 @@ proc read_side {name rtl_dir} {
     lappend options --blackboxed-module $module
   }
   yosys read_slang --top $top --single-unit --ignore-assertions {*}$options -I$rtl_dir/lane \
-    {*}$sources $project_dir/tb/cells.sv $formal_dir/macros.sv
+    {*}$sources $project_dir/tb/cells.sv $project_dir/tb/kit_cells.sv $formal_dir/macros.sv
   yosys hierarchy -top $top
   yosys proc
   yosys memory -nomap -nordff

@@ -67,9 +67,9 @@ verify: verify-reset-rtl verify-reset verify-scan verify-bist verify-sta
 # VERIFY_RESET_ARGS takes plusargs, e.g. +skip_reset=rst_n, which must fail.
 VERIFY_RESET_ARGS ?=
 
-$(VERIFY_BUILD)/reset_rtl/sim: $(VERIFY_RTL) $(VERIFY_MODELS) tb/cells.sv scripts/verify/reset_x_tb.sv
+$(VERIFY_BUILD)/reset_rtl/sim: $(VERIFY_RTL) $(VERIFY_MODELS) tb/cells.sv tb/kit_cells.sv scripts/verify/reset_x_tb.sv
 	mkdir -p $(dir $@)
-	iverilog -g2012 -gsupported-assertions -s reset_x_tb -o $@ tb/cells.sv $(VERIFY_MODELS) $(VERIFY_RTL) \
+	iverilog -g2012 -gsupported-assertions -s reset_x_tb -o $@ tb/cells.sv tb/kit_cells.sv $(VERIFY_MODELS) $(VERIFY_RTL) \
 	  scripts/verify/reset_x_tb.sv > $(dir $@)build.log 2>&1 || (grep -i error $(dir $@)build.log; exit 1)
 
 $(VERIFY_BUILD)/reset_$(VERIFY_STAGE)/sim: $(VERIFY_NETLISTS) $(VERIFY_CELLS) $(VERIFY_MODELS) scripts/verify/reset_x_tb.sv

@@ -6,7 +6,7 @@ LANE_UNIT_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 
 LANE_UNIT_RTL := rtl/lane/teq_lane_pkg.sv \
                  $(filter-out rtl/lane/teq_lane_pkg.sv,$(wildcard rtl/lane/*.sv)) \
-                 rtl/common/teq_clock_gate.sv \
+                 rtl/common/teq_clock_gate.sv rtl/common/teq_spare_group.sv tb/kit_cells.sv \
                  tb/models/fakeram_256x128.sv tb/models/teq_sram_model.sv
 
 LANE_UNIT_VFLAGS := --cc --exe --build -j 2 --assert -O2 --x-assign unique --x-initial unique \

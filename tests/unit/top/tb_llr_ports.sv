@@ -23,11 +23,9 @@ module tb_llr_ports;
   logic [119:0] apr_data = '0;
   logic         apr_valid = 1'b0;
   logic         apr_ready;
-  logic         apr_last = 1'b0;
   logic         apr_restart = 1'b0;
   logic [3:0]   lane_apr_valid;
   logic [29:0]  lane_apr_data [4];
-  logic [3:0]   lane_apr_last;
   logic [3:0]   lane_apr_room = '0;
 
   always #1 clk = ~clk;
@@ -40,8 +38,8 @@ module tb_llr_ports;
   );
 
   teq_apr_splitter u_splitter (
-    .clk, .rst_n, .lane_rst_n ({4{rst_n}}), .apr_data, .apr_valid, .apr_ready, .apr_last, .apr_restart, .restart_sent,
-    .lane_valid (lane_apr_valid), .lane_data (lane_apr_data), .lane_last (lane_apr_last),
+    .clk, .rst_n, .lane_rst_n ({4{rst_n}}), .apr_data, .apr_valid, .apr_ready, .apr_restart, .restart_sent,
+    .lane_valid (lane_apr_valid), .lane_data (lane_apr_data),
     .lane_room (lane_apr_room)
   );
 
@@ -223,8 +221,7 @@ module tb_llr_ports;
             apr_want[lane] = restart_beat;
             if (lane == 0) apr_first_used = restart_beat;
           end
-          if (lane_apr_data[lane] !== 30'(apr_want[lane] * 13 + lane) ||
-              lane_apr_last[lane] !== 1'(apr_want[lane] % 810 == 809)) begin
+          if (lane_apr_data[lane] !== 30'(apr_want[lane] * 13 + lane)) begin
             $display("ERROR cycle %0d lane %0d: a-priori beat %0d wrong", cycle, lane, apr_want[lane]);
             errors++;
           end
@@ -247,7 +244,6 @@ module tb_llr_ports;
       @(negedge clk);
       apr_valid   = 1'b1;
       apr_data    = apr_beat(apr_sent);
-      apr_last    = (apr_sent % 810) == 809;
       apr_restart = (i == restart_at);
       if (i == restart_at) restart_beat = apr_sent;
       while (!apr_ready) @(negedge clk);
