@@ -382,8 +382,10 @@ configurations.
        sending the next a-priori frame deadlocks.
      - medium
      - The interface states that the decoder never waits for pass-2 LLRs before
-       it sends a-priori beats, and that after a short last frame the lane's
-       pass 2 waits for a core reset.
+       it sends a-priori beats, that after a short frame every pass 2 waits for
+       the next frame's pass 1 (the bench measured 2,251 to 2,275 cycles a
+       frame until the core reset), and that after a short last frame the
+       lane's pass 2 waits for a core reset.
      - the misframed case
    * - F7
      - The splitter still registered ``apr_last`` for four lane pins that

@@ -198,8 +198,9 @@ is safe and only slows the sample port once it passes about 640 cycles.
 
 A frame of 809 or 811 a-priori beats is not detected by the lanes, which
 count beats and keep going with every later frame a symbol off, so their
-pass-2 LLRs are wrong until the next core reset. From revision 1, STATUS bit 1
-flags it, again in every later frame. Software that sees it should reset the
+pass-2 LLRs are wrong until the next core reset, and after a short frame the
+frame period rises to about 2,270 cycles. From revision 1, STATUS bit 1 flags
+it, again in every later frame. Software that sees it should reset the
 core (which the decoder follows with its restart) rather than only clear the
 bit.
 

@@ -198,17 +198,21 @@ frame  beats  count at its first, last beat   beats that set STATUS[1]
 A lane takes the beat at count 0 as symbol 0 of its next frame and never
 reads ``apr_last``. On a misframed stream a lane therefore neither hangs nor
 loses its accounting. Its statistics FIFO reserves 812 slots for every 810
-beats that the lane counts and frees them as pass 2 reads them, so
-``apr_room``, both FIFOs and the LLR port go on at their normal pace. Pass-1
-LLRs stay correct, but from the first misframed frame the statistics that pass
-2 uses belong to shifted symbols, so pass-2 LLRs are undefined until a core
-reset. After a short frame a lane waits in that frame's pass 2 for the beat
-that completes its count, which only the decoder's next frame supplies, so the
-decoder must never wait for pass-2 LLRs before it sends a frame's a-priori
-beats. If no frame follows, that pass 2 waits until a core reset. After a long
-frame, the extra beat opens the lane's next frame, possibly before the lane
-has staged that frame's radii, and the lane then goes on with the radii that
-it holds.
+beats that the lane counts and frees them as pass 2 reads them, so no FIFO
+overflows or reads empty. Pass-1 LLRs stay correct, but from the first
+misframed frame the statistics that pass 2 uses belong to shifted symbols, so
+pass-2 LLRs are undefined until a core reset.
+
+After a long frame the lanes keep their pace, and the extra beat opens the
+lane's next frame, possibly before the lane has staged that frame's radii, in
+which case the lane goes on with the radii that it holds. After a short frame
+a lane completes each frame only with the first beat of the decoder's next
+frame, which the decoder may send only after that frame's pass 1. Each pass 2
+then waits for the next frame's pass 1, and the frame period rises (2,251 to
+2,275 cycles in the testbench's core_reset run) until a core reset. The
+decoder must therefore never wait for pass-2 LLRs before it sends a frame's
+a-priori beats, and if no frame follows, the last pass 2 waits until a core
+reset.
 
 Coefficient port
 ----------------

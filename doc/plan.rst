@@ -816,19 +816,22 @@ The first change that the spares must take is revision 1 (STATUS bit 1, see
 the interface description, section Registers). Mapped onto spare cells it
 needs, by hand count:
 
-====================================================  =====  ==============
+====================================================  =====  =========
 part                                                  flops  gates
-====================================================  =====  ==============
+====================================================  =====  =========
 beat count modulo 810, with enable, wrap and reset    10     about 35
-count = 809 and its compare with apr_last             1      about 10
-STATUS bit 1: set, clear and read mux                 1      about 10
-error pulse to the registers, 570 um along the spine  0      4 to 6 buffers
-====================================================  =====  ==============
+count = 809, apr_last's register and the compare      2      about 12
+STATUS bit 1: set, clear and read mux                 1      about 15
+error pulse to the registers, 570 um along the spine  0      7 buffers
+====================================================  =====  =========
 
 The splitter's control registers stand at about x = 586 um in the spine,
 inside the stretch of the LLR middle region. That stretch gets a group every
-18 um, so 8 groups (32 flops, 160 gates) lie within 100 um of them, and the
-change takes about a third of them. The rest of the spine gets a group about
+18 um, so 8 groups (32 flops, 160 gates) lie within 100 um of them. A count
+of the cells by kind shows where the change binds: its 12 flops, 10 XORs and
+about 22 NOR-type gates (NOR2, NOR3, or an AOI21 with its AND inputs joined)
+come from six of the eight groups, which hold 24 flops, 12 XORs and 30 such
+gates. The rest of the spine gets a group about
 every 85 um, which gives a buffer at that spacing for a wire along it, and the
 control region gets three groups, one of them under the SRAMs.
 

@@ -381,8 +381,9 @@ Misframing. The splitter and every lane count the used a-priori beats modulo
 whose ``apr_last`` differs from (count = 809). A frame of 809 or 811 beats
 shifts every later frame by a symbol, so the flag is set again in every frame
 until a core reset clears the count. A lane neither hangs nor loses its FIFO
-accounting on such a stream, and its pass-2 LLRs are undefined until a core
-reset. The interface description gives worked examples.
+accounting on such a stream, its pass-2 LLRs are undefined until a core reset,
+and after a short frame the frame period rises above 1,700 cycles until then.
+The interface description gives worked examples.
 
 Lane scheduling
 ---------------

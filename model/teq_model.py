@@ -435,3 +435,31 @@ def frame_passes(frame_samples, filter_word, demap_word, apr=None, ff_taps=6):
             stats = [soft_map(word, demap_word) for word in apr[lane]]
             pass2.append(lane_pass(samples, filter_word, demap_word, stats, ff_taps))
     return pass1, (pass2 if apr is not None else None)
+
+
+# Registers and the a-priori framing check
+
+REVISION_BASE = 0
+REVISION_APR_FRAMING = 1
+
+
+def revision_register(revision):
+    """REVISION (0x006): the metal revision in [7:0], [15:8] zero."""
+    assert 0 <= revision < 256
+    return revision
+
+
+def apr_framing_errors(lasts):
+    """Indices of the used a-priori beats that set STATUS bit 1 from revision 1.
+
+    lasts holds apr_last of every used beat, starting with the beat that
+    carries apr_restart. The count runs modulo 810 whatever apr_last says."""
+    return [n for n, last in enumerate(lasts)
+            if bool(last) != (n % CORE_SYMBOLS == CORE_SYMBOLS - 1)]
+
+
+def status_register(sample_error, apr_error, revision):
+    """STATUS (0x002) as read: bit 0 the sample port's framing error and,
+    from revision 1, bit 1 the a-priori framing error."""
+    apr_bit = bool(apr_error) and revision >= REVISION_APR_FRAMING
+    return int(bool(sample_error)) | (int(apr_bit) << 1)

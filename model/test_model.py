@@ -349,6 +349,61 @@ def test_pass2_beats_pass1(number):
     assert 0.95 < radius[1] / radius[0] < 1.05, radius
 
 
+# Registers and a-priori framing
+
+def apr_framing_table(lengths):
+    """For frames of the given lengths after a restart pairing: each frame's
+    count at its first and last beat, and its beats that set STATUS bit 1."""
+    lasts = []
+    starts = []
+    for length in lengths:
+        starts.append(len(lasts))
+        lasts += [0] * (length - 1) + [1]
+    errors = tm.apr_framing_errors(lasts)
+    rows = []
+    for start, length in zip(starts, lengths):
+        end = start + length
+        rows.append(((start % tm.CORE_SYMBOLS, (end - 1) % tm.CORE_SYMBOLS),
+                     [n - start for n in errors if start <= n < end]))
+    return rows
+
+
+def test_apr_framing_short_frame():
+    # Interface description, section "Misframed a-priori stream", first example
+    assert apr_framing_table([810, 809, 810, 810, 810]) == [
+        ((0, 809), []),
+        ((0, 808), [808]),
+        ((809, 808), [0, 809]),
+        ((809, 808), [0, 809]),
+        ((809, 808), [0, 809]),
+    ]
+
+
+def test_apr_framing_long_frame():
+    # Interface description, section "Misframed a-priori stream", second example
+    assert apr_framing_table([810, 811, 810, 810, 810]) == [
+        ((0, 809), []),
+        ((0, 0), [809, 810]),
+        ((1, 0), [808, 809]),
+        ((1, 0), [808, 809]),
+        ((1, 0), [808, 809]),
+    ]
+
+
+def test_apr_framing_good_stream():
+    assert apr_framing_table([810] * 6) == [((0, 809), [])] * 6
+    assert tm.apr_framing_errors([0] * 810) == [809]
+
+
+def test_registers_by_revision():
+    assert tm.revision_register(tm.REVISION_BASE) == 0x0000
+    assert tm.revision_register(tm.REVISION_APR_FRAMING) == 0x0001
+    assert tm.status_register(False, True, tm.REVISION_BASE) == 0
+    assert tm.status_register(True, True, tm.REVISION_BASE) == 1
+    assert tm.status_register(False, True, tm.REVISION_APR_FRAMING) == 2
+    assert tm.status_register(True, True, tm.REVISION_APR_FRAMING) == 3
+
+
 # Committed stream case
 
 def read_hex(name):

@@ -149,15 +149,6 @@ what = "unread_input"
 names = ["apr_last"]
 reason = "the lanes count a-priori beats and never read apr_last, and revision 0 has no framing check; revision 1 reads it in spare cells beside the splitter"
 
-# Spare cells and the revision number
-[[coverage.exclude]]
-module = "teq_spare_group"
-reason = "spare cells for metal-only changes: every input is tied low and no output is read"
-
-[[coverage.exclude]]
-module = "teq_revision"
-reason = "tie cells set each bit, and only a metal change moves one, so no run can toggle them; the ring run reads the value"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -95,11 +95,6 @@ what = "unread_input"
 names = ["apr_last"]
 reason = "the lane counts a-priori beats modulo 810 and never reads apr_last, so that a misframed stream cannot upset its statistics FIFO; the pin keeps its place in the spine's order, and the top ties it"
 
-# Spare cells
-[[coverage.exclude]]
-module = "teq_spare_group"
-reason = "spare cells for metal-only changes: every input is tied low and no output is read"
-
 # The lockup latch at the end of each chain
 [[allow]]
 what = "latch"

@@ -25,6 +25,10 @@ module osorno_teq_tb;
   localparam logic [31:0] IDCODE = 32'h1E71_0001;
   localparam logic [15:0] ID_VALUE = 16'h7E51;
 
+  // Metal revision of the design under test. From revision 1 a misframed
+  // a-priori beat sets STATUS bit 1.
+  localparam logic [7:0] REVISION = 8'd0;
+
   // Clocks, resets and ports
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -323,6 +327,8 @@ module osorno_teq_tb;
   int received [LANES][2];
   bit expect_restart = 1'b1;
   int restarts_seen = 0;
+  int pass2_undefined_from = -1;
+  int pass2_unchecked = 0;
   int lane_passes_sent = 0;
   bit carriers_report = 1'b0;
   int power_frame = -1;
@@ -346,10 +352,32 @@ module osorno_teq_tb;
   bit decoder_restart_pending = 1'b0;
   int decoder_data = 0;
   int decoder_beat = 0;
+  int decoder_index = 0;
+  int decoder_length = CORE_SYMBOLS;
   bit apr_transfer = 1'b0;
   bit stale_window = 1'b0;
   int stale_beats = 0;
   bit idle_junk = 1'b0;
+
+  // One decoder frame sent with a wrong length on purpose, and a point of the
+  // a-priori stream at which the decoder waits
+  int misframe_epoch = -1;
+  int misframe_frame = -1;
+  int misframe_beats = CORE_SYMBOLS;
+  int misframes_sent = 0;
+  int hold_frame = -1;
+  int hold_beat = -1;
+
+  // Decoder protocol monitor
+  int monitor_epoch = -1;
+  int monitor_frame = 0;
+  int monitor_beat = 0;
+  int misframes_seen = 0;
+
+  // Used a-priori beats, counted as the splitter counts them
+  bit apr_paired = 1'b0;
+  int apr_count = 0;
+  bit apr_flag = 1'b0;
 
   // Test data loading
   task automatic load_data();
@@ -426,6 +454,11 @@ module osorno_teq_tb;
     lane_passes_sent = 0;
     stale_window = 1'b1;
     core_resets++;
+    pass2_undefined_from = -1;
+    hold_frame = -1;
+    apr_paired = 1'b0;
+    apr_count = 0;
+    apr_flag = 1'b0;
 
     // a set still waiting for its write may be lost with the reset
     for (int i = 0; i < x_written_cycle.size(); i++) begin
@@ -564,23 +597,28 @@ module osorno_teq_tb;
     if (last != (symbol == CORE_SYMBOLS - 1))
       report_error($sformatf("%0s: llr_last is %0d", where, last));
 
-    allowed_sets(index, may_old, may_new);
-    if (word !== expect_old)
-      frame_wrong_old[index]++;
-    if (word !== expect_new)
-      frame_wrong_new[index]++;
-    if (word !== expect_old && !frame_bad_old[index]) begin
-      frame_bad_old[index] = 1'b1;
-      frame_note_old[index] = $sformatf("%0s: got 0x%08h, expected 0x%08h", where, word, expect_old);
-      if (!may_new)
-        report_error(frame_note_old[index]);
-    end
-    if (word !== expect_new && !frame_bad_new[index]) begin
-      frame_bad_new[index] = 1'b1;
-      frame_note_new[index] = $sformatf("%0s: got 0x%08h, expected 0x%08h (new set)",
-                                        where, word, expect_new);
-      if (!may_old)
-        report_error(frame_note_new[index]);
+    // Pass 2 is undefined from a misframed a-priori frame until the next core reset
+    if (pass == 1 && pass2_undefined_from >= 0 && index >= pass2_undefined_from) begin
+      pass2_unchecked++;
+    end else begin
+      allowed_sets(index, may_old, may_new);
+      if (word !== expect_old)
+        frame_wrong_old[index]++;
+      if (word !== expect_new)
+        frame_wrong_new[index]++;
+      if (word !== expect_old && !frame_bad_old[index]) begin
+        frame_bad_old[index] = 1'b1;
+        frame_note_old[index] = $sformatf("%0s: got 0x%08h, expected 0x%08h", where, word, expect_old);
+        if (!may_new)
+          report_error(frame_note_old[index]);
+      end
+      if (word !== expect_new && !frame_bad_new[index]) begin
+        frame_bad_new[index] = 1'b1;
+        frame_note_new[index] = $sformatf("%0s: got 0x%08h, expected 0x%08h (new set)",
+                                          where, word, expect_new);
+        if (!may_old)
+          report_error(frame_note_new[index]);
+      end
     end
 
     frame_symbols[index]++;
@@ -650,6 +688,67 @@ module osorno_teq_tb;
     stale_window = 1'b0;
     restarts_seen++;
   endtask
+
+  function automatic bit restart_seen();
+    return restarts_seen == core_resets;
+  endfunction
+
+  function automatic bit decoder_held();
+    return restart_seen() && decoder_index == hold_frame && decoder_beat == hold_beat;
+  endfunction
+
+  // Decoder protocol: apr_last on beat 809 of every frame. A frame ends at
+  // apr_last and a beat with apr_restart opens one, so a frame cut short by a
+  // core reset is no error. The one frame that a run misframes on purpose is
+  // matched by its place in the epoch and its length.
+  task automatic decoder_monitor();
+    int length;
+    if (apr_restart) begin
+      monitor_epoch = restart_seen() ? core_resets : -1;
+      monitor_frame = 0;
+      monitor_beat = 0;
+    end
+    if (!apr_last && monitor_beat <= CORE_SYMBOLS) begin
+      monitor_beat++;
+      return;
+    end
+
+    length = monitor_beat + 1;
+    if (length != CORE_SYMBOLS) begin
+      if (apr_last && monitor_epoch == misframe_epoch && monitor_frame == misframe_frame
+          && length == misframe_beats) begin
+        misframes_seen++;
+        $display("a-priori frame %0d of %0d beats, misframed on purpose", monitor_frame, length);
+      end else if (apr_last) begin
+        report_error($sformatf("decoder sent a-priori frame %0d with apr_last on beat %0d",
+                               monitor_frame, monitor_beat));
+      end else begin
+        report_error($sformatf("decoder sent %0d beats of a-priori frame %0d without apr_last",
+                               length, monitor_frame));
+      end
+    end
+    monitor_frame++;
+    monitor_beat = 0;
+  endtask
+
+  // The splitter counts the beats it uses from the restart pairing on,
+  // whatever apr_last says, and a beat whose apr_last disagrees with that
+  // count is an a-priori framing error.
+  task automatic apr_count_beat();
+    if (apr_restart && !apr_paired && restart_seen()) begin
+      apr_paired = 1'b1;
+      apr_count = 0;
+    end
+    if (!apr_paired)
+      return;
+    if (apr_last != (apr_count == CORE_SYMBOLS - 1))
+      apr_flag = 1'b1;
+    apr_count = apr_count == CORE_SYMBOLS - 1 ? 0 : apr_count + 1;
+  endtask
+
+  function automatic logic [15:0] status_expected();
+    return {14'd0, REVISION >= 8'd1 && apr_flag, 1'b0};
+  endfunction
 
   // Clock-domain monitor: transfers are taken at the rising edge
   always @(posedge clk) begin
@@ -839,8 +938,10 @@ module osorno_teq_tb;
         decoder_restart_pending = 1'b0;
       if (stale_window && judging)
         stale_beats++;
+      decoder_monitor();
+      apr_count_beat();
       decoder_beat++;
-      if (decoder_beat == CORE_SYMBOLS || decoder_abort) begin
+      if (decoder_beat == decoder_length || decoder_abort) begin
         decoder_active = 1'b0;
         decoder_abort = 1'b0;
       end
@@ -924,14 +1025,21 @@ module osorno_teq_tb;
       if (!decoder_active && decoder_queue_data.size() > 0 && decoder_queue_ready[0] <= cycle
           && (decoder_hold_from < 0 || decoder_queue_index[0] < decoder_hold_from)) begin
         decoder_data = decoder_queue_data.pop_front();
-        void'(decoder_queue_index.pop_front());
+        decoder_index = decoder_queue_index.pop_front();
         void'(decoder_queue_ready.pop_front());
         decoder_active = 1'b1;
         decoder_beat = 0;
+        decoder_length = CORE_SYMBOLS;
+        if (restart_seen() && core_resets == misframe_epoch && decoder_index == misframe_frame) begin
+          decoder_length = misframe_beats;
+          misframes_sent++;
+        end
       end
-      if (decoder_active && decoder_gap == 0) begin
-        apr_data = apr_words[decoder_data * CORE_SYMBOLS + decoder_beat];
-        apr_last = decoder_beat == CORE_SYMBOLS - 1;
+      if (decoder_active && decoder_gap == 0 && !decoder_held()) begin
+        // the extra beat of a long frame repeats beat 809
+        index = decoder_beat < CORE_SYMBOLS ? decoder_beat : CORE_SYMBOLS - 1;
+        apr_data = apr_words[decoder_data * CORE_SYMBOLS + index];
+        apr_last = decoder_beat == decoder_length - 1;
         apr_restart = decoder_beat == 0 && decoder_restart_pending;
         apr_valid = 1'b1;
       end else begin
@@ -1026,6 +1134,10 @@ module osorno_teq_tb;
         10'h002, 10'h003, 10'h004, 10'h005: begin
           reply_data.push_back('0);
           reply_checked.push_back(1'b0);
+        end
+        10'h006: begin
+          reply_data.push_back({8'd0, REVISION});
+          reply_checked.push_back(1'b1);
         end
         default: begin
           reply_data.push_back('0);
@@ -1543,7 +1655,20 @@ module osorno_teq_tb;
   endtask
 
   task automatic finish_run();
+    logic [15:0] value;
+    logic [15:0] expected;
     clk_cycles(400);
+    if (misframes_seen != misframes_sent)
+      report_error($sformatf("%0d a-priori frames misframed on purpose, %0d seen at the port",
+                             misframes_sent, misframes_seen));
+
+    // STATUS bit 1 after the whole run, against the bench's own count
+    expected = status_expected();
+    ring_read(10'h002, value, 1'b0, 16'h0000);
+    if (value[1] !== expected[1])
+      report_error($sformatf("STATUS 0x%04h at the end of the run, expected bit 1 %b", value,
+                             expected[1]));
+
     for (int index = 0; index < frame_data.size(); index++) begin
       if (frame_symbols[index] != 2 * FRAME_WORDS)
         report_error($sformatf("frame %0d (stream %0d): %0d of %0d LLR words", index,
@@ -1554,6 +1679,8 @@ module osorno_teq_tb;
     end
     $display("%0d frames started, %0d core resets, %0d restarts, %0d ring packets taken, %0d bounced",
              frames_started, core_resets, restarts_seen, ring_taken, ring_bounced);
+    if (pass2_unchecked > 0)
+      $display("%0d pass-2 words left unchecked after misframed a-priori frames", pass2_unchecked);
     if (tests_failed > 0)
       $display("%0d named tests failed", tests_failed);
     if (error_count == 0)
@@ -1765,19 +1892,144 @@ module osorno_teq_tb;
     set_core_reset(1'b1);
   endtask
 
+  // Hold the a-priori stream before the given beat of the epoch's frame once
+  // every earlier beat has been transferred. The wait ends on the port's own
+  // count, so a frame that has ended is seen without the next one queued.
+  task automatic apr_hold(int frame, int beat);
+    int waited;
+    hold_frame = frame;
+    hold_beat = beat;
+    waited = 0;
+    while (!(monitor_epoch == core_resets && monitor_frame == frame && monitor_beat == beat)
+           && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 8000)
+      report_error($sformatf("a-priori stream never reached frame %0d beat %0d", frame, beat));
+    clk_cycles(4);
+  endtask
+
+  // STATUS against the bench's count of used beats, and that count against
+  // the worked example of the interface description
+  task automatic check_apr_status(bit example, string where);
+    logic [15:0] value;
+    logic [15:0] expected;
+    if (apr_flag != example)
+      report_error($sformatf("testbench count gives a-priori framing error %b %0s, the example %b",
+                             apr_flag, where, example));
+    expected = status_expected();
+    ring_read(10'h002, value, 1'b0, 16'h0000);
+    if (value !== expected)
+      report_error($sformatf("STATUS 0x%04h %0s, expected 0x%04h", value, where, expected));
+  endtask
+
+  function automatic bit pass2_sent(int words);
+    for (int lane = 0; lane < LANES; lane++)
+      if (received[lane][1] < words)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic status_write(logic [15:0] data);
+    ring_write(10'h002, data);
+    if (data[1])
+      apr_flag = 1'b0;
+  endtask
+
+  // Frame 1 of the epoch goes out with 809 or 811 a-priori beats and the
+  // frames after it with 810. STATUS is read with the stream held on either
+  // side of each beat that the worked examples name, and cleared after each
+  // setting so that the next one shows. Pass 1 stays checked, and pass 2 is
+  // not compared from frame 1 until the next core reset. The lanes must then
+  // keep their pace.
+  task automatic misframed_epoch(int beats);
+    int waited;
+    int period;
+    int limit;
+    while (!restart_seen())
+      @(posedge clk);
+    misframe_epoch = core_resets;
+    misframe_frame = 1;
+    misframe_beats = beats;
+    pass2_undefined_from = 1;
+    $display("misframed epoch: frame 1 of %0d a-priori beats", beats);
+
+    if (beats < CORE_SYMBOLS) begin
+      apr_hold(1, 808);
+      check_apr_status(1'b0, "before frame 1 beat 808");
+      apr_hold(2, 0);
+      check_apr_status(1'b1, "after apr_last on frame 1 beat 808");
+      status_write(16'h0000);
+      check_apr_status(1'b1, "after writing 0");
+      status_write(16'h0001);
+      check_apr_status(1'b1, "after clearing bit 0");
+      status_write(16'h0002);
+      check_apr_status(1'b0, "after clearing bit 1");
+      apr_hold(2, 1);
+      check_apr_status(1'b1, "after frame 2 beat 0 at count 809");
+      status_write(16'h0002);
+      apr_hold(2, 809);
+      check_apr_status(1'b0, "before frame 2 beat 809");
+      apr_hold(3, 0);
+      check_apr_status(1'b1, "after apr_last on frame 2 beat 809 at count 808");
+    end else begin
+      apr_hold(1, 809);
+      check_apr_status(1'b0, "before frame 1 beat 809");
+      apr_hold(1, 810);
+      check_apr_status(1'b1, "after frame 1 beat 809 at count 809");
+      status_write(16'h0002);
+      check_apr_status(1'b0, "after clearing bit 1");
+      apr_hold(2, 0);
+      check_apr_status(1'b1, "after apr_last on frame 1 beat 810 at count 0");
+      status_write(16'h0002);
+      apr_hold(2, 808);
+      check_apr_status(1'b0, "before frame 2 beat 808");
+      apr_hold(2, 809);
+      check_apr_status(1'b1, "after frame 2 beat 808 at count 809");
+      status_write(16'h0002);
+      check_apr_status(1'b0, "after clearing bit 1");
+      apr_hold(3, 0);
+      check_apr_status(1'b1, "after apr_last on frame 2 beat 809 at count 0");
+    end
+    hold_frame = -1;
+
+    // After a long frame the lanes keep the normal pace. After a short one,
+    // pass 2 of every frame waits for the first beat of the decoder's next
+    // frame, which follows that frame's pass 1 on all four lanes, so the
+    // sample port slows and only a hang is looked for.
+    limit = beats > CORE_SYMBOLS ? 1700 : 2 * 1700;
+    for (waited = 0; waited < 12000 && frame_data.size() < 5; waited++)
+      @(posedge clk);
+    if (frame_data.size() < 5) begin
+      report_error($sformatf("misframed epoch: only %0d frames started", frame_data.size()));
+      return;
+    end
+    for (int index = 2; index < 5; index++) begin
+      period = int'(frame_start[index] - frame_start[index - 1]);
+      $display("  frame %0d started %0d cycles after frame %0d", index, period, index - 1);
+      if (period > limit)
+        report_error($sformatf("misframed epoch: frame %0d started %0d cycles after frame %0d, limit %0d",
+                               index, period, index - 1, limit));
+    end
+  endtask
+
   // Core resets at several points of a frame while the source and the
   // decoder run on. Only frames started after the last reset are checked
   // whole, and every LLR word in between is checked as it arrives. IDCODE
   // reads run on the TAP throughout, and other nodes' ring packets pass the
-  // node during each reset.
+  // node during each reset. The second and third epochs each carry a
+  // misframed a-priori frame, which only the next core reset clears.
   task automatic run_core_reset();
     logic [15:0] value;
     int frames;
+    int reset_frames [4];
     int points [4];
     int stale_before;
     int words;
     bit found;
-    frames = 17;
+    frames = 23;
+    reset_frames = '{2, 7, 12, 18};
     plain_stream(frames);
     load_coefficients();
     start_source(frames, PACE_FULL);
@@ -1789,7 +2041,20 @@ module osorno_teq_tb;
     tap_reads_start("across a core reset");
     test_begin("core_alone");
     for (int i = 0; i < 4; i++) begin
-      while (source_frame < 2 + 3 * i)
+      if (i == 1)
+        misframed_epoch(CORE_SYMBOLS - 1);
+      if (i == 2)
+        misframed_epoch(CORE_SYMBOLS + 1);
+
+      // pass 2 is compared again after the reset that ends a misframed epoch
+      if (i == 2 || i == 3) begin
+        for (int waited = 0; waited < 8000 && !pass2_sent(CORE_SYMBOLS); waited++)
+          @(posedge clk);
+        if (!pass2_sent(CORE_SYMBOLS))
+          report_error($sformatf("pass 2 of the first frame after core reset %0d unfinished on a lane",
+                                 i));
+      end
+      while (source_frame < reset_frames[i])
         @(posedge clk);
       ring_write(10'h001, 16'hC0DE + 16'(i));
       clk_cycles(points[i] > 60 ? points[i] - 60 : 0);
@@ -1802,6 +2067,9 @@ module osorno_teq_tb;
         words += received[lane][0] + received[lane][1];
       if (i > 0 && words < FRAME_WORDS)
         report_error($sformatf("only %0d LLR words checked between core resets %0d and %0d", words, i,
+                               i + 1));
+      if ((i == 1 || i == 2) && !pass2_sent(2 * CORE_SYMBOLS))
+        report_error($sformatf("pass 2 of the misframed frame unfinished on a lane at core reset %0d",
                                i + 1));
 
       // The last reset releases with a frame's first beat, carrier X's new
@@ -1838,6 +2106,8 @@ module osorno_teq_tb;
       ring_quiet(4);
       ring_strict_latency = 1'b0;
       ring_read(10'h001, value, 1'b1, 16'h0000);
+      if (i == 1 || i == 2)
+        check_apr_status(1'b0, "after the core reset");
       for (int waited = 0; waited < 4000 && stale_window; waited++)
         @(posedge clk);
       $display("  %0d a-priori beats of old frames were sent before the restart",
@@ -1906,6 +2176,9 @@ module osorno_teq_tb;
     ring_read(10'h001, value, 1'b1, 16'hA5C3);
     ring_write(10'h000, 16'h1234);
     ring_read(10'h000, value, 1'b1, ID_VALUE);
+    ring_read(10'h006, value, 1'b1, {8'd0, REVISION});
+    ring_write(10'h006, 16'hFFFF);
+    ring_read(10'h006, value, 1'b1, {8'd0, REVISION});
     ring_read(10'h3FF, value, 1'b1, 16'h0000);
 
     // other nodes' packets pass one cycle later
@@ -2939,7 +3212,7 @@ module osorno_teq_tb;
     case (test_name)
       "workload":     watchdog_ns = 40000.0;
       "backpressure": watchdog_ns = 90000.0;
-      "core_reset":   watchdog_ns = 45000.0;
+      "core_reset":   watchdog_ns = 60000.0;
       "resets":       watchdog_ns = 80000.0;
       "tap_bist":     watchdog_ns = 100000.0;
       "bist_fault":   watchdog_ns = 60000.0;
