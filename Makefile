@@ -80,6 +80,7 @@ signoff:
 	tclsh scripts/slvt_share.tcl $(BUILD)/osorno_teq/6_final.v
 	$(MAKE) verify VERIFY_STAGE=6_final
 	$(MAKE) views
+	$(MAKE) base-fingerprint
 	@for level in teq_lane osorno_teq; do \
 	  echo "$$level: signoff run exited $$(cat $(BUILD)/signoff/$$level.status)"; done
 	@test "$$(cat $(call SIGNOFF_STATUS,teq_lane))" = 0 && test "$$(cat $(call SIGNOFF_STATUS,osorno_teq))" = 0

@@ -34,7 +34,7 @@ set spine_yhi [tcl::mathfunc::min {*}[lmap lane $lanes { lindex $lane 2 }]]
 set sram_xlo [tcl::mathfunc::min {*}[lmap sram $srams { lindex $sram 0 }]]
 set sram_ylo [tcl::mathfunc::min {*}[lmap sram $srams { lindex $sram 2 }]]
 
-set middle [[lindex [[$block findRegion llr_middle] getBoundaries] 0] getBox]
+set middle [lindex [[$block findRegion llr_middle] getBoundaries] 0]
 set middle_xlo [expr { [$middle xMin] / double($dbu) }]
 set middle_xhi [expr { [$middle xMax] / double($dbu) }]
 

@@ -88,6 +88,9 @@ export SLVT_SLACK_FLOOR = 20
 export TNS_END_PERCENT = 100
 # Extraction read some scan paths 19 ps worse than global route's estimate
 export HOLD_SLACK_MARGIN = 20
+# repair_design aims 20% under the slew limits: with the spare grid, a BUFx10
+# fed 89 FFE loads at 336.7 ps against 320 at FF in sign-off's extraction
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 

@@ -8,11 +8,56 @@ interference cancellation. The top level distributes samples, merges LLRs,
 loads coefficient sets, and holds a register ring node, the memory BIST
 controller and an IEEE 1149.1 TAP.
 
-![Routed lane](runs/teq_lane_final.png)
+![Routed lane of release 2.0, clean run at d074726](runs/teq_lane_final.png)
 
 ## Status
 
-**Signed off at both levels.** One `make signoff THREADS=8` in a clean clone
+**Release 2.0 is signed off at both levels. Release 2.1, the base for
+metal-only changes, is being built and is not signed off.**
+
+Release 2.1 adds what a metal-only change needs once the base layers are
+fixed: spare cell groups at both levels, a REVISION register set by tie
+cells, and a specification of the a-priori port's misframing, with lanes that
+count their own beats so that the check can come later in metal alone
+(interface description, section Misframed a-priori stream; plan, sections
+Spare cells and Metal-only change; review rows E1 to E5 and F1 to F7).
+Release 2.2 will then add STATUS bit 1 as an ECO on 2.1's database.
+
+What stands for 2.1 (`runs/base_spares.rst`):
+
+- RTL, bench and model: done at commits 2765b39 and 49bb3b9. All 12 bench
+  runs pass on the RTL, and the revision 1 patches (`eco/rtl.patch`,
+  `eco/bench.patch`) pass them on a patched copy (`make eco-bench`), while
+  the patched bench fails on the base RTL at STATUS bit 1 and REVISION. CI
+  passes (lock, design, bench, coverage and mutants at both levels, the lane
+  through placement, early sign-off, formal), in a trial on a clean clone of
+  49bb3b9.
+- Flow: both levels place their groups on the spare grid (lane 26 groups,
+  650 cells; top 20 groups, 500 cells, and 16 revision ties) and stitch the
+  spare flops into their chains (lane 16 chains of 479 to 480 flops, top 8 of
+  485 to 486).
+- Lane, first build: sign-off passed every check but electrical: a max slew
+  of 336.7 ps against 320 at FF on one FFE net. The lane now repairs slew with
+  a 20% margin, as the top does; its rebuild had not been signed off when
+  this was written.
+- Top, first build on the routed lane's views: setup +0.1 ps and hold +9.2 ps
+  after the clock tree, no overflow at global route. Not routed to sign-off.
+- Not done: the clean-checkout `make signoff` of 2.1, its fingerprint record
+  (`make base-fingerprint-record`, written and tried on the lane), and all of
+  release 2.2 beyond its RTL and bench patches and the netlist patch
+  (`eco/netlist.patch`, 78 spare cells, checked against the first built
+  top's database by `eco/patch.tcl`): the ECO script, its sign-off
+  configuration and its runs.
+
+![First routed lane with spare cells](runs/teq_lane_spares.png)
+
+The first routed lane of the 2.1 base (`runs/base_spares.rst`), drawn by
+`flow/picture.tcl`: spare groups in magenta on their grid, the supply mesh
+left out.
+
+### Release 2.0 sign-off run
+
+One `make signoff THREADS=8` in a clean clone
 of commit d074726, with an empty build folder (`runs/top_closure.rst`,
 section Clean checkout at d074726), built both levels from RTL to GDS and
 ran sign-off on each:
@@ -63,9 +108,12 @@ view, above its 10 ps margin.
 
 ![Routed top, clean run at d074726](runs/osorno_teq_final.png)
 
-The routed top of that run (the flow's final picture, `make
-top-final-picture`). Figures below come from the clean run at d074726 unless
-a row names another; bench figures come from the sign-off runs.
+The routed top of that run, drawn from its database by `make
+top-final-picture` (`flow/picture.tcl`): the lanes, the two SRAMs, the
+control region, the spine with its slice under each lane and the LLR middle
+region, with cells coloured by unit and the supply mesh left out. Release 2.0
+has no spare cells. Figures below come from the clean run at d074726 unless a
+row names another; bench figures come from the sign-off runs.
 
 ## Release 2.0
 
@@ -124,18 +172,43 @@ synthesized one.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1a1bcd0. The last changes came from the runs of
-the first routed top: per-region reset copies and spine slices (review row
-C4, report line `u_lane3/rst_n -235.8 ps` after global route), the LLR
-merger's port logic at the middle (row C5, `u_llr_merger/llr_last -140.8 ps`
-after the clock tree), and the lane room rule as assertions. Coverage and
-mutants run in CI. A later RTL change needs a reason from a report, a review
-or a failing test.
+The RTL was frozen at commit 1a1bcd0. Its last changes before the freeze
+came from the runs of the first routed top: per-region reset copies and
+spine slices (review row C4, report line `u_lane3/rst_n -235.8 ps` after
+global route), the LLR merger's port logic at the middle (row C5,
+`u_llr_merger/llr_last -140.8 ps` after the clock tree), and the lane room
+rule as assertions. Coverage and mutants run in CI. A later RTL change needs
+a reason from a report, a review or a failing test.
+
+Release 2.1 changes the RTL after the freeze, for the base of metal-only
+changes: spare groups, REVISION, and lanes that count their own a-priori
+beats, reviewed afresh (review rows E1 to E5 and F1 to F7). Once 2.1 is
+released, `rtl/`, `flow/` and `constraints/` stay as it has them, and the
+revision 1 change lives in `eco/`.
 
 ## Open work
 
-`signoff/pending` is gone: both levels pass, and no item is open. Weaknesses that the runs
-showed and that no check fails on:
+Release 2.1 and 2.2, listed in `signoff/pending`:
+
+- No clean-checkout `make signoff` of the 2.1 base has run. Its first lane
+  failed sign-off's electrical check (max slew 336.7 ps against 320 at FF),
+  now repaired with a 20% slew margin whose rebuild is not yet signed off;
+  its first top reached global route (`runs/base_spares.rst`).
+- The base's fingerprint is not recorded in `runs/`; that waits for 2.1's
+  release run.
+- Release 2.2: the ECO script (held nets, reroute of the touched nets
+  alone, extraction), its sign-off configuration with the frozen table, the
+  scan, BIST and reset checks on its netlists, and `make signoff` building
+  it, are not written. `eco/netlist.patch` and `eco/patch.tcl` (reading,
+  checking and applying it) are. On the first built top's database the
+  check passes (286 lines, 78 spares), applying the patch touches 108 nets,
+  and the check fails on a patch that names a missing spare and on the
+  patched database, whose spares are then in use.
+- The bench checks STATUS bit 1 at exact beats only while the decoder is
+  paused, does not test an error and a clear in the same cycle, and carries
+  the misframed frames in one run (core_reset, seed 5).
+
+Weaknesses of release 2.0 that the runs showed and that no check fails on:
 
 - The shift output passes by 6.4 ps, on lane 3's return across the top to
   the west edge. The plan's repeater spacing for that return (BUFx12f every
@@ -175,6 +248,9 @@ make ci                                 # lock, design, bench, coverage and muta
 make -j3 formal-mutants                 # SBY proofs that the top's three surviving mutants equal the RTL, and two controls that must fail
 make signoff                            # every level from a clean checkout to GDS, the top's post-route ECO, sign-off, the netlist checks and the views
 make views                              # hand-off views and files of both levels from their final databases, into build/views
+make eco-bench                          # the bench with the revision 1 patches applied to a copy of the sources
+make base-fingerprint                   # each level's instance list and base-layer digest, into build/fingerprint
+make eco-check-base                     # fails where the built base differs from the fingerprint in runs/
 ```
 
 `make signoff` took 3 h 35 min on eight threads to the top's sign-off verdict in the
@@ -211,3 +287,4 @@ Tools needed:
 | `scripts/` | the project's own short checks |
 | `doc/` | specification, plan, interface, design review and integration notes |
 | `runs/` | the run table, run records and layout pictures |
+| `eco/` | the revision 1 change: RTL and bench patches, the netlist patch, its reader, and the make targets |
