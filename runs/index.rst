@@ -65,6 +65,7 @@ clean, d074726         osorno_teq  cts        +2.4      0           +9.3       n
 clean, d074726         osorno_teq  grt        +0.4      0           +10.1      0         not run    n/a
 clean, d074726         osorno_teq  sign-off   +6.4      0           +8.4       0         0          3,420 cells only
 base_spares            teq_lane    sign-off   +7.8      0           +12.2      0         0          8,927 cells only
+base_spares, margin    teq_lane    sign-off   +15.6     0           +7.0       0         not run    8,934 cells only
 base_spares, placed    osorno_teq  placement  +19.0     0           -0.4       n/a       not run    n/a
 base_spares, placed    osorno_teq  cts        -367.7    -6,784.4    -412.9     n/a       not run    discarded
 base_spares            osorno_teq  placement  -0.9      -0.9        0.0        n/a       not run    n/a
@@ -127,7 +128,9 @@ declared at commit 1a1bcd0. Mutant survivors are in
 
 The ``base_spares`` rows are the first builds of the 2.1 base with spare cells
 (``base_spares.rst``), in the working tree at 2765b39. The lane's sign-off
-failed only electrical (max slew 336.7 ps at FF). The top's rows marked
+failed only electrical (max slew 336.7 ps at FF); the ``margin`` row is its
+rebuild with a 20% slew margin, on which only placement, electrical, slack
+and routing were run, all passing. The top's rows marked
 "placed" ran on the placed lane's views, which have no clock tree, and the
 tree built on them was discarded; the rows after them use the routed lane's
 views. The grt row's hold is the flow's after its own repair.

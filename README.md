@@ -38,8 +38,9 @@ What stands for 2.1 (`runs/base_spares.rst`):
   485 to 486).
 - Lane, first build: sign-off passed every check but electrical: a max slew
   of 336.7 ps against 320 at FF on one FFE net. The lane now repairs slew with
-  a 20% margin, as the top does; its rebuild had not been signed off when
-  this was written.
+  a 20% margin, as the top does, and its rebuild passes sign-off's placement,
+  electrical, slack and routing checks (setup +15.6 ps, hold +7.0 ps); its
+  other checks were not run on it.
 - Top, first build on the routed lane's views: setup +0.1 ps and hold +9.2 ps
   after the clock tree, no overflow at global route. Not routed to sign-off.
 - Not done: the clean-checkout `make signoff` of 2.1, its fingerprint record
@@ -54,6 +55,13 @@ What stands for 2.1 (`runs/base_spares.rst`):
 The first routed lane of the 2.1 base (`runs/base_spares.rst`), drawn by
 `flow/picture.tcl`: spare groups in magenta on their grid, the supply mesh
 left out.
+
+![First routed top with spare cells, before its ECO](runs/osorno_teq_spares.png)
+
+The first top of the 2.1 base after detailed routing, before its post-route
+ECO (`runs/base_spares.rst`): spare groups in magenta, eight of them in the
+LLR middle stretch beside the a-priori splitter, and the revision ties
+beside the registers in the control region.
 
 ### Release 2.0 sign-off run
 
@@ -191,9 +199,10 @@ revision 1 change lives in `eco/`.
 Release 2.1 and 2.2, listed in `signoff/pending`:
 
 - No clean-checkout `make signoff` of the 2.1 base has run. Its first lane
-  failed sign-off's electrical check (max slew 336.7 ps against 320 at FF),
-  now repaired with a 20% slew margin whose rebuild is not yet signed off;
-  its first top reached global route (`runs/base_spares.rst`).
+  failed sign-off's electrical check (max slew 336.7 ps against 320 at FF);
+  the rebuild with a 20% slew margin passes electrical, slack, placement and
+  routing, with hold down to +7.0 ps, and has not had its other checks.
+  The first top was built on the first lane (`runs/base_spares.rst`).
 - The base's fingerprint is not recorded in `runs/`; that waits for 2.1's
   release run.
 - Release 2.2: the ECO script (held nets, reroute of the touched nets
