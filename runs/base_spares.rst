@@ -157,7 +157,17 @@ ECO clock: cells added                   -115         -137
 worst slack max after the clock pass     -92.5        -35.4
 worst slack min after the clock pass     -4.6         -38.7
 ECO: cells added (first data pass)       474          532
+worst slack max after it, rerouted       +13.9        -14.6
+worst slack min after it, rerouted       +8.4         +10.0
 =======================================  ===========  ==========
+
+Release 2.0 met the ECO's 10 ps setup margin after its first data pass. This
+build missed it on six shift-mode paths back to the west edge
+(``scan_out[55]``, -14.6 ps), the weak spot that release 2.0's sign-off also
+showed (+6.4 ps there), and the ECO's setup-only second pass resized five
+gates and reached +10.2 ps in the flow's view before its reroute. The run
+was still in that reroute when the session's work stopped; its final stage
+and sign-off were not reached, and the run was stopped there.
 
 Netlist patch of revision 1 against this top
 --------------------------------------------

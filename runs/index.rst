@@ -45,15 +45,15 @@ ECO, estimates         osorno_teq  ECO        n/a       n/a         n/a        n
 release, f330928       teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 release, f330928       osorno_teq  sign-off   -9.8      see record  -25.1      0         0          3,388 cells only
 ECO, estimates again   osorno_teq  sign-off   +4.3      0           +11.6      0         not run    n/a
-views limited, scratch osorno_teq  ECO        n/a       n/a         -87.3      0         not run    stopped
+views limited, scr.    osorno_teq  ECO        n/a       n/a         -87.3      0         not run    stopped
 clean start, a5fd011   both        top route  n/a       n/a         n/a        n/a       not run    stopped
 clean, f257772         teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 clean, f257772         osorno_teq  sign-off   -2.5      -3.0        +12.6      0         0          3,442 cells only
 far sinks, scratch     osorno_teq  cts        -18.7     -18.7       +9.0       n/a       not run    n/a
 far sinks, scratch     osorno_teq  grt        +1.8      0           +10.0      0         not run    n/a
 far sinks, scratch     osorno_teq  ECO        n/a       n/a         n/a        n/a       not run    stopped
-long branches, scratch osorno_teq  cts        +0.2      0           +9.6       n/a       not run    n/a
-long branches, scratch osorno_teq  grt        +2.6      0           +10.0      0         not run    n/a
+long branches, scr.    osorno_teq  cts        +0.2      0           +9.6       n/a       not run    n/a
+long branches, scr.    osorno_teq  grt        +2.6      0           +10.0      0         not run    n/a
 clean, 343fdbe         teq_lane    sign-off   +11.1     0           +12.1      0         0          13,070
 clean, 343fdbe         osorno_teq  cts        -6.3      -6.3        +9.7       n/a       not run    n/a
 clean, 343fdbe         osorno_teq  grt        +0.2      0           +10.1      0         not run    n/a
@@ -71,6 +71,7 @@ base_spares, placed    osorno_teq  cts        -367.7    -6,784.4    -412.9     n
 base_spares            osorno_teq  placement  -0.9      -0.9        0.0        n/a       not run    n/a
 base_spares            osorno_teq  cts        +0.1      0           +9.2       n/a       not run    n/a
 base_spares            osorno_teq  grt        n/a       n/a         +10.0      0         not run    n/a
+base_spares            osorno_teq  ECO        -14.6     see record  +10.0      n/a       not run    stopped
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -133,4 +134,6 @@ rebuild with a 20% slew margin, on which only placement, electrical, slack
 and routing were run, all passing. The top's rows marked
 "placed" ran on the placed lane's views, which have no clock tree, and the
 tree built on them was discarded; the rows after them use the routed lane's
-views. The grt row's hold is the flow's after its own repair.
+views. The grt row's hold is the flow's after its own repair, and the ECO
+row's figures are the ECO's after its first data pass and reroute, in the
+flow's view; the run was stopped in its second pass.

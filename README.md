@@ -41,8 +41,11 @@ What stands for 2.1 (`runs/base_spares.rst`):
   a 20% margin, as the top does, and its rebuild passes sign-off's placement,
   electrical, slack and routing checks (setup +15.6 ps, hold +7.0 ps); its
   other checks were not run on it.
-- Top, first build on the routed lane's views: setup +0.1 ps and hold +9.2 ps
-  after the clock tree, no overflow at global route. Not routed to sign-off.
+- Top, first build, on the first lane's views: setup +0.1 ps and hold
+  +9.2 ps after the clock tree, no overflow at global route, no violation
+  after detailed routing. Its post-route ECO left six shift-output paths
+  at -14.6 ps after its first pass and was stopped in its second (+10.2 ps in
+  the flow's view before the reroute); no final stage or sign-off.
 - Not done: the clean-checkout `make signoff` of 2.1, its fingerprint record
   (`make base-fingerprint-record`, written and tried on the lane), and all of
   release 2.2 beyond its RTL and bench patches and the netlist patch
