@@ -23,15 +23,16 @@ count their own beats so that the check can come later in metal alone
 Spare cells and Metal-only change; review rows E1 to E5 and F1 to F7).
 Release 2.2 will then add STATUS bit 1 as an ECO on 2.1's database.
 
-What stands for 2.1 (`runs/base_spares.rst`):
+What stands for 2.1 (`runs/base_spares.rst`; builds in the working tree on
+the RTL and flow of 2765b39, the lane's rebuild on the flow of 02ed418):
 
 - RTL, bench and model: done at commits 2765b39 and 49bb3b9. All 12 bench
   runs pass on the RTL, and the revision 1 patches (`eco/rtl.patch`,
   `eco/bench.patch`) pass them on a patched copy (`make eco-bench`), while
   the patched bench fails on the base RTL at STATUS bit 1 and REVISION. CI
   passes (lock, design, bench, coverage and mutants at both levels, the lane
-  through placement, early sign-off, formal), in a trial on a clean clone of
-  49bb3b9.
+  through placement, early sign-off, formal), in trials on clean clones of
+  49bb3b9 and e5cfb23 (17 min each, beside other runs).
 - Flow: both levels place their groups on the spare grid (lane 26 groups,
   650 cells; top 20 groups, 500 cells, and 16 revision ties) and stitch the
   spare flops into their chains (lane 16 chains of 479 to 480 flops, top 8 of
@@ -205,7 +206,9 @@ Release 2.1 and 2.2, listed in `signoff/pending`:
   failed sign-off's electrical check (max slew 336.7 ps against 320 at FF);
   the rebuild with a 20% slew margin passes electrical, slack, placement and
   routing, with hold down to +7.0 ps, and has not had its other checks.
-  The first top was built on the first lane (`runs/base_spares.rst`).
+  The first top was built on the first lane (`runs/base_spares.rst`), and
+  its ECO missed its 10 ps setup margin after the first pass on six shift
+  output paths (-14.6 ps), release 2.0's weak spot again.
 - The base's fingerprint is not recorded in `runs/`; that waits for 2.1's
   release run.
 - Release 2.2: the ECO script (held nets, reroute of the touched nets
