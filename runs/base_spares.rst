@@ -116,7 +116,17 @@ max slew at FF         under 320    336.7 ps     under 320
 =====================  ===========  ===========  ============
 
 DRC, LVS, IR drop, equivalence, rtl, the bench on the netlists, coverage and
-mutants passed in the first build.
+mutants passed in the first build. The project's scan shift simulation on its
+final netlist, spare flops included, and the four-state reset check on the
+RTL passed too:
+
+::
+
+   make verify-scan-lane VERIFY_STAGE=6_final
+   chain 15: 479 flops, parity 1: 546 bits returned
+   SCAN PASS: 16 chains, 1024 shift cycles
+   make verify-reset-rtl
+   RESET-X PASS: every control output is 0 or 1
 
 Top
 ---

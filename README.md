@@ -41,7 +41,9 @@ the RTL and flow of 2765b39, the lane's rebuild on the flow of 02ed418):
   of 336.7 ps against 320 at FF on one FFE net. The lane now repairs slew with
   a 20% margin, as the top does, and its rebuild passes sign-off's placement,
   electrical, slack and routing checks (setup +15.6 ps, hold +7.0 ps); its
-  other checks were not run on it.
+  other checks were not run on it. The first lane's 16 chains, spare flops
+  included, shift on its final netlist (`make verify-scan-lane`), and the
+  four-state reset check passes on the RTL.
 - Top, first build, on the first lane's views: setup +0.1 ps and hold
   +9.2 ps after the clock tree, no overflow at global route, no violation
   after detailed routing. Its post-route ECO left six shift-output paths
