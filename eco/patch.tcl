@@ -32,6 +32,7 @@ proc eco_find_iterm { block pin_path } {
 # Reads the patch into a list of {operation arguments} in file order
 proc eco_read_patch { path } {
   set operations {}
+  set expected [dict create take 2 join 3 free 2 move 3]
   set file [open $path]
   set number 0
   while { [gets $file line] >= 0 } {
@@ -42,7 +43,6 @@ proc eco_read_patch { path } {
     }
     set words [regexp -all -inline {\S+} $line]
     set operation [lindex $words 0]
-    set expected [dict create take 2 join 3 free 2 move 3]
     if { ![dict exists $expected $operation] || [llength $words] != [dict get $expected $operation] } {
       close $file
       utl::error FLW 733 "$path line $number: cannot read '$line'"
@@ -169,16 +169,16 @@ proc eco_check_target { block number target } {
     }
     net {
       if { [$block findNet [eco_db_name $name]] == "NULL" && [$block findNet $name] == "NULL" } {
-        utl::error FLW 7310 "line $number: no net $name in the base"
+        utl::error FLW 770 "line $number: no net $name in the base"
       }
     }
     port {
       if { [$block findBTerm $name] == "NULL" } {
-        utl::error FLW 7311 "line $number: no port $name"
+        utl::error FLW 771 "line $number: no port $name"
       }
     }
     default {
-      utl::error FLW 7312 "line $number: cannot read net $target"
+      utl::error FLW 772 "line $number: cannot read net $target"
     }
   }
 }
