@@ -896,3 +896,26 @@ table that holds the base layers, placement, pins, pin order and outline of
 the rebuilt base, and the layers that the change must not touch (M1 and the
 M8 and M9 supply mesh). Equivalence compares the final netlist with the
 synthesis of the patched RTL.
+
+The ECO runs in three sessions (``make eco-layout``), so that the router
+cannot touch a net that the patch leaves alone:
+
+1. ``eco/apply.tcl`` reads the base's final database, checks and applies the
+   netlist patch (``eco/patch.tcl``), takes the wires off every touched net
+   and writes the patched database, its DEF and the list of touched nets.
+2. ``eco/route.tcl`` is a scratch session on that DEF. Every untouched net's
+   wires become special wiring of the same shapes (``eco/wires.tcl``), and
+   its minimum-area patches, which the database's path iterator leaves out,
+   are added from the DEF (``scripts/eco/def_wires.py``). The global and the
+   detailed router then route the touched nets alone, and take the rest as
+   fixed shapes. The session writes its DEF.
+3. ``eco/splice.tcl`` encodes the touched nets' wiring from that DEF into the
+   patched database, as the DEF reader would, and the make step reads the
+   spliced nets back and compares them with the routing session's. Every
+   other net keeps the base's wires untouched in the database.
+
+The flow's final report (extraction, drop analysis, netlist) and GDS then
+run on the spliced database in a variant of the top's work area of its own
+(``FLOW_VARIANT=eco``). The patched RTL is synthesized as the base is
+(``make eco-synth``), and equivalence compares the ECO's netlist with that
+synthesis; the base's netlist fails that comparison.

@@ -21,6 +21,24 @@ eco-source:
 eco-bench: eco-source
 	$(MAKE) -C $(ECO_SRC) bench BUILD=$(abspath $(ECO_BUILD))/build
 
+# The patched bench on the base's RTL must fail: the ring run reads
+# REVISION 0 where it expects 1, and the core-reset run's misframed frames
+# leave STATUS bit 1 clear where it expects it set.
+ECO_BASE_SRC = $(ECO_BUILD)/base_src
+.PHONY: eco-bench-base
+eco-bench-base:
+	rm -rf $(ECO_BASE_SRC)
+	mkdir -p $(ECO_BASE_SRC)
+	cp -r Makefile designs rtl tb model tests scripts flow constraints signoff $(ECO_BASE_SRC)/
+	mkdir -p $(ECO_BASE_SRC)/eco
+	cp eco/eco.mk $(ECO_BASE_SRC)/eco/
+	patch -d $(ECO_BASE_SRC) -p1 --no-backup-if-mismatch < eco/bench.patch
+	-$(MAKE) -C $(ECO_BASE_SRC) bench BUILD=$(abspath $(ECO_BUILD))/base_build | tee $(ECO_BUILD)/base_bench.txt
+	test -x $(ECO_BUILD)/base_build/tb/bench/obj/bench
+	grep -q '^FAIL  test=ring' $(ECO_BUILD)/base_bench.txt
+	grep -q '^FAIL  test=core_reset' $(ECO_BUILD)/base_bench.txt
+	@echo "eco-bench-base: the patched bench fails on the base RTL, as it must"
+
 # Base fingerprint
 # Each level's instance, master and location list and the digest of its
 # base layers. base-fingerprint-record copies the build's into runs/ from the
@@ -62,3 +80,86 @@ eco-check-base: base-fingerprint
 	  fi; \
 	  echo "eco-check-base: $$level matches the recorded base"; \
 	done
+
+# The ECO's synthesis and layout
+# eco-synth synthesizes the patched copy against the base's lane views;
+# equiv compares the ECO's netlist with it. eco-layout runs the three ECO
+# steps on the base's routed top (ECO_BASE_DB), then the flow's final report
+# and GDS in a variant of the top's work area of its own.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_BUILD)/osorno_teq/results/asap7/osorno_teq/$(ECO_VARIANT)
+ECO_SYNTH = $(abspath $(ECO_BUILD))/synth
+ECO_PUBLISH = $(FLOW_BUILD)/osorno_teq_eco
+ECO_BASE_DB ?= $(TOP_RESULTS)/6_final.odb
+ECO_BASE_SDC ?= $(TOP_RESULTS)/6_final.sdc
+ORFS_ECO = $(ORFS_TOP_RUN) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_WIRES = $(PYTHON_EXE) scripts/eco/def_wires.py
+
+.PHONY: eco-synth eco-layout eco-nets-rerouted
+
+eco-synth: eco-source
+	mkdir -p $(ECO_SYNTH) $(ECO_PUBLISH)
+	cp $(TOP_STUB) $(ECO_SYNTH)/
+	$(ORFS) DESIGN_CONFIG=$(abspath $(ECO_SRC))/flow/osorno_teq/config.mk WORK_HOME=$(ECO_SYNTH) \
+	  LANE_VIEWS=$(TOP_LANE_VIEWS) synth
+	ln -sfn $(ECO_SYNTH)/results/asap7/osorno_teq/base/1_2_yosys.v $(ECO_PUBLISH)/1_2_yosys.v
+
+eco-layout:
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_PUBLISH)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/apply.tcl) RUN_LOG_NAME_STEM=eco_1_apply \
+	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(abspath eco/netlist.patch)
+	$(ECO_WIRES) rects $(ECO_RESULTS)/eco_patched.def $(ECO_RESULTS)/eco_nets.txt > $(ECO_RESULTS)/eco_rects.txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_route
+	$(ECO_WIRES) wires $(ECO_RESULTS)/eco_routed.def $(ECO_RESULTS)/eco_nets.txt > $(ECO_RESULTS)/eco_wires.txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/splice.tcl) RUN_LOG_NAME_STEM=eco_3_splice
+	# The spliced wiring must read back as the routing session wrote it
+	$(ECO_WIRES) wires $(ECO_RESULTS)/eco_spliced.def $(ECO_RESULTS)/eco_nets.txt > $(ECO_RESULTS)/eco_spliced_wires.txt
+	cmp $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_spliced_wires.txt
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+	  ln -sfn $(ECO_RESULTS)/$$file $(ECO_PUBLISH)/$$file || exit 1; done
+
+# Netlist checks on the ECO: the top's netlist from the ECO's database, the
+# lane's as built, the patched RTL for the four-state reset check, and the
+# ECO's own sign-off extraction for flat timing
+eco-verify:
+	$(MAKE) verify VERIFY_STAGE=6_final VERIFY_BUILD=$(abspath $(BUILD))/verify_eco \
+	  VERIFY_TOP_DB=$(ECO_PUBLISH)/6_final.odb VERIFY_RTL_ROOT=$(ECO_SRC) \
+	  VERIFY_SPEF_DIR_TOP=$(BUILD)/signoff/osorno_teq_eco/parasitics
+
+# The ECO's part of make signoff, on the base that make signoff has built:
+# the base's fingerprint, the patched synthesis, the ECO, its sign-off and
+# its netlist checks
+.PHONY: eco-verify eco-signoff
+eco-signoff:
+	rm -f $(call SIGNOFF_STATUS,osorno_teq_eco)
+	$(MAKE) eco-check-base
+	$(MAKE) FLOW_CORES=$(THREADS) eco-synth
+	$(MAKE) FLOW_CORES=$(THREADS) eco-layout
+	$(MAKE) eco-patch-faults
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/osorno_teq_eco.toml -j $(THREADS) --out $(BUILD)/signoff/osorno_teq_eco; \
+	  echo $$? > $(call SIGNOFF_STATUS,osorno_teq_eco)
+	$(MAKE) eco-verify
+	@echo "osorno_teq_eco: signoff run exited $$(cat $(call SIGNOFF_STATUS,osorno_teq_eco))"
+	@test "$$(cat $(call SIGNOFF_STATUS,osorno_teq_eco))" = 0
+
+# The patch check must stop on a spare that the database lacks (a copy of the
+# patch naming group 99) and on one already in use (the patch against the
+# ECO's own database, where its spares are taken)
+ECO_CHECK = openroad -no_init -no_splash -threads 1 -exit eco/check.tcl
+.PHONY: eco-patch-faults
+eco-patch-faults:
+	mkdir -p $(ECO_BUILD)/faults
+	sed '0,/^take g_spare\[13\]/s//take g_spare[99]/' eco/netlist.patch > $(ECO_BUILD)/faults/missing.patch
+	! ECO_CHECK_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_BUILD)/faults/missing.patch $(ECO_CHECK) \
+	  > $(ECO_BUILD)/faults/missing.log 2>&1
+	grep 'FLW-0735' $(ECO_BUILD)/faults/missing.log
+	! ECO_CHECK_DB=$(ECO_PUBLISH)/6_final.odb ECO_PATCH=eco/netlist.patch $(ECO_CHECK) \
+	  > $(ECO_BUILD)/faults/used.log 2>&1
+	grep 'FLW-0737' $(ECO_BUILD)/faults/used.log
+	ECO_CHECK_DB=$(ECO_BASE_DB) ECO_PATCH=eco/netlist.patch $(ECO_CHECK) | grep 'ECO patch check'

@@ -18,7 +18,9 @@ $(VERIFY_BUILD)/$(VERIFY_STAGE)/teq_lane.v: $(BUILD)/teq_lane/$(VERIFY_STAGE).od
 	mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -no_splash -threads 1 -exit scripts/verify/write_netlist.tcl
 
-$(VERIFY_BUILD)/$(VERIFY_STAGE)/osorno_teq.v: $(BUILD)/osorno_teq/$(VERIFY_STAGE).odb
+# VERIFY_TOP_DB is the ECO's database in make eco-verify
+VERIFY_TOP_DB ?= $(BUILD)/osorno_teq/$(VERIFY_STAGE).odb
+$(VERIFY_BUILD)/$(VERIFY_STAGE)/osorno_teq.v: $(VERIFY_TOP_DB)
 	mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -no_splash -threads 1 -exit scripts/verify/write_netlist.tcl
 
@@ -49,8 +51,10 @@ $(VERIFY_BUILD)/cells/asap7_clock_gates.sv: tb/cells.sv
 # Simulators
 # A gate-level run takes seconds, so Verilator's C++ is built without optimization, which cut
 # the whole-chip build from 17 to under 5 minutes.
-VERIFY_RTL = rtl/lane/teq_lane_pkg.sv \
-	$(filter-out rtl/lane/teq_lane_pkg.sv,$(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
+# VERIFY_RTL_ROOT is the patched copy in make eco-verify
+VERIFY_RTL_ROOT ?= .
+VERIFY_RTL = $(VERIFY_RTL_ROOT)/rtl/lane/teq_lane_pkg.sv $(filter-out $(VERIFY_RTL_ROOT)/rtl/lane/teq_lane_pkg.sv, \
+	$(wildcard $(VERIFY_RTL_ROOT)/rtl/common/*.sv $(VERIFY_RTL_ROOT)/rtl/lane/*.sv $(VERIFY_RTL_ROOT)/rtl/top/*.sv))
 VERIFY_VERILATOR = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --binary -j 2 -o sim \
 	-MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0'

@@ -1,0 +1,134 @@
+"""Regular wiring of a DEF's nets, for the metal-only ECO.
+
+  def_wires.py rects DEF SKIP     every RECT patch of the nets not named in
+                                  the file SKIP, as absolute boxes:
+                                  NET LAYER X1 Y1 X2 Y2
+  def_wires.py wires DEF NETS     the wiring of each net named in the file
+                                  NETS, one routing step a line (net, path,
+                                  point, via, rect, end), for eco/splice.tcl
+
+Coordinates stay in the DEF's units, which equal the database's. A wiring
+element that this reader does not know (MASK, VIRTUAL, TAPER, STYLE, a via
+orientation, and TAPER in a carried net) stops it with an error rather
+than being dropped.
+"""
+import sys
+
+
+def net_entries(path):
+    """Yields (name, tokens) for each entry of the NETS section."""
+    inside = False
+    entry = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if line.startswith("NETS "):
+                    inside = True
+                continue
+            if line.startswith("END NETS"):
+                return
+            entry.extend(line.split())
+            if entry and entry[-1] == ";":
+                if entry[0] != "-":
+                    sys.exit(f"def_wires: cannot read the net entry {' '.join(entry[:4])}")
+                yield entry[1], entry[2:-1]
+                entry = []
+    if not inside:
+        sys.exit(f"def_wires: {path} has no NETS section")
+    sys.exit(f"def_wires: {path} ends inside its NETS section")
+
+
+def wiring(name, tokens):
+    """Routing steps of a net's + ROUTED (or FIXED, COVER) wiring."""
+    steps = []
+    index = 0
+    while index < len(tokens):
+        if tokens[index] == "+" and tokens[index + 1] in ("ROUTED", "FIXED", "COVER"):
+            index += 2
+            break
+        index += 1
+    else:
+        return steps
+    expect_layer = True
+    point = None
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            break
+        if expect_layer:
+            steps.append(("path", token))
+            expect_layer = False
+            index += 1
+            continue
+        if token == "NEW":
+            expect_layer = True
+            index += 1
+            continue
+        if token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            if len(values) not in (2, 3):
+                sys.exit(f"def_wires: net {name}: cannot read the point {' '.join(values)}")
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            point = (x, y)
+            steps.append(("point", x, y, *[int(value) for value in values[2:]]))
+            index = close + 1
+            continue
+        if token == "RECT":
+            if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                sys.exit(f"def_wires: net {name}: cannot read a RECT")
+            steps.append(("rect", *[int(value) for value in tokens[index + 2:index + 6]]))
+            index += 7
+            continue
+        if token == "TAPER":
+            steps.append(("taper",))
+            index += 1
+            continue
+        if token in ("MASK", "VIRTUAL", "TAPERRULE", "STYLE", "SHAPE"):
+            sys.exit(f"def_wires: net {name}: the wiring element {token} is not read")
+        if token in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+            sys.exit(f"def_wires: net {name}: a via orientation is not read")
+        steps.append(("via", token))
+        index += 1
+    return steps
+
+
+def names(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in ("rects", "wires"):
+        sys.exit(__doc__)
+    command, def_path, list_path = sys.argv[1:]
+    listed = names(list_path)
+    found = set()
+    for name, tokens in net_entries(def_path):
+        if command == "rects":
+            if name in listed:
+                continue
+            layer = None
+            point = None
+            for step in wiring(name, tokens):
+                if step[0] == "path":
+                    layer = step[1]
+                elif step[0] == "point":
+                    point = step[1:3]
+                elif step[0] == "rect":
+                    x1, y1, x2, y2 = step[1:]
+                    print(name, layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+        elif name in listed:
+            found.add(name)
+            print("net", name)
+            for step in wiring(name, tokens):
+                if step[0] == "taper":
+                    sys.exit(f"def_wires: net {name}: a taper to the default rule is not carried")
+                print(*step)
+            print("end")
+    if command == "wires" and found != listed:
+        sys.exit(f"def_wires: {len(listed - found)} listed nets are not in {def_path}, such as {sorted(listed - found)[0]}")
+
+
+main()
