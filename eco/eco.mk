@@ -94,6 +94,8 @@ ECO_BASE_DB ?= $(TOP_RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(TOP_RESULTS)/6_final.sdc
 ORFS_ECO = $(ORFS_TOP_RUN) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_WIRES = $(PYTHON_EXE) scripts/eco/def_wires.py
+ECO_ROUNDS = 1 2 3 4
+ECO_BLOCK_MARGIN = 10
 
 .PHONY: eco-synth eco-layout eco-nets-rerouted
 
@@ -109,13 +111,36 @@ eco-layout:
 	mkdir -p $(ECO_RESULTS) $(ECO_PUBLISH)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/apply.tcl) RUN_LOG_NAME_STEM=eco_1_apply \
 	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(abspath eco/netlist.patch)
-	$(ECO_WIRES) rects $(ECO_RESULTS)/eco_patched.def $(ECO_RESULTS)/eco_nets.txt > $(ECO_RESULTS)/eco_rects.txt
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_route
-	$(ECO_WIRES) wires $(ECO_RESULTS)/eco_routed.def $(ECO_RESULTS)/eco_nets.txt > $(ECO_RESULTS)/eco_wires.txt
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/splice.tcl) RUN_LOG_NAME_STEM=eco_3_splice
-	# The spliced wiring must read back as the routing session wrote it
-	$(ECO_WIRES) wires $(ECO_RESULTS)/eco_spliced.def $(ECO_RESULTS)/eco_nets.txt > $(ECO_RESULTS)/eco_spliced_wires.txt
-	cmp $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_spliced_wires.txt
+	# Rounds of route, splice and the router's check on the spliced database
+	# (eco/drc.tcl says how a violation on a routed net is answered in the
+	# next round). The spliced wiring must read back as the routing session
+	# wrote it.
+	rm -f $(ECO_RESULTS)/eco_blocks.txt $(ECO_RESULTS)/eco_reroute.txt
+	touch $(ECO_RESULTS)/eco_blocks.txt $(ECO_RESULTS)/eco_reroute.txt
+	for round in $(ECO_ROUNDS); do \
+	  sort -u $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco_reroute.txt | grep . > $(ECO_RESULTS)/eco_route_nets.txt; \
+	  $(ECO_WIRES) rects $(ECO_RESULTS)/eco_patched.def $(ECO_RESULTS)/eco_route_nets.txt \
+	    > $(ECO_RESULTS)/eco_rects.txt || exit 1; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_route_$$round || exit 1; \
+	  $(ECO_WIRES) wires $(ECO_RESULTS)/eco_routed.def $(ECO_RESULTS)/eco_route_nets.txt \
+	    > $(ECO_RESULTS)/eco_wires.txt || exit 1; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/splice.tcl) RUN_LOG_NAME_STEM=eco_3_splice_$$round || exit 1; \
+	  $(ECO_WIRES) wires $(ECO_RESULTS)/eco_spliced.def $(ECO_RESULTS)/eco_route_nets.txt \
+	    > $(ECO_RESULTS)/eco_spliced_wires.txt || exit 1; \
+	  cmp $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_spliced_wires.txt || exit 1; \
+	  $(ECO_WIRES) boxes $(ECO_RESULTS)/eco_wires.txt > $(ECO_RESULTS)/eco_boxes.txt || exit 1; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/drc.tcl) RUN_LOG_NAME_STEM=eco_4_check_$$round \
+	    ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) || exit 1; \
+	  if ! test -s $(ECO_RESULTS)/eco_drc.txt; then echo "ECO round $$round: no violation on a routed net"; break; fi; \
+	  echo "ECO round $$round: $$(wc -l < $(ECO_RESULTS)/eco_drc.txt) violations on routed nets"; \
+	  cat $(ECO_RESULTS)/eco_blocks_new.txt >> $(ECO_RESULTS)/eco_blocks.txt; \
+	  sort -u $(ECO_RESULTS)/eco_reroute.txt $(ECO_RESULTS)/eco_reroute_new.txt | grep . \
+	    > $(ECO_RESULTS)/eco_reroute.next || true; \
+	  mv $(ECO_RESULTS)/eco_reroute.next $(ECO_RESULTS)/eco_reroute.txt; \
+	done
+	# Base nets that the rounds routed again, beside the patch's own
+	cat $(ECO_RESULTS)/eco_reroute.txt
+	test ! -s $(ECO_RESULTS)/eco_drc.txt
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report

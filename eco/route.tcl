@@ -4,8 +4,11 @@
 # the patch did not touch keeps its wires as special wiring, which the
 # routers take as fixed and never rip up, so that only the touched nets are
 # routed. Their wiring goes back into the database in step 3.
-#   RESULTS_DIR   holds eco_patched.def, eco_nets.txt and eco_rects.txt
-#                 (the held nets' RECT patches, from def_wires.py rects)
+#   RESULTS_DIR   holds eco_patched.def, eco_route_nets.txt (the touched
+#                 nets, and base nets that an earlier round's check sends
+#                 back to the router, listed in eco_reroute.txt), and
+#                 eco_rects.txt (the held nets' RECT patches, from
+#                 def_wires.py rects)
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] wires.tcl]
 
@@ -16,12 +19,31 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(RESULTS_DIR)/eco_patched.def
 set block [ord::get_db_block]
 
-set touched [dict create]
-set file [open $::env(RESULTS_DIR)/eco_nets.txt]
-foreach name [split [string trim [read $file]] \n] {
-  dict set touched $name 1
+proc eco_read_names { path } {
+  set names [dict create]
+  if { [file exists $path] } {
+    set file [open $path]
+    foreach name [split [string trim [read $file]] \n] {
+      if { $name != "" } {
+        dict set names $name 1
+      }
+    }
+    close $file
+  }
+  return $names
 }
-close $file
+set touched [eco_read_names $::env(RESULTS_DIR)/eco_route_nets.txt]
+set reroute [eco_read_names $::env(RESULTS_DIR)/eco_reroute.txt]
+# A base net sent back to the router loses its wires here only
+dict for {name _} $reroute {
+  set net [$block findNet $name]
+  if { $net == "NULL" || ![dict exists $touched $name] } {
+    utl::error FLW 787 "base net $name to reroute is not in the route list"
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # The held nets' RECT patches, which the wire's path shapes leave out
 set rects [dict create]
@@ -34,6 +56,21 @@ while { [gets $file line] >= 0 } {
 close $file
 
 set tech [[$block getDb] getTech]
+
+# Keep-outs at the violations that the router's check found on touched nets
+# in an earlier round (eco/drc.tcl), widened by the make step; the router
+# keeps its spacing from them as from any fixed shape
+set blocks 0
+if { [file exists $::env(RESULTS_DIR)/eco_blocks.txt] } {
+  set file [open $::env(RESULTS_DIR)/eco_blocks.txt]
+  while { [gets $file line] >= 0 } {
+    lassign [split $line " "] layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    incr blocks
+  }
+  close $file
+}
+
 set held 0
 set shapes 0
 set unrouted {}
@@ -71,7 +108,7 @@ foreach name [dict keys $touched] {
     utl::error FLW 779 "touched net $name still has wires"
   }
 }
-puts "ECO route: $held nets held as special wiring ($shapes shapes), [dict size $touched] touched nets to route"
+puts "ECO route: $held nets held as special wiring ($shapes shapes), [dict size $touched] touched nets to route, $blocks keep-outs"
 
 # The flow's routing layers and adjustments, then its detailed route
 source $::env(FASTROUTE_TCL)

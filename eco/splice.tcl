@@ -9,6 +9,19 @@ read_db $::env(RESULTS_DIR)/eco_patched.odb
 set block [ord::get_db_block]
 set tech [[$block getDb] getTech]
 
+# Base nets that a check round sent back to the router, whose base wires
+# give way to the new ones
+set reroute [dict create]
+if { [file exists $::env(RESULTS_DIR)/eco_reroute.txt] } {
+  set file [open $::env(RESULTS_DIR)/eco_reroute.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if { $name != "" } {
+      dict set reroute $name 1
+    }
+  }
+  close $file
+}
+
 proc eco_find_via { block tech name } {
   set via [$tech findVia $name]
   if { $via != "NULL" } {
@@ -35,7 +48,10 @@ while { [gets $file line] >= 0 } {
         utl::error FLW 782 "net [lindex $rest 0] of the routing session is not in the database"
       }
       if { [$net getWire] != "NULL" } {
-        utl::error FLW 783 "net [lindex $rest 0] already has wires"
+        if { ![dict exists $reroute [lindex $rest 0]] } {
+          utl::error FLW 783 "net [lindex $rest 0] already has wires"
+        }
+        odb::dbWire_destroy [$net getWire]
       }
       set encoder ""
       incr nets

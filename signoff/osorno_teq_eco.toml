@@ -15,9 +15,59 @@ gds = "build/osorno_teq_eco/6_final.gds"
 
 # A metal-only change: no cell added, moved or removed, the same cells in the
 # same places below M1, the same pins and outline, and M1 and the supply mesh
-# on M8 and M9 as the base has them
+# on M8 and M9 as the base has them. Each spare pin that the netlist patch
+# joins gets a VIA12 on its M1 pin, so the nets that the patch touches are
+# excepted, by name, and no other: the nets that it creates (eco_*) and the
+# base nets that it names, one by one (a ? stands for a bus bracket). Every
+# other net's M1 and vias, and all of M8, V8 and M9, are compared.
 [frozen]
 start = "build/osorno_teq/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M8", "M9", "V8"]
-reason = "revision 1 is made in metal on the base's layers: spare cells and tie cells already placed in the base are joined by new wires on M2 to M7"
+except = [
+  "eco_*",
+  "apr_last",
+  "g_spare?0?.u_group/tie",
+  "g_spare?0?.u_group/u_flop_0_QN",
+  "g_spare?10?.u_group/tie",
+  "g_spare?11?.u_group/tie",
+  "g_spare?12?.u_group/tie",
+  "g_spare?12?.u_group/u_flop_0_QN",
+  "g_spare?12?.u_group/u_flop_1_QN",
+  "g_spare?12?.u_group/u_flop_2_QN",
+  "g_spare?12?.u_group/u_flop_3_QN",
+  "g_spare?13?.u_group/tie",
+  "g_spare?13?.u_group/u_flop_0_QN",
+  "g_spare?13?.u_group/u_flop_1_QN",
+  "g_spare?13?.u_group/u_flop_2_QN",
+  "g_spare?13?.u_group/u_flop_3_QN",
+  "g_spare?14?.u_group/tie",
+  "g_spare?14?.u_group/u_flop_0_QN",
+  "g_spare?14?.u_group/u_flop_1_QN",
+  "g_spare?14?.u_group/u_flop_2_QN",
+  "g_spare?14?.u_group/u_flop_3_QN",
+  "g_spare?15?.u_group/tie",
+  "g_spare?2?.u_group/tie",
+  "g_spare?3?.u_group/tie",
+  "g_spare?4?.u_group/tie",
+  "g_spare?5?.u_group/tie",
+  "g_spare?6?.u_group/tie",
+  "g_spare?7?.u_group/tie",
+  "ring_request_addr?2?",
+  "ring_request_data?1?",
+  "ring_request_write",
+  "u_apr_splitter/_008_",
+  "u_apr_splitter/_010_",
+  "u_apr_splitter/_011_",
+  "u_control_reset/_0_",
+  "u_middle_reset/_0_",
+  "u_regs/_134_",
+  "u_regs/_136_",
+  "u_regs/_152_",
+  "u_regs/_213_",
+  "u_regs/_261_",
+  "u_regs/_273_",
+  "u_regs/revision?0?",
+  "u_regs/u_revision/g_bit?0?.high",
+]
+reason = "revision 1 is made in metal on the base's layers: spare and tie cells already placed in the base are joined by new wires on M2 to M7, reaching each joined pin by a VIA12 on its M1 pin; the excepted nets are exactly those that eco/netlist.patch touches"

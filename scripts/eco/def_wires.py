@@ -6,6 +6,10 @@
   def_wires.py wires DEF NETS     the wiring of each net named in the file
                                   NETS, one routing step a line (net, path,
                                   point, via, rect, end), for eco/splice.tcl
+  def_wires.py boxes WIRES        boxes that cover every wire of the file
+                                  WIRES (the output of wires), 0.5 um wider
+                                  on each side, for the router's own check in
+                                  eco/drc.tcl: X1 Y1 X2 Y2 a line
 
 Coordinates stay in the DEF's units, which equal the database's. A wiring
 element that this reader does not know (MASK, VIRTUAL, TAPER, STYLE, a via
@@ -94,12 +98,53 @@ def wiring(name, tokens):
     return steps
 
 
+def boxes(path, margin):
+    """Each segment's box, widened by margin and merged with a neighbour
+    where the merged box is at most 1.3 times their areas together."""
+    found = []
+    last = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] in ("net", "path"):
+                last = None
+            elif fields[0] == "point":
+                point = (int(fields[1]), int(fields[2]))
+                ends = (last or point, point)
+                found.append((min(p[0] for p in ends) - margin, min(p[1] for p in ends) - margin,
+                              max(p[0] for p in ends) + margin, max(p[1] for p in ends) + margin))
+                last = point
+
+    def area(box):
+        return (box[2] - box[0]) * (box[3] - box[1])
+
+    merged = True
+    while merged:
+        merged = False
+        kept = []
+        for box in found:
+            for index, other in enumerate(kept):
+                union = (min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3]))
+                if area(union) <= 1.3 * (area(box) + area(other)):
+                    kept[index] = union
+                    merged = True
+                    break
+            else:
+                kept.append(box)
+        found = kept
+    return found
+
+
 def names(path):
     with open(path) as handle:
         return {line.strip() for line in handle if line.strip()}
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "boxes":
+        for box in boxes(sys.argv[2], 500):
+            print(*box)
+        return
     if len(sys.argv) != 4 or sys.argv[1] not in ("rects", "wires"):
         sys.exit(__doc__)
     command, def_path, list_path = sys.argv[1:]
