@@ -9,8 +9,9 @@ the specification. Rows C1 to C3 review changes made to the architecture
 after the first synthesis and the first runs of the reference model, and C4
 and C5 changes that the first placed and routed top called for. Rows E1 to E5
 review the plan of the metal-only change (spare cells and a revision number in
-a new base, then STATUS bit 1 as an ECO on it), and rows F1 to F7 review the
-base's change itself, worked through its RTL and flow. Severity is high where a case loses or corrupts data or
+a new base, then STATUS bit 1 as an ECO on it), rows F1 to F7 review the
+base's change itself, worked through its RTL and flow, and rows G1 to G3 come
+from the first runs of the ECO script. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -395,3 +396,40 @@ configurations.
        the lanes' pins. Revision 1 reads it in spare cells beside the splitter.
      - structure (the top's unread input stands under allow with its reason),
        the ECO's equivalence
+   * - G1
+     - The ECO's router holds every untouched net as special wiring, and it
+       does not check a corner of such a fixed shape against a new wire. On
+       the first 2.1 top's database, before the base's release, the touched
+       nets routed with no router violation, and sign-off's routing check and
+       DRC both found 25 corner-to-corner spacing violations (4 on M2, 21 on
+       M3) between new and held wires, and nothing else.
+     - high
+     - After each splice the router's own checker runs on the spliced
+       database around the routed nets, where every net is a routed net
+       again, and found the same 25. The next round keeps the router out of
+       each such spot (M3 and up, and beside clock nets), or, on M2 beside
+       the pins, where a keep-out blocked the new net's own pin access in a
+       trial, routes the untouched neighbour again with it; up to four rounds,
+       and the ECO stops if one is left. The README counts the base nets
+       routed again beside the patch's.
+     - ``make eco-layout`` (its rounds and its last check), sign-off routing
+       and DRC on the ECO
+   * - G2
+     - The frozen check compares M1 net by net, and each spare pin that the
+       patch joins gets a new VIA12 on its M1 pin: 104 changes on the first
+       trial, all on nets that the patch touches.
+     - medium
+     - ``except`` names exactly the nets that the patch touches (the new
+       ``eco_*`` nets and the 43 base nets that it names), with the reason;
+       every other net's M1 and vias, and all of M8, V8 and M9, stay compared.
+     - the ECO's sign-off frozen check
+   * - G3
+     - The database's wire path iterator leaves out a wire's minimum-area
+       patches, so the held nets of the first top would have lost 43,623
+       patches in the routing session, and new wires could have been drawn
+       over them.
+     - high
+     - ``scripts/eco/def_wires.py rects`` reads them from the DEF, and the
+       routing session adds them to the held wiring and stops if one finds no
+       held net.
+     - ``eco/route.tcl`` (its stop), sign-off routing and DRC on the ECO

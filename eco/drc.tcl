@@ -6,12 +6,14 @@
 # database every net is a routed net again, so the router's checker sees
 # them. Every violation that involves a routed net of the round is written
 # to eco_drc.txt (LAYER X1 Y1 X2 Y2 TYPE NETS, database units), and the next
-# round answers it: on M2, beside the pins, where a keep-out would block the
-# new net's own pin access, the other net (not a clock net) is routed again
-# with it (eco_reroute_new.txt); elsewhere the spot becomes a keep-out
-# ECO_BLOCK_MARGIN wider on each side (eco_blocks_new.txt). Violations
-# between nets that the round did not route are the base's and are only
-# counted.
+# round keeps the router out of the spot, ECO_BLOCK_MARGIN wider on each
+# side (eco_blocks_new.txt), except on M2 beside the pins, where such a
+# keep-out blocked the new net's own pin-access patch in a trial and the
+# router stopped; there, when ECO_REROUTE is 1, the other net (not a clock
+# net) is routed again with it (eco_reroute_new.txt). That moves VIA12s of
+# such a net on its M1 pins, which the frozen M1 check then shows.
+# Violations between nets that the round did not route are the base's and
+# are only counted.
 #   RESULTS_DIR   holds 6_1_fill.odb, eco_route_nets.txt and eco_boxes.txt
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
@@ -80,7 +82,7 @@ foreach entry $found {
       lappend others $name
     }
   }
-  if { $layer == "M2" && [llength $others] > 0 } {
+  if { $::env(ECO_REROUTE) && $layer == "M2" && [llength $others] > 0 } {
     foreach name $others {
       dict set reroute $name 1
     }

@@ -94,8 +94,9 @@ ECO_BASE_DB ?= $(TOP_RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(TOP_RESULTS)/6_final.sdc
 ORFS_ECO = $(ORFS_TOP_RUN) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_WIRES = $(PYTHON_EXE) scripts/eco/def_wires.py
-ECO_ROUNDS = 1 2 3 4
+ECO_ROUNDS = 1 2 3 4 5 6 7 8
 ECO_BLOCK_MARGIN = 10
+ECO_REROUTE = 1
 
 .PHONY: eco-synth eco-layout eco-nets-rerouted
 
@@ -130,7 +131,7 @@ eco-layout:
 	  cmp $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_spliced_wires.txt || exit 1; \
 	  $(ECO_WIRES) boxes $(ECO_RESULTS)/eco_wires.txt > $(ECO_RESULTS)/eco_boxes.txt || exit 1; \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/drc.tcl) RUN_LOG_NAME_STEM=eco_4_check_$$round \
-	    ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) || exit 1; \
+	    ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) ECO_REROUTE=$(ECO_REROUTE) || exit 1; \
 	  if ! test -s $(ECO_RESULTS)/eco_drc.txt; then echo "ECO round $$round: no violation on a routed net"; break; fi; \
 	  echo "ECO round $$round: $$(wc -l < $(ECO_RESULTS)/eco_drc.txt) violations on routed nets"; \
 	  cat $(ECO_RESULTS)/eco_blocks_new.txt >> $(ECO_RESULTS)/eco_blocks.txt; \
