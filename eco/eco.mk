@@ -189,3 +189,11 @@ eco-patch-faults:
 	  > $(ECO_BUILD)/faults/used.log 2>&1
 	grep 'FLW-0737' $(ECO_BUILD)/faults/used.log
 	ECO_CHECK_DB=$(ECO_BASE_DB) ECO_PATCH=eco/netlist.patch $(ECO_CHECK) | grep 'ECO patch check'
+
+# Spare groups, cells and area of each level's final database
+.PHONY: spare-area
+spare-area:
+	@for level in $(FINGERPRINT_LEVELS); do \
+	  echo "$$level: $$(SPARE_DB=$(BUILD)/$$level/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/eco/spare_area.tcl 2>&1 | grep '^spare groups')"; \
+	done

@@ -72,6 +72,8 @@ base_spares            osorno_teq  placement  -0.9      -0.9        0.0        n
 base_spares            osorno_teq  cts        +0.1      0           +9.2       n/a       not run    n/a
 base_spares            osorno_teq  grt        n/a       n/a         +10.0      0         not run    n/a
 base_spares            osorno_teq  ECO        -14.6     see record  +10.0      n/a       not run    stopped
+eco_trial, round 1     osorno_teq  ECO        n/a       n/a         n/a        n/a       25         108 nets, 0 cells
+eco_trial, round 4     osorno_teq  ECO        n/a       n/a         n/a        n/a       8          115 nets, 0 cells
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -137,3 +139,9 @@ tree built on them was discarded; the rows after them use the routed lane's
 views. The grt row's hold is the flow's after its own repair, and the ECO
 row's figures are the ECO's after its first data pass and reroute, in the
 flow's view; the run was stopped in its second pass.
+
+The ``eco_trial`` rows are trials of the metal-only ECO script on the first
+2.1 top's routed database (``eco_trial.rst``), not on a release base. DRC is
+the router's own check on the spliced database, which found the same 25
+corner-to-corner violations as sign-off's routing check and DRC after round
+1; round 4 is the trial that also routed M2 neighbours again.

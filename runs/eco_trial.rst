@@ -1,0 +1,91 @@
+Metal-only ECO, trials on the first 2.1 top
+===========================================
+
+The ECO script (``make eco-layout``, plan section Metal-only change) was
+tried on the first routed top of the 2.1 base (``base_spares.rst``), in the
+working tree, before any release base existed. That database is
+``5_2_route.odb`` of the first top's build: detailed route and the first
+post-route ECO pass, stopped in its second pass, with no filler cells (the
+flow inserts them after that stage). It is not the base that release 2.2
+will be built on, so none of these figures stands for 2.2; they show what
+the script does and where it falls short.
+
+::
+
+   make eco-source eco-synth                 (patched RTL, synthesized as the base is)
+   make eco-layout ECO_VARIANT=eco... FLOW_CORES=4 or 6 \
+     ECO_BASE_DB=.../base/5_2_route.odb ECO_BASE_SDC=.../base/5_1_grt.sdc
+   signoff run <copy of signoff/osorno_teq_eco.toml with start = that database> \
+     --only frozen,equiv,routing,lvs,antenna,drc -j 4
+
+Patch and first route
+---------------------
+
+The patch check passed (286 lines, 78 spare cells, all unused), and the
+patch touched 108 nets, 41 of which had wires. The routing session held the
+other 27,064 nets as special wiring (501,921 shapes and 43,623 minimum-area
+patches from the DEF), routed the 108 nets globally (3,246 um) and in detail
+to no router violation in 12 minutes on four threads (iteration 0 alone took
+4 minutes over the whole die), with no wire on M1: the only M1 shapes are
+VIA12s onto pins. New wire by layer, in um: M2 1,195, M3 391, M4 1,256, M5
+52, M6 296, M7 4. The splice encoded 108 nets in 21,609 steps, and they read
+back equal to the routing session's.
+
+Sign-off on that first ECO
+--------------------------
+
+::
+
+   PASS  equiv        6 of 6 items passed, 957 s
+   FAIL  frozen       8 of 9 items passed, 92 s
+           fail layer/M1: 104 changes: eco_ack_base_n (VIA12 new at 11.259 35.019), ...
+   FAIL  routing      4 of 6 items passed, 1070 s
+           fail rules/Corner_Spacing/M2: 4 ...
+           fail rules/Corner_Spacing/M3: 21 ...
+   FAIL  drc          3 of 5 items passed, 4106 s
+           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 21 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+           note: the deck ran on 278 of the die's 1386 windows; --seed draws others
+   FAIL  lvs          6 of 7 items passed, 867 s
+           fail wells: 7120 n-wells reach no tap (fill every row) ...
+   figures: cells_added 0, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 107
+
+- equiv compared the ECO's netlist with the synthesis of the patched RTL and
+  passed. The same check on the base's netlist (no patch) failed, as it must.
+- frozen: base layers, placement, pins, pin order, outline, M8, V8 and M9
+  unchanged. M1 changed only by the VIA12s onto the pins that the patch
+  joins, all on touched nets: the configuration now excepts exactly those
+  nets (review row G2). ``cells_removed`` is 1 although placement and base
+  layers show no change: revision bit 0's low tie cell stays in place with
+  its output now open (the patch moves that bit's net to the high tie), and
+  the netlist reads it as gone. ``nets_rerouted`` is 107 of the 108 touched
+  nets.
+- routing and DRC: the same 25 corner-to-corner violations between new and
+  held wires, and nothing else (review row G1).
+- LVS wells: this database has no filler cells, which come after it in the
+  flow; the release base's final database has them.
+
+Rounds against the corner violations
+------------------------------------
+
+The router's own check on the spliced database (``eco/drc.tcl``) found the
+same 25 violations, so each round answers them and routes again:
+
+- eco2, a keep-out at every spot: in round 2 the router itself left 4 M2
+  violations against two keep-outs that cover a new net's pin-access patch,
+  and the ECO stopped.
+- eco3, a keep-out on M3 and beside clock nets, and on M2 the neighbour
+  routed again with the new nets (four rounds then): 25, 21, 10 and 8
+  violations after rounds 1 to 4; 7 base nets routed again, 4 of them with
+  VIA12s moved on their M1 pins, which the frozen check fails.
+- eco5, as eco3 with eight rounds: repeated eco3's first two rounds exactly
+  (25, then 21) and was stopped there, to give the release build the cores.
+
+Each round took 7 to 13 minutes, most of it the router's first iteration over
+the whole die and the check. The keep-outs did what they were meant to at
+each spot, but the router, blind to the held corners everywhere else, put
+the moved wires beside other held corners. Routing the M2 neighbour again
+cleared its spot, but the router gave four of the seven rerouted base nets
+other pin access points, so their VIA12s moved on M1 pins that the patch
+does not touch. Neither answer converges to a route that keeps to the
+touched nets; ``make eco-layout`` stops while a violation is left.
