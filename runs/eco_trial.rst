@@ -81,6 +81,12 @@ same 25 violations, so each round answers them and routes again:
 - eco5, as eco3 with eight rounds: repeated eco3's first two rounds exactly
   (25, then 21) and was stopped there, to give the release build the cores.
 
+- eco6, a guard square of 3 nm added outside each corner of every held
+  shape on M2 and M3 (2,789,953 held shapes in all), keep-outs only: the
+  router's route came out identical to eco2's round 1 (21,609 routing steps,
+  the same 25 violations), so it gave the guards no weight; the option was
+  not kept.
+
 Each round took 7 to 13 minutes, most of it the router's first iteration over
 the whole die and the check. The keep-outs did what they were meant to at
 each spot, but the router, blind to the held corners everywhere else, put
