@@ -74,6 +74,8 @@ base_spares            osorno_teq  grt        n/a       n/a         +10.0      0
 base_spares            osorno_teq  ECO        -14.6     see record  +10.0      n/a       not run    stopped
 eco_trial, round 1     osorno_teq  ECO        n/a       n/a         n/a        n/a       25         108 nets, 0 cells
 eco_trial, round 4     osorno_teq  ECO        n/a       n/a         n/a        n/a       8          115 nets, 0 cells
+base_release, first    teq_lane    sign-off   +15.6     0           +7.0       0         0          8,934 cells only
+base_release, first    osorno_teq  ECO        -46.2     n/a         -11.8      n/a       not run    stopped
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -145,3 +147,9 @@ The ``eco_trial`` rows are trials of the metal-only ECO script on the first
 the router's own check on the spliced database, which found the same 25
 corner-to-corner violations as sign-off's routing check and DRC after round
 1; round 4 is the trial that also routed M2 neighbours again.
+
+The ``base_release`` rows come from the first clean-checkout ``make signoff``
+of release 2.1's commit 241fc5c (``base_release.rst``): the lane signed off,
+with ``--release``; the top's row gives the flow's view before its post-route
+ECO, in which a machine stop ended the run.
+

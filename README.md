@@ -8,12 +8,15 @@ interference cancellation. The top level distributes samples, merges LLRs,
 loads coefficient sets, and holds a register ring node, the memory BIST
 controller and an IEEE 1149.1 TAP.
 
-![Routed lane of release 2.0, clean run at d074726](runs/teq_lane_final.png)
-
 ## Status
 
-**Release 2.0 is signed off at both levels. Release 2.1, the base for
-metal-only changes, is being built and is not signed off.**
+**Release 2.0 is signed off at both levels. Release 2.1 (spare cells,
+REVISION, lanes that count their own a-priori beats) is not released yet: its
+clean-checkout `make signoff` at 241fc5c signed off its lane, with `--release`,
+and was then cut off by a machine stop in the top's post-route ECO; a second
+clean run of the same commit is in progress. Release 2.2, STATUS bit 1 in
+metal, is not released: its ECO script runs, but its route is not yet clean
+(review row G1).**
 
 Release 2.1 adds what a metal-only change needs once the base layers are
 fixed: spare cell groups at both levels, a REVISION register set by tie
@@ -21,53 +24,82 @@ cells, and a specification of the a-priori port's misframing, with lanes that
 count their own beats so that the check can come later in metal alone
 (interface description, section Misframed a-priori stream; plan, sections
 Spare cells and Metal-only change; review rows E1 to E5 and F1 to F7).
-Release 2.2 will then add STATUS bit 1 as an ECO on 2.1's database.
 
-What stands for 2.1 (`runs/base_spares.rst`; builds in the working tree on
-the RTL and flow of 2765b39, the lane's rebuild on the flow of 02ed418):
+### Release 2.1 sign-off run
 
-- RTL, bench and model: done at commits 2765b39 and 49bb3b9. All 12 bench
-  runs pass on the RTL, and the revision 1 patches (`eco/rtl.patch`,
-  `eco/bench.patch`) pass them on a patched copy (`make eco-bench`), while
-  the patched bench fails on the base RTL at STATUS bit 1 and REVISION. CI
-  passes (lock, design, bench, coverage and mutants at both levels, the lane
-  through placement, early sign-off, formal), in trials on clean clones of
-  49bb3b9 and e5cfb23 (17 min each, beside other runs).
-- Flow: both levels place their groups on the spare grid (lane 26 groups,
-  650 cells; top 20 groups, 500 cells, and 16 revision ties) and stitch the
-  spare flops into their chains (lane 16 chains of 479 to 480 flops, top 8 of
-  485 to 486).
-- Lane, first build: sign-off passed every check but electrical: a max slew
-  of 336.7 ps against 320 at FF on one FFE net. The lane now repairs slew with
-  a 20% margin, as the top does, and its rebuild passes sign-off's placement,
-  electrical, slack and routing checks (setup +15.6 ps, hold +7.0 ps); its
-  other checks were not run on it. The first lane's 16 chains, spare flops
-  included, shift on its final netlist (`make verify-scan-lane`), and the
-  four-state reset check passes on the RTL.
-- Top, first build, on the first lane's views: setup +0.1 ps and hold
-  +9.2 ps after the clock tree, no overflow at global route, no violation
-  after detailed routing. Its post-route ECO left six shift-output paths
-  at -14.6 ps after its first pass and was stopped in its second (+10.2 ps in
-  the flow's view before the reroute); no final stage or sign-off.
-- Not done: the clean-checkout `make signoff` of 2.1, its fingerprint record
-  (`make base-fingerprint-record`, written and tried on the lane), and all of
-  release 2.2 beyond its RTL and bench patches and the netlist patch
-  (`eco/netlist.patch`, 78 spare cells, checked against the first built
-  top's database by `eco/patch.tcl`): the ECO script, its sign-off
-  configuration and its runs.
+One `make signoff THREADS=8` in a clean clone of commit 241fc5c, with an
+empty build folder, started at 03:47 beside other jobs (`runs/base_release.rst`,
+section First clean run). The machine was stopped at about 07:45, while the
+top was in its post-route ECO, which ended the run: the top has no final
+database and no verdict from it. The lane's results:
 
-![First routed lane with spare cells](runs/teq_lane_spares.png)
+- `teq_lane`: `SIGNOFF PASS teq_lane: 28 passed; not applicable: lock,
+  frozen, antenna, rebuilt, levels, faults`, record compared with release
+  2.0's row and within it. Setup +15.6 ps (shift at SS), hold +7.0 ps (FF),
+  49.83 mW at TT in pass 2, static drop 0.33%, 57,620 synthesized cells,
+  64,531 placed, cell area 8,933.6 um2 on a 220.86 x 110.43 um die, 55.8%.
+  `signoff run --release` on the same build: SIGNOFF PASS.
+- Spare cells in the lane: 26 groups of 25 (4 scan flops and 21 gates),
+  650 cells, 97.0 um2: 1.01% of its standard cells and 1.09% of their area
+  (`make spare-area`).
 
-The first routed lane of the 2.1 base (`runs/base_spares.rst`), drawn by
-`flow/picture.tcl`: spare groups in magenta on their grid, the supply mesh
-left out.
+A second `make signoff THREADS=8` in a new clean clone of 241fc5c, with an
+empty build folder, started at 07:50 on the replaced machine; the lane
+figures above are from the first run and are to be compared with it.
 
-![First routed top with spare cells, before its ECO](runs/osorno_teq_spares.png)
+### Release 2.2 (open)
 
-The first top of the 2.1 base after detailed routing, before its post-route
-ECO (`runs/base_spares.rst`): spare groups in magenta, eight of them in the
-LLR middle stretch beside the a-priori splitter, and the revision ties
-beside the registers in the control region.
+Revision 1 in metal: STATUS bit 1, the a-priori framing error, and
+REVISION 1, made on 2.1's routed top by spare and tie cells only. Not
+released: no ECO has been built on a 2.1 release base yet.
+
+Written and tried (plan, section Metal-only change; `runs/eco_trial.rst`):
+
+- `eco/rtl.patch` and `eco/bench.patch`, applied to a copy by `make
+  eco-source`. The patched bench passes all 12 runs on the patched RTL
+  under sign-off's bench check (`make ci` runs it), and fails on the base
+  RTL exactly where it must (`make eco-bench-base`: ring reads REVISION 0,
+  core_reset reads STATUS bit 1 clear).
+- `make eco-synth`: the patched RTL synthesized as the base's top is.
+  Equivalence passes between that synthesis and the ECO's netlist, and fails
+  against the base's netlist.
+- `eco/netlist.patch` (78 spare cells, 286 lines) and its check, which stops
+  on a missing spare (FLW-0735) and on one already in use (FLW-0737), both
+  shown by `make eco-patch-faults`.
+- `make eco-layout`: the patch applied to the base's final database, the
+  touched nets routed alone in a scratch session where every other net is
+  held as special wiring, their wiring spliced back and read back equal,
+  then the flow's final report and GDS in a variant of the top's work area.
+  On the first 2.1 top (not a release base) it routed the 108 touched nets
+  with no M1 wire, and sign-off then found base layers, placement, pins, pin
+  order, outline, M8, V8 and M9 unchanged, no cell added or moved, and 107
+  nets rerouted.
+- `signoff/osorno_teq_eco.toml`: the same locked limits and the top's shared
+  settings (`signoff/osorno_teq_common.toml`), the patched design, and a
+  frozen table that keeps base layers, placement, pins, pin order and
+  outline, and holds M1, M8, V8 and M9, excepting on M1 exactly the nets
+  that the patch touches (review row G2).
+- `make eco-signoff`, which `make signoff` now runs after the base: the
+  fingerprint check, the patched synthesis, the ECO, the patch faults, the
+  ECO's sign-off and the netlist checks on the ECO (`make eco-verify`: scan
+  shift through all 72 chains, BIST, four-state reset on the patched RTL and
+  on the netlists, flat timing at SS and FF). Not run end to end yet.
+
+Open:
+
+- The router does not check a corner of a held net's wire against a new one
+  (review row G1). On the first 2.1 top the held-net route left 25
+  corner-to-corner violations, which sign-off's routing and DRC both found
+  and nothing else. The ECO's rounds now run the router's own check on the
+  spliced database and answer each violation: keep-outs cleared every M3
+  spot but moved the new wires to new spots (25, 21, 10 and 8 violations in
+  four rounds), and on M2 a keep-out blocks the new net's own pin-access
+  patch, so the neighbour there is routed again, which moves its VIA12s on
+  M1 and breaks the M1 freeze. The rounds neither converged nor kept to the
+  touched nets; `make eco-layout` stops while a violation is left. A route
+  that sees the held corners is the open design question.
+- No ECO on a 2.1 release base, so no sign-off, `--release`, netlist checks,
+  cells_added, cells_moved or nets_rerouted for 2.2.
 
 ### Release 2.0 sign-off run
 
@@ -204,26 +236,20 @@ revision 1 change lives in `eco/`.
 
 Release 2.1 and 2.2, listed in `signoff/pending`:
 
-- No clean-checkout `make signoff` of the 2.1 base has run. Its first lane
-  failed sign-off's electrical check (max slew 336.7 ps against 320 at FF);
-  the rebuild with a 20% slew margin passes electrical, slack, placement and
-  routing, with hold down to +7.0 ps, and has not had its other checks.
-  The first top was built on the first lane (`runs/base_spares.rst`), and
-  its ECO missed its 10 ps setup margin after the first pass on six shift
-  output paths (-14.6 ps), release 2.0's weak spot again.
-- The base's fingerprint is not recorded in `runs/`; that waits for 2.1's
-  release run.
-- Release 2.2: the ECO script (held nets, reroute of the touched nets
-  alone, extraction), its sign-off configuration with the frozen table, the
-  scan, BIST and reset checks on its netlists, and `make signoff` building
-  it, are not written. `eco/netlist.patch` and `eco/patch.tcl` (reading,
-  checking and applying it) are. On the first built top's database the
-  check passes (286 lines, 78 spares), applying the patch touches 108 nets,
-  and the check fails on a patch that names a missing spare and on the
-  patched database, whose spares are then in use.
+- Release 2.1: the top has no clean-run verdict yet (the first clean run
+  was cut off in the top's post-route ECO, the second is running), so
+  neither level's base fingerprint is recorded in `runs/` and the top has no
+  `--record` or `--release`.
+- Release 2.2: the ECO's route is not clean (review row G1; `runs/eco_trial.rst`),
+  so no ECO has been built on the 2.1 base, and its sign-off, `--release`,
+  netlist checks and figures (cells_added, cells_moved, nets_rerouted
+  against the patch's 108 nets) are still to come. `make signoff` now runs
+  `make eco-signoff` after the base, so it fails at its end until the ECO
+  is clean.
 - The bench checks STATUS bit 1 at exact beats only while the decoder is
   paused, does not test an error and a clear in the same cycle, and carries
   the misframed frames in one run (core_reset, seed 5).
+- The lane's hold margin in 2.1 is +7.0 ps at FF (12.1 in release 2.0).
 
 Weaknesses of release 2.0 that the runs showed and that no check fails on:
 
@@ -268,6 +294,11 @@ make views                              # hand-off views and files of both level
 make eco-bench                          # the bench with the revision 1 patches applied to a copy of the sources
 make base-fingerprint                   # each level's instance list and base-layer digest, into build/fingerprint
 make eco-check-base                     # fails where the built base differs from the fingerprint in runs/
+make eco-bench-base                     # the revision 1 bench on the base RTL, which must fail at STATUS bit 1 and REVISION
+make eco-synth eco-layout               # synthesis of the patched RTL; the metal-only ECO on the built base's routed top
+make eco-patch-faults                   # the patch check must stop on a missing and on a used spare
+make eco-signoff                        # fingerprint check, ECO, its sign-off (signoff/osorno_teq_eco.toml) and netlist checks
+make spare-area                         # spare groups, cells and area of each level's final database
 ```
 
 `make signoff` took 3 h 35 min on eight threads to the top's sign-off verdict in the
@@ -304,4 +335,4 @@ Tools needed:
 | `scripts/` | the project's own short checks |
 | `doc/` | specification, plan, interface, design review and integration notes |
 | `runs/` | the run table, run records and layout pictures |
-| `eco/` | the revision 1 change: RTL and bench patches, the netlist patch, its reader, and the make targets |
+| `eco/` | the revision 1 change: RTL and bench patches, the netlist patch and its reader, the ECO's three sessions and its rule-check rounds, and the make targets |
