@@ -914,6 +914,20 @@ cannot touch a net that the patch leaves alone:
    spliced nets back and compares them with the routing session's. Every
    other net keeps the base's wires untouched in the database.
 
+In the routing session the router takes the held nets as fixed shapes and
+does not check a held shape's corner against a new wire (review row G1), so
+each round ends with the router's own check on the spliced database
+(``eco/drc.tcl``), where every net is a routed net again. A corner-spacing
+violation between a new wire's end and a held wire's end, diagonally apart
+by at least the layer's spacing across the tracks, is answered first by
+extending the new wire's end past the held one (``eco/extend.tcl``): the
+two then run side by side at the track gap, which the spacing rule allows,
+and only the touched net's wire changes. The extended wiring is spliced and
+checked again. What is left is answered in the next round by a keep-out
+around the spot, or on M2 by routing the neighbour again with the touched
+nets, which moves that neighbour's vias on its M1 pins; the ECO stops while
+a violation is left after its last round.
+
 The flow's final report (extraction, drop analysis, netlist) and GDS then
 run on the spliced database in a variant of the top's work area of its own
 (``FLOW_VARIANT=eco``). The patched RTL is synthesized as the base is

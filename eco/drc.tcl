@@ -5,8 +5,10 @@
 # (the first ECO left 25 corner-spacing violations that way). On the spliced
 # database every net is a routed net again, so the router's checker sees
 # them. Every violation that involves a routed net of the round is written
-# to eco_drc.txt (LAYER X1 Y1 X2 Y2 TYPE NETS, database units), and the next
-# round keeps the router out of the spot, ECO_BLOCK_MARGIN wider on each
+# to eco_drc.txt (LAYER X1 Y1 X2 Y2 TYPE NETS, database units). A corner
+# spacing there is first answered by a line-end extension (eco/extend.tcl)
+# and checked again; what is then left is answered in the next round, which
+# keeps the router out of the spot, ECO_BLOCK_MARGIN wider on each
 # side (eco_blocks_new.txt), except on M2 beside the pins, where such a
 # keep-out blocked the new net's own pin-access patch in a trial and the
 # router stopped; there, when ECO_REROUTE is 1, the other net (not a clock

@@ -97,6 +97,11 @@ ECO_WIRES = $(PYTHON_EXE) scripts/eco/def_wires.py
 ECO_ROUNDS = 1 2 3 4 5 6 7 8
 ECO_BLOCK_MARGIN = 10
 ECO_REROUTE = 1
+# Line-end extensions against corner-spacing violations (eco/extend.tcl),
+# tried on each round's spliced database before its violations are answered
+# by keep-outs or reroutes; the overlap is in database units (nm)
+ECO_EXTEND = 1
+ECO_EXTEND_OVERLAP = 4
 
 .PHONY: eco-synth eco-layout eco-nets-rerouted
 
@@ -133,6 +138,22 @@ eco-layout:
 	  $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/drc.tcl) RUN_LOG_NAME_STEM=eco_4_check_$$round \
 	    ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) ECO_REROUTE=$(ECO_REROUTE) || exit 1; \
 	  if ! test -s $(ECO_RESULTS)/eco_drc.txt; then echo "ECO round $$round: no violation on a routed net"; break; fi; \
+	  if [ "$(ECO_EXTEND)" = 1 ]; then \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/extend.tcl) RUN_LOG_NAME_STEM=eco_5_extend_$$round \
+	      ECO_EXTEND_OVERLAP=$(ECO_EXTEND_OVERLAP) || exit 1; \
+	    if test -s $(ECO_RESULTS)/eco_extend.txt; then \
+	      mv $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_wires_routed.txt; \
+	      $(ECO_WIRES) extend $(ECO_RESULTS)/eco_wires_routed.txt $(ECO_RESULTS)/eco_extend.txt \
+	        > $(ECO_RESULTS)/eco_wires.txt || exit 1; \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/splice.tcl) RUN_LOG_NAME_STEM=eco_6_splice_$$round || exit 1; \
+	      $(ECO_WIRES) wires $(ECO_RESULTS)/eco_spliced.def $(ECO_RESULTS)/eco_route_nets.txt \
+	        > $(ECO_RESULTS)/eco_spliced_wires.txt || exit 1; \
+	      cmp $(ECO_RESULTS)/eco_wires.txt $(ECO_RESULTS)/eco_spliced_wires.txt || exit 1; \
+	      $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/drc.tcl) RUN_LOG_NAME_STEM=eco_7_check_$$round \
+	        ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) ECO_REROUTE=$(ECO_REROUTE) || exit 1; \
+	      if ! test -s $(ECO_RESULTS)/eco_drc.txt; then echo "ECO round $$round: no violation on a routed net after its line-end extensions"; break; fi; \
+	    fi; \
+	  fi; \
 	  echo "ECO round $$round: $$(wc -l < $(ECO_RESULTS)/eco_drc.txt) violations on routed nets"; \
 	  cat $(ECO_RESULTS)/eco_blocks_new.txt >> $(ECO_RESULTS)/eco_blocks.txt; \
 	  sort -u $(ECO_RESULTS)/eco_reroute.txt $(ECO_RESULTS)/eco_reroute_new.txt | grep . \

@@ -6,6 +6,10 @@
   def_wires.py wires DEF NETS     the wiring of each net named in the file
                                   NETS, one routing step a line (net, path,
                                   point, via, rect, end), for eco/splice.tcl
+  def_wires.py extend WIRES EXT   the file WIRES with each line-end
+                                  extension of the file EXT (eco/extend.tcl:
+                                  NET LAYER X Y DX1 DY1 DX2 DY2) added to
+                                  its net as a path of one point and a RECT
   def_wires.py boxes WIRES        boxes that cover every wire of the file
                                   WIRES (the output of wires), 0.5 um wider
                                   on each side, for the router's own check in
@@ -135,6 +139,36 @@ def boxes(path, margin):
     return found
 
 
+def extend(wires_path, extensions_path):
+    """The wiring file with the extensions added before each net's end."""
+    added = {}
+    with open(extensions_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 8:
+                sys.exit(f"def_wires: cannot read the extension '{line.strip()}'")
+            added.setdefault(fields[0], []).append(fields[1:])
+    current = None
+    used = set()
+    with open(wires_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "net":
+                current = fields[1]
+            elif fields[0] == "end" and current in added:
+                for layer, x, y, *rect in added[current]:
+                    print("path", layer)
+                    print("point", x, y)
+                    print("rect", *rect)
+                used.add(current)
+            print(line, end="")
+    if used != set(added):
+        sys.exit(f"def_wires: extensions of {len(set(added) - used)} nets found no wiring, "
+                 f"such as {sorted(set(added) - used)[0]}")
+
+
 def names(path):
     with open(path) as handle:
         return {line.strip() for line in handle if line.strip()}
@@ -144,6 +178,9 @@ def main():
     if len(sys.argv) == 3 and sys.argv[1] == "boxes":
         for box in boxes(sys.argv[2], 500):
             print(*box)
+        return
+    if len(sys.argv) == 4 and sys.argv[1] == "extend":
+        extend(sys.argv[2], sys.argv[3])
         return
     if len(sys.argv) != 4 or sys.argv[1] not in ("rects", "wires"):
         sys.exit(__doc__)
