@@ -218,3 +218,32 @@ spare-area:
 	  echo "$$level: $$(SPARE_DB=$(BUILD)/$$level/6_final.odb \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/eco/spare_area.tcl 2>&1 | grep '^spare groups')"; \
 	done
+
+# The line-end extension on a made case (tests/eco/corner_case.tcl): the
+# router's check must find the two corner-spacing violations of the case,
+# and none once eco/extend.tcl's extensions are spliced in and read back
+ECO_TEST = $(abspath $(BUILD))/eco_extend_test
+ECO_TEST_RUN = RESULTS_DIR=$(ECO_TEST) REPORTS_DIR=$(ECO_TEST) ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) \
+	ECO_REROUTE=0 ECO_EXTEND_OVERLAP=$(ECO_EXTEND_OVERLAP) openroad -no_init -no_splash -threads 1 -exit
+.PHONY: eco-extend-test
+test: eco-extend-test
+eco-extend-test:
+	rm -rf $(ECO_TEST)
+	mkdir -p $(ECO_TEST)
+	$(ECO_TEST_RUN) tests/eco/corner_case.tcl > $(ECO_TEST)/case.log 2>&1
+	$(ECO_WIRES) wires $(ECO_TEST)/case.def $(ECO_TEST)/eco_route_nets.txt > $(ECO_TEST)/eco_wires_routed.txt
+	$(ECO_WIRES) boxes $(ECO_TEST)/eco_wires_routed.txt > $(ECO_TEST)/eco_boxes.txt
+	$(ECO_TEST_RUN) eco/drc.tcl > $(ECO_TEST)/check_before.log 2>&1
+	test "$$(grep -c ' Corner_Spacing ' $(ECO_TEST)/eco_drc.txt)" = 2 || \
+	  { echo "eco-extend-test: the check did not find the case's two corner violations"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
+	$(ECO_TEST_RUN) eco/extend.tcl > $(ECO_TEST)/extend.log 2>&1
+	test "$$(wc -l < $(ECO_TEST)/eco_extend.txt)" = 2
+	$(ECO_WIRES) extend $(ECO_TEST)/eco_wires_routed.txt $(ECO_TEST)/eco_extend.txt > $(ECO_TEST)/eco_wires.txt
+	$(ECO_TEST_RUN) eco/splice.tcl > $(ECO_TEST)/splice.log 2>&1
+	$(ECO_WIRES) wires $(ECO_TEST)/eco_spliced.def $(ECO_TEST)/eco_route_nets.txt > $(ECO_TEST)/eco_spliced_wires.txt
+	cmp $(ECO_TEST)/eco_wires.txt $(ECO_TEST)/eco_spliced_wires.txt
+	$(ECO_TEST_RUN) eco/drc.tcl > $(ECO_TEST)/check_after.log 2>&1
+	test ! -s $(ECO_TEST)/eco_drc.txt || \
+	  { echo "eco-extend-test: violations left after the extensions"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
+	@echo "eco-extend-test: two corner violations found, none left after the line-end extensions"
+

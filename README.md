@@ -297,6 +297,7 @@ make eco-check-base                     # fails where the built base differs fro
 make eco-bench-base                     # the revision 1 bench on the base RTL, which must fail at STATUS bit 1 and REVISION
 make eco-synth eco-layout               # synthesis of the patched RTL; the metal-only ECO on the built base's routed top
 make eco-patch-faults                   # the patch check must stop on a missing and on a used spare
+make eco-extend-test                    # the line-end extension on a made corner-spacing case (part of make test)
 make eco-signoff                        # fingerprint check, ECO, its sign-off (signoff/osorno_teq_eco.toml) and netlist checks
 make spare-area                         # spare groups, cells and area of each level's final database
 ```
