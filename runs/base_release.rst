@@ -54,4 +54,20 @@ Second clean run
 ----------------
 
 Started at 07:50 on the replaced machine in a new clean clone of 241fc5c,
-alone on the machine at first.
+with an empty build folder and an empty home folder. Beside it ran only
+short jobs on one or two threads (the ECO's patched synthesis, pictures, the
+ECO's made-case test) until the top's final database existed.
+
+The lane's sign-off verdict came at 09:47, 1 h 57 min after the start::
+
+   SIGNOFF PASS teq_lane: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+Every figure of its record line equals the first run's (setup 0.015582 ns,
+hold 0.007001 ns, 49.828 mW, 57,620 synthesized cells, cell area
+8,933.6 um2, die 24,390 um2): at eight threads the flow repeated exactly.
+Its 16 chains, mutants (two survivors, as listed in ``mutants.rst``), DRC
+(56 of 276 windows drawn) and drop passed as before.
+
+``runs/teq_lane_final.png`` is drawn from this run's lane database by ``make
+lane-final-picture``.
