@@ -44,8 +44,15 @@ database and no verdict from it. The lane's results:
   (`make spare-area`).
 
 A second `make signoff THREADS=8` in a new clean clone of 241fc5c, with an
-empty build folder, started at 07:50 on the replaced machine; the lane
-figures above are from the first run and are to be compared with it.
+empty build folder, started at 07:50 on the replaced machine
+(`runs/base_release.rst`, section Second clean run). Its lane signed off at
+09:47 with every figure equal to the first run's; its top is still running.
+
+![Routed lane of release 2.1, second clean run at 241fc5c](runs/teq_lane_final.png)
+
+The routed lane of the second clean run, drawn from its database by `make
+lane-final-picture` (`flow/picture.tcl`): spare groups in magenta on their
+grid, the supply mesh left out.
 
 ### Release 2.2 (open)
 
