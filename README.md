@@ -54,6 +54,14 @@ The routed lane of the second clean run, drawn from its database by `make
 lane-final-picture` (`flow/picture.tcl`): spare groups in magenta on their
 grid, the supply mesh left out.
 
+![Routed top of release 2.1, second clean run at 241fc5c](runs/osorno_teq_final.png)
+
+The routed top of the second clean run, drawn from its database by `make
+top-final-picture` (`flow/picture.tcl`): the four hardened lanes, the two
+SRAMs, the control region, the spine with its slice under each lane and the
+LLR middle region, cells coloured by unit, the 20 spare groups (500 cells)
+in magenta and the 16 revision tie cells in cyan, the supply mesh left out.
+
 ### Release 2.2 (open)
 
 Revision 1 in metal: STATUS bit 1, the a-priori framing error, and
@@ -159,13 +167,10 @@ within 4.3 ps of it. The flow's SDC gives
 was not needed in this run: the second left setup at +13.9 ps in the flow's
 view, above its 10 ps margin.
 
-![Routed top, clean run at d074726](runs/osorno_teq_final.png)
-
 The routed top of that run, drawn from its database by `make
-top-final-picture` (`flow/picture.tcl`): the lanes, the two SRAMs, the
-control region, the spine with its slice under each lane and the LLR middle
-region, with cells coloured by unit and the supply mesh left out. Release 2.0
-has no spare cells. Figures below come from the clean run at d074726 unless a
+top-final-picture`, is `runs/osorno_teq_final.png` as of commit cba23d2;
+the file now holds release 2.1's top. Release 2.0 has no spare cells.
+Figures below come from the clean run at d074726 unless a
 row names another; bench figures come from the sign-off runs.
 
 ## Release 2.0
