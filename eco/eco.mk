@@ -220,7 +220,7 @@ spare-area:
 	done
 
 # The line-end extension on a made case (tests/eco/corner_case.tcl): the
-# router's check must find the two corner-spacing violations of the case,
+# router's check must find the three corner-spacing violations of the case,
 # and none once eco/extend.tcl's extensions are spliced in and read back
 ECO_TEST = $(abspath $(BUILD))/eco_extend_test
 ECO_TEST_RUN = RESULTS_DIR=$(ECO_TEST) REPORTS_DIR=$(ECO_TEST) ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) \
@@ -231,13 +231,14 @@ eco-extend-test:
 	rm -rf $(ECO_TEST)
 	mkdir -p $(ECO_TEST)
 	$(ECO_TEST_RUN) tests/eco/corner_case.tcl > $(ECO_TEST)/case.log 2>&1
-	$(ECO_WIRES) wires $(ECO_TEST)/case.def $(ECO_TEST)/eco_route_nets.txt > $(ECO_TEST)/eco_wires_routed.txt
-	$(ECO_WIRES) boxes $(ECO_TEST)/eco_wires_routed.txt > $(ECO_TEST)/eco_boxes.txt
+	$(ECO_WIRES) wires $(ECO_TEST)/case.def $(ECO_TEST)/eco_route_nets.txt > $(ECO_TEST)/eco_wires.txt
+	$(ECO_WIRES) boxes $(ECO_TEST)/eco_wires.txt > $(ECO_TEST)/eco_boxes.txt
 	$(ECO_TEST_RUN) eco/drc.tcl > $(ECO_TEST)/check_before.log 2>&1
-	test "$$(grep -c ' Corner_Spacing ' $(ECO_TEST)/eco_drc.txt)" = 2 || \
-	  { echo "eco-extend-test: the check did not find the case's two corner violations"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
+	test "$$(grep -c ' Corner_Spacing ' $(ECO_TEST)/eco_drc.txt)" = 3 || \
+	  { echo "eco-extend-test: the check did not find the case's three corner violations"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
 	$(ECO_TEST_RUN) eco/extend.tcl > $(ECO_TEST)/extend.log 2>&1
-	test "$$(wc -l < $(ECO_TEST)/eco_extend.txt)" = 2
+	test "$$(wc -l < $(ECO_TEST)/eco_extend.txt)" = 3
+	mv $(ECO_TEST)/eco_wires.txt $(ECO_TEST)/eco_wires_routed.txt
 	$(ECO_WIRES) extend $(ECO_TEST)/eco_wires_routed.txt $(ECO_TEST)/eco_extend.txt > $(ECO_TEST)/eco_wires.txt
 	$(ECO_TEST_RUN) eco/splice.tcl > $(ECO_TEST)/splice.log 2>&1
 	$(ECO_WIRES) wires $(ECO_TEST)/eco_spliced.def $(ECO_TEST)/eco_route_nets.txt > $(ECO_TEST)/eco_spliced_wires.txt
@@ -245,5 +246,5 @@ eco-extend-test:
 	$(ECO_TEST_RUN) eco/drc.tcl > $(ECO_TEST)/check_after.log 2>&1
 	test ! -s $(ECO_TEST)/eco_drc.txt || \
 	  { echo "eco-extend-test: violations left after the extensions"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
-	@echo "eco-extend-test: two corner violations found, none left after the line-end extensions"
+	@echo "eco-extend-test: three corner violations found, none left after the line-end extensions"
 

@@ -15,7 +15,8 @@
 # the routed wiring before the splice. A violation that is not a corner
 # spacing, whose gap across the tracks is under the layer's spacing, or
 # where no touched shape has the corner, gets no extension and is listed.
-#   RESULTS_DIR   holds 6_1_fill.odb, eco_drc.txt and eco_route_nets.txt
+#   RESULTS_DIR   holds 6_1_fill.odb, eco_drc.txt, eco_route_nets.txt and
+#                 eco_wires.txt
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
 set tech [[$block getDb] getTech]
@@ -64,6 +65,27 @@ proc eco_net_rects { net layer_name } {
   return $rects
 }
 
+# The router's RECT patches (minimum-area patches at line ends), which the
+# path iterator leaves out, from the round's wiring (eco_wires.txt): a
+# rectangle relative to the path's last point
+set patches [dict create]
+set file [open $::env(RESULTS_DIR)/eco_wires.txt]
+set current ""
+while { [gets $file line] >= 0 } {
+  set rest [lassign [split $line " "] kind]
+  switch $kind {
+    net { set current [lindex $rest 0] }
+    path { set patch_layer [lindex $rest 0] }
+    point { lassign $rest px py }
+    rect {
+      lassign $rest dx1 dy1 dx2 dy2
+      dict lappend patches "$current $patch_layer" \
+        [list [expr { $px + $dx1 }] [expr { $py + $dy1 }] [expr { $px + $dx2 }] [expr { $py + $dy2 }]]
+    }
+  }
+}
+close $file
+
 set extensions {}
 set skipped {}
 set file [open $::env(RESULTS_DIR)/eco_drc.txt]
@@ -83,7 +105,11 @@ while { [gets $file line] >= 0 } {
       continue
     }
     set net [$block findNet $name]
-    foreach rect [eco_net_rects $net $layer_name] {
+    set rects [eco_net_rects $net $layer_name]
+    if { [dict exists $patches "$name $layer_name"] } {
+      lappend rects {*}[dict get $patches "$name $layer_name"]
+    }
+    foreach rect $rects {
       lassign $rect rx1 ry1 rx2 ry2
       foreach corner $corners {
         lassign $corner cx cy
@@ -94,20 +120,31 @@ while { [gets $file line] >= 0 } {
         # lies diagonally away from the box
         set ox [expr { $cx == $x1 ? $x2 : $x1 }]
         set oy [expr { $cy == $y1 ? $y2 : $y1 }]
-        if { !((($ox < $cx && $rx1 == $cx) || ($ox > $cx && $rx2 == $cx))
-               && (($oy < $cy && $ry1 == $cy) || ($oy > $cy && $ry2 == $cy))) } {
+        # Across the tracks the gap is strict; along them the ends may be
+        # level (a marker of no length), and the shape's own end tells the
+        # way to extend
+        if { $horizontal } {
+          set across [expr { ($oy < $cy && $ry1 == $cy) || ($oy > $cy && $ry2 == $cy) }]
+          set back [expr { $ox <= $cx && $rx1 == $cx }]
+          set ahead [expr { $ox >= $cx && $rx2 == $cx }]
+        } else {
+          set across [expr { ($ox < $cx && $rx1 == $cx) || ($ox > $cx && $rx2 == $cx) }]
+          set back [expr { $oy <= $cy && $ry1 == $cy }]
+          set ahead [expr { $oy >= $cy && $ry2 == $cy }]
+        }
+        if { !$across || !($back || $ahead) } {
           continue
         }
         if { $horizontal } {
           set gap [expr { abs($oy - $cy) }]
-          if { $ox < $cx } {
+          if { $back } {
             set box [list [expr { $ox - $overlap }] $ry1 $rx1 $ry2]
           } else {
             set box [list $rx2 $ry1 [expr { $ox + $overlap }] $ry2]
           }
         } else {
           set gap [expr { abs($ox - $cx) }]
-          if { $oy < $cy } {
+          if { $back } {
             set box [list $rx1 [expr { $oy - $overlap }] $rx2 $ry1]
           } else {
             set box [list $rx1 $ry2 $rx2 [expr { $oy + $overlap }]]

@@ -122,12 +122,17 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
-# The router writes each violation that it leaves into the report
+# The router writes each violation that it leaves into the report. Such a
+# violation lies on a routed net's wire, so the round's own check on the
+# spliced database (eco/drc.tcl) finds it again and answers it in the next
+# round, and the ECO stops if one is left after the last round. (On the
+# release base a held M2 wire over a spare's pin left one short with a new
+# net, which only routing that held net again can clear.)
 set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 if { $violations > 0 } {
-  utl::error FLW 786 "the ECO's detailed route left $violations violations (eco_route_drc.rpt)"
+  utl::warn FLW 786 "the ECO's detailed route left $violations violations (eco_route_drc.rpt); the round's check answers them"
 }
 foreach name [dict keys $touched] {
   if { [[$block findNet $name] getWire] == "NULL" } {

@@ -71,3 +71,67 @@ Its 16 chains, mutants (two survivors, as listed in ``mutants.rst``), DRC
 
 ``runs/teq_lane_final.png`` is drawn from this run's lane database by ``make
 lane-final-picture``.
+
+The top's flow, on that lane: before its post-route ECO the flow's view read
+-46.2 ps setup and -11.8 ps hold, as in the first run. The ECO's clock pass
+removed 83 cells; after its data pass (12 buffers splitting four wide nets,
+454 cells added in all) and reroute the flow read +5.8 ps setup and
++11.1 ps hold, so its third pass (setup only) ran: one cell swapped to a
+faster threshold took ``scan_out[49]`` from +7.9 ps to +11.3 ps in the
+flow's view. The top's final database and GDS were written at about 11:38.
+
+The top's sign-off verdict, about 4 h 45 min after the start::
+
+   SIGNOFF FAIL osorno_teq (not signed off): 28 passed; failed: record;
+   not applicable: lock, frozen, antenna, rebuilt, faults
+
+   FAIL  record       17 of 19 items passed
+           fail cell_area_um2: 3493.6, recorded as 3419.5 (within 68.4)
+           fail synth_cells: 19022, recorded as 18491 (within 370)
+
+Every other check passed. The record check compared the top with release
+2.0's row in ``signoff.csv``, and the two figures that the spare groups and
+the revision ties grow are outside its 2% window: 531 more synthesized cells
+(2.9%) and 74.1 um2 more cell area (2.2%). The top's figures:
+
+==========================  ==============================================
+item                        second clean run at 241fc5c
+==========================  ==============================================
+setup                       +12.9 ps, func, capture and bist at SS
+                            (``llr_ready`` to the LLR merger)
+output setup, shift         +11.1 ps at SS, lane 3's ``scan_out[1]`` to
+                            ``scan_out[49]``
+hold                        +11.1 ps at FF, within the a-priori splitter
+port skew                   13.9 ps at SS (at most 44.45)
+clock slew                  37.4 ps at TT (at most 60)
+worst slew                  308.8 ps at FF (at most 320)
+static drop                 1.48% VDD, 1.40% VSS (at most 1.6%)
+power                       219.2 mW at TT
+coverage                    98.4% lines, 98.1% branches
+mutants                     28 of 30 caught (93.3%), control 19 of 20
+cells                       19,022 synthesized; 27,060 standard cells
+                            placed, 3,493.6 um2
+spares                      20 groups, 500 cells, 74.6 um2 (1.91% of the
+                            top's cells, 2.16% of their area); 16 revision
+                            ties, 0.7 um2 (``make spare-area``)
+==========================  ==============================================
+
+``make base-fingerprint-record`` on this run's build wrote
+``runs/base_fingerprint`` (each level's instance, master and location list,
+and a digest of its base layers). ``make eco-check-base`` on a copy of the
+build then matched it, and failed on a copy of the record with the top's
+digest altered, as it must. ``runs/osorno_teq_final.png`` is drawn from this
+run's top database by ``make top-final-picture``.
+
+Since the checkout of this run lies where the specification's locked limits
+are not found, its runs read ``lock`` as not applicable. The lock check run
+alone (``--only lock``) in a checkout of 241fc5c beside them, on the same
+build, passed for both levels' configurations.
+
+``signoff run --release`` of the lane on this build (09:47 to 10:17, four
+threads): ``SIGNOFF PASS teq_lane``.
+
+The top's ``signoff run --record`` started at 11:38 on the same build, from
+the checkout where the lock is compared, so that the top's row is written by
+the command itself; ``--release`` follows it.
+

@@ -11,11 +11,13 @@ controller and an IEEE 1149.1 TAP.
 ## Status
 
 **Release 2.0 is signed off at both levels. Release 2.1 (spare cells,
-REVISION, lanes that count their own a-priori beats) is not released yet: its
-clean-checkout `make signoff` at 241fc5c signed off its lane, with `--release`,
-and was then cut off by a machine stop in the top's post-route ECO; a second
-clean run of the same commit is in progress. Release 2.2, STATUS bit 1 in
-metal, is not released: its ECO script runs, but its route is not yet clean
+REVISION, lanes that count their own a-priori beats) had its clean-checkout
+`make signoff` at 241fc5c: the lane is signed off (SIGNOFF PASS, and
+`--release` SIGNOFF PASS); the top passed every check but record, whose
+cell count and area grow with the spares beyond release 2.0's row, and its
+own `--record` and `--release` runs on that build have not finished, so the
+top of 2.1 is not yet signed off. Release 2.2, STATUS bit 1 in metal, is not
+released: its ECO runs on the 2.1 base, but its route is not yet clean
 (review row G1).**
 
 Release 2.1 adds what a metal-only change needs once the base layers are
@@ -45,8 +47,26 @@ database and no verdict from it. The lane's results:
 
 A second `make signoff THREADS=8` in a new clean clone of 241fc5c, with an
 empty build folder, started at 07:50 on the replaced machine
-(`runs/base_release.rst`, section Second clean run). Its lane signed off at
-09:47 with every figure equal to the first run's; its top is still running.
+(`runs/base_release.rst`, section Second clean run):
+
+- `teq_lane` at 09:47: SIGNOFF PASS, with every figure equal to the first
+  run's; `signoff run --release` on its build: SIGNOFF PASS.
+- `osorno_teq` at about 12:35: `SIGNOFF FAIL osorno_teq (not signed off): 28
+  passed; failed: record`. Record compared the top with release 2.0's row,
+  and the spares put two figures outside its 2% window: 19,022 synthesized
+  cells against 18,491 (within 370) and 3,493.6 um2 of cells against 3,419.5
+  (within 68.4). Every other check passed: setup +12.9 ps (func, capture
+  and bist at SS), shift output setup +11.1 ps (lane 3's `scan_out[1]` to
+  `scan_out[49]`), hold +11.1 ps at FF, port skew 13.9 ps against 44.45,
+  clock slew 37.4 ps against 60, worst slew 308.8 ps against 320, static
+  drop 1.48% VDD and 1.40% VSS against 1.6%, 219.2 mW at TT, DRC, LVS and
+  routing clean.
+- Spare cells in the top: 20 groups, 500 cells, 74.6 um2 (1.91% of the
+  top's standard cells, 2.16% of their area), and 16 revision tie cells.
+- The base's fingerprint (`runs/base_fingerprint`) comes from this run's
+  build (`make base-fingerprint-record`).
+- The top's `signoff run --record` and then `--release` on the same build
+  were started at 11:38 and have not finished.
 
 ![Routed lane of release 2.1, second clean run at 241fc5c](runs/teq_lane_final.png)
 
@@ -248,16 +268,16 @@ revision 1 change lives in `eco/`.
 
 Release 2.1 and 2.2, listed in `signoff/pending`:
 
-- Release 2.1: the top has no clean-run verdict yet (the first clean run
-  was cut off in the top's post-route ECO, the second is running), so
-  neither level's base fingerprint is recorded in `runs/` and the top has no
-  `--record` or `--release`.
-- Release 2.2: the ECO's route is not clean (review row G1; `runs/eco_trial.rst`),
-  so no ECO has been built on the 2.1 base, and its sign-off, `--release`,
+- Release 2.1: the top's clean-run verdict failed only its record check,
+  against release 2.0's row, which the spares outgrow; its `--record` (the
+  command writing the top's 2.1 row) and `--release` runs on that build
+  have not finished, so the top of 2.1 is not signed off.
+- Release 2.2: the ECO's route on the 2.1 release base is not clean yet
+  (review row G1; `runs/eco_trial.rst`), so its sign-off, `--release`,
   netlist checks and figures (cells_added, cells_moved, nets_rerouted
-  against the patch's 108 nets) are still to come. `make signoff` now runs
-  `make eco-signoff` after the base, so it fails at its end until the ECO
-  is clean.
+  against the patch's 108 nets) are still to come. `make signoff` at this
+  commit runs `make eco-signoff` after the base, so it fails at its end
+  until the ECO is clean; release 2.1 is built by `make signoff` at 241fc5c.
 - The bench checks STATUS bit 1 at exact beats only while the decoder is
   paused, does not test an error and a clear in the same cycle, and carries
   the misframed frames in one run (core_reset, seed 5).
