@@ -406,14 +406,22 @@ configurations.
      - high
      - After each splice the router's own checker runs on the spliced
        database around the routed nets, where every net is a routed net
-       again, and found the same 25. The next round keeps the router out of
-       each such spot (M3 and up, and beside clock nets), or, on M2 beside
-       the pins, where a keep-out blocked the new net's own pin access in a
-       trial, routes the untouched neighbour again with it; up to four rounds,
-       and the ECO stops if one is left. The README counts the base nets
-       routed again beside the patch's.
-     - ``make eco-layout`` (its rounds and its last check), sign-off routing
-       and DRC on the ECO
+       again, and found the same 25. A corner spacing between a new wire's
+       end and a held wire's end on the next track is answered first by
+       extending the new end past the held one (``eco/extend.tcl``), so that
+       the two run side by side at the track gap; the extended wiring is
+       spliced and checked again. What is left is answered in the next round
+       by a keep-out (M3 and up, and beside clock nets), or on M2, where a
+       keep-out blocked the new net's own pin access in a trial, by routing
+       the untouched neighbour again with it; up to eight rounds, and the
+       ECO stops if one is left. A violation that the router itself leaves
+       (on the release base, a short against a held M2 wire over a spare's
+       pin) goes to the same check. The README counts the base nets routed
+       again beside the patch's. On the release base the rounds ended with no
+       violation on a routed net, three base nets routed again.
+     - ``make eco-extend-test`` (a made case that the check must fail before
+       the extensions and pass after), ``make eco-layout`` (its rounds and
+       its last check), sign-off routing and DRC on the ECO
    * - G2
      - The frozen check compares M1 net by net, and each spare pin that the
        patch joins gets a new VIA12 on its M1 pin: 104 changes on the first

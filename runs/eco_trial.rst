@@ -95,3 +95,56 @@ cleared its spot, but the router gave four of the seven rerouted base nets
 other pin access points, so their VIA12s moved on M1 pins that the patch
 does not touch. Neither answer converges to a route that keeps to the
 touched nets; ``make eco-layout`` stops while a violation is left.
+
+On the release base
+-------------------
+
+The same ECO on the 2.1 release base: the top of the second clean run at
+241fc5c (``base_release.rst``), whose work area was copied into the working
+tree's build folder (its fingerprint then matched ``runs/base_fingerprint``),
+with the patched synthesis of ``make eco-synth``, on four threads beside the
+base's sign-off runs::
+
+   make eco-layout FLOW_CORES=4
+
+The patch check passed (286 lines, 78 spares, all unused) and the patch
+touched 108 nets, 41 of which had wires; 27,561 nets were held (504,569
+shapes).
+
+First try, at commit e7f780d: the router ended with one violation it could
+not clear in 64 iterations (17 minutes), a short on M2 between the new net
+``eco_error_n[7]`` and the held net ``net2580`` at (37.219, 21.276), where a
+held M2 wire crosses the spare's pin access. The route step then stopped
+the ECO (FLW-0786). Since f0321ed the step only warns and leaves such a
+violation to the round's check, which finds it on the spliced database as it
+finds the corner violations.
+
+Second try, at f0321ed with ``eco/extend.tcl`` of that commit taken in
+between its rounds (the first round ran the extension's earlier version,
+which did not read the router's RECT patches nor ends that stand level):
+
+======  ============================================================  ==========
+round   what happened                                                 left
+======  ============================================================  ==========
+1       route of 108 nets, the same short left by the router;         27
+        check on the spliced database: 26 corner spacings (M2, M3)
+        and the short
+1       line-end extensions (earlier version): 9 made, 18 not;        18
+        checked again
+2       15 keep-outs; three base nets on M2 (``net2580``,             18
+        ``net6393``, ``u_llr_merger/_0153_``) routed again with
+        the 108; check: 18 corner spacings
+2       line-end extensions: 18 made; checked again                   0
+======  ============================================================  ==========
+
+The ECO then ran the flow's final report and GDS in its own variant (12:09
+to 12:50 in all). The 18 extensions of the last round lengthen a new net's
+wire end by 4 to 10 nm past the held wire's end on the next track (the
+first: ``eco_use`` on M2 at (576.820, 13.356), 7 nm).
+
+With the extension's present version in round 1, the rounds would run
+otherwise than in this try; a third try with the committed scripts from the
+start (``ECO_VARIANT=eco_b``) began at 12:53. Sign-off's frozen,
+equivalence, routing, LVS and timing checks on the second try's database
+(``--only``, four threads) began at 12:53.
+

@@ -76,6 +76,10 @@ eco_trial, round 1     osorno_teq  ECO        n/a       n/a         n/a        n
 eco_trial, round 4     osorno_teq  ECO        n/a       n/a         n/a        n/a       8          115 nets, 0 cells
 base_release, first    teq_lane    sign-off   +15.6     0           +7.0       0         0          8,934 cells only
 base_release, first    osorno_teq  ECO        -46.2     n/a         -11.8      n/a       not run    stopped
+base_release, second   teq_lane    sign-off   +15.6     0           +7.0       0         0          8,934 cells only
+base_release, second   osorno_teq  sign-off   +11.1     0           +11.1      0         0          3,494 cells only
+eco_trial, base 2.1    osorno_teq  ECO        n/a       n/a         n/a        n/a       1          stopped
+eco_trial, base 2.1 b  osorno_teq  ECO        n/a       n/a         n/a        n/a       0          111 nets, 0 cells
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -151,5 +155,13 @@ corner-to-corner violations as sign-off's routing check and DRC after round
 The ``base_release`` rows come from the first clean-checkout ``make signoff``
 of release 2.1's commit 241fc5c (``base_release.rst``): the lane signed off,
 with ``--release``; the top's row gives the flow's view before its post-route
-ECO, in which a machine stop ended the run.
+ECO, in which a machine stop ended the run. The ``second`` rows come from the
+second clean run of the same commit: the lane signed off, with
+``--release``; the top passed every check but record, which the spares put
+outside release 2.0's row (its setup row gives the shift output at SS, its
+hold FF). The last two rows are the ECO on that top (``eco_trial.rst``,
+section On the release base): the first try stopped on the one short that
+the router left, and the second ended its rounds with no violation on a
+routed net in the router's own check (DRC column), 108 touched nets and
+three base nets routed again.
 
