@@ -10,8 +10,8 @@ after the first synthesis and the first runs of the reference model, and C4
 and C5 changes that the first placed and routed top called for. Rows E1 to E5
 review the plan of the metal-only change (spare cells and a revision number in
 a new base, then STATUS bit 1 as an ECO on it), rows F1 to F7 review the
-base's change itself, worked through its RTL and flow, and rows G1 to G3 come
-from the first runs of the ECO script. Severity is high where a case loses or corrupts data or
+base's change itself, worked through its RTL and flow, and rows G1 to G5 come
+from the runs of the ECO script, on the first 2.1 top and on the release base. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -427,10 +427,38 @@ configurations.
        patch joins gets a new VIA12 on its M1 pin: 104 changes on the first
        trial, all on nets that the patch touches.
      - medium
-     - ``except`` names exactly the nets that the patch touches (the new
-       ``eco_*`` nets and the 43 base nets that it names), with the reason;
-       every other net's M1 and vias, and all of M8, V8 and M9, stay compared.
+     - ``except`` names exactly the nets that the patch touches and whose M1
+       changes (the new ``eco_*`` nets and 40 of the 43 base nets that it
+       names; the other three show no M1 change), as the frozen check prints
+       them, with the reason; every other net's M1 and vias, and all of M8,
+       V8 and M9, stay compared. On the release base's ECO the check fails
+       on exactly the two base nets that an M2 reroute moved (row G4).
      - the ECO's sign-off frozen check
+   * - G4
+     - On the release base, the ECO's M2 answers routed three base nets again
+       (one against a short that the router left at a spare's pin, two
+       against corner spacings), and two of them, ``net2580`` and
+       ``net6393``, came back with a VIA12 at a new place on their M1 pins,
+       which the M1 freeze forbids.
+     - high
+     - Open. The line-end extension now answers corner spacings on M2 before
+       any reroute, which leaves the short; a route of such a neighbour that
+       keeps its pin access, or a spare whose pin no held wire crosses, is
+       still to be found.
+     - the ECO's sign-off frozen check
+   * - G5
+     - The netlist patch adds logic without timing repair: on the release
+       base the new flop of spare group 12 that samples ``apr_last`` misses
+       hold by 78.9 ps at SS (46.3 at FF), since the port drives it directly
+       with no buffer (electrical's port-buffer item fails on it), a path
+       from the splitter's ``paired`` into group 12 misses setup by 73.9 ps,
+       and ten spare pins of group 12 see 345 ps of slew against 320.
+     - high
+     - Open. The patch must take ``apr_last`` after its port buffer, and use
+       spare buffers for hold delay and as repeaters on the long nets into
+       group 12, or take a group nearer the splitter; the ECO's sign-off
+       slack and electrical checks judge it.
+     - the ECO's sign-off slack and electrical checks
    * - G3
      - The database's wire path iterator leaves out a wire's minimum-area
        patches, so the held nets of the first top would have lost 43,623

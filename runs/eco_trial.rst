@@ -144,7 +144,46 @@ first: ``eco_use`` on M2 at (576.820, 13.356), 7 nm).
 
 With the extension's present version in round 1, the rounds would run
 otherwise than in this try; a third try with the committed scripts from the
-start (``ECO_VARIANT=eco_b``) began at 12:53. Sign-off's frozen,
-equivalence, routing, LVS and timing checks on the second try's database
-(``--only``, four threads) began at 12:53.
+start (``ECO_VARIANT=eco_b``) began at 12:53 and had not finished when this
+record was written.
+
+Sign-off on the second try's database (12:53 to 13:06, four threads)::
+
+   signoff run signoff/osorno_teq_eco.toml \
+     --only frozen,equiv,routing,lvs,placement,parasitics,slack,electrical,clocks
+
+   PASS  placement, parasitics, lvs, routing, equiv, clocks
+   FAIL  frozen       8 of 10 items passed
+           fail layer/M1: 30 changes: g_spare[0].u_group.tie (VIA12 new ...) ...
+           fail listed: 31 frozen.except names that match no change ...
+   FAIL  electrical   20 of 25 items passed
+           fail slew/func/SS: 10 pins over; worst g_spare[12].u_group/u_aoi21_0/B
+                0.3454 ns (at most 0.32) (and in shift, capture and bist)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: apr_last
+   FAIL  slack        69 of 84 items passed
+           fail setup/func/SS: -0.073918 ns, u_apr_splitter/paired to
+                g_spare[12].u_group/u_flop_1/D; 3 of 8726 endpoints miss
+           fail hold/func/SS: -0.078893 ns, apr_last to g_spare[12].u_group/u_flop_2/D
+                (-0.054351 at TT, -0.046262 at FF; the same in every mode)
+   figures: cells_added 0, cells_removed 1, cells_resized 0, cells_moved 0,
+            nets_rerouted 110, router_violations 0
+
+- routing passed: the corner-spacing violations of review row G1 are gone,
+  and nothing else was found. DRC was not run on this database.
+- equivalence with the patched synthesis and LVS passed.
+- frozen: the except names did not match the names that the check prints
+  (brackets literal, a dot before a generate block's own net). With the
+  names as printed and three names dropped that show no M1 change
+  (``--only frozen``, 13:13), the check fails on exactly two changes, both
+  on base nets that round 1 sent back to the router on M2::
+
+     fail layer/M1: 2 changes: net2580 (VIA12 new at 29.601 21.105),
+                               net6393 (VIA12 new at 10.269 37.035)
+
+  That is review row G4.
+- slack and electrical: the patch's logic in spare group 12 has no timing
+  repair: a port drives a new flop with no buffer (hold), a long path from
+  the splitter misses setup, and a net into group 12 is over the slew limit.
+  That is review row G5. Shift-mode setup passed (+10.5 ps).
+- ``cells_removed`` 1 is REVISION bit 0's low tie, as on the first top.
 

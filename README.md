@@ -14,11 +14,13 @@ controller and an IEEE 1149.1 TAP.
 REVISION, lanes that count their own a-priori beats) had its clean-checkout
 `make signoff` at 241fc5c: the lane is signed off (SIGNOFF PASS, and
 `--release` SIGNOFF PASS); the top passed every check but record, whose
-cell count and area grow with the spares beyond release 2.0's row, and its
-own `--record` and `--release` runs on that build have not finished, so the
-top of 2.1 is not yet signed off. Release 2.2, STATUS bit 1 in metal, is not
-released: its ECO runs on the 2.1 base, but its route is not yet clean
-(review row G1).**
+cell count and area grow with the spares beyond release 2.0's row, and
+`signoff run --record` on the same build then passed and wrote the top's
+2.1 row (SIGNOFF PASS osorno_teq, 29 passed); the top's `--release` on that
+build has not finished, so release 2.1 is not yet released. Release 2.2,
+STATUS bit 1 in metal, is not released: its ECO on the 2.1 base now routes
+clean, but fails its M1 freeze on two rerouted neighbours and its timing
+(review rows G4 and G5).**
 
 Release 2.1 adds what a metal-only change needs once the base layers are
 fixed: spare cell groups at both levels, a REVISION register set by tie
@@ -65,8 +67,12 @@ empty build folder, started at 07:50 on the replaced machine
   top's standard cells, 2.16% of their area), and 16 revision tie cells.
 - The base's fingerprint (`runs/base_fingerprint`) comes from this run's
   build (`make base-fingerprint-record`).
-- The top's `signoff run --record` and then `--release` on the same build
-  were started at 11:38 and have not finished.
+- The top's `signoff run --record` on the same build, from a checkout of
+  241fc5c where the specification's locked limits are compared (11:38 to
+  13:02): `SIGNOFF PASS osorno_teq: 29 passed; not applicable: frozen,
+  antenna, rebuilt, faults, record`, lock passing and record writing the
+  top's row. The row is in that checkout's `runs/signoff.csv`; the top's
+  `--release`, which compares with it, began at 13:02 and has not finished.
 
 ![Routed lane of release 2.1, second clean run at 241fc5c](runs/teq_lane_final.png)
 
@@ -86,7 +92,8 @@ in magenta and the 16 revision tie cells in cyan, the supply mesh left out.
 
 Revision 1 in metal: STATUS bit 1, the a-priori framing error, and
 REVISION 1, made on 2.1's routed top by spare and tie cells only. Not
-released: no ECO has been built on a 2.1 release base yet.
+released: the ECO on the 2.1 release base routes clean, but its frozen,
+slack and electrical checks fail (review rows G4 and G5).
 
 Written and tried (plan, section Metal-only change; `runs/eco_trial.rst`):
 
@@ -103,12 +110,25 @@ Written and tried (plan, section Metal-only change; `runs/eco_trial.rst`):
   shown by `make eco-patch-faults`.
 - `make eco-layout`: the patch applied to the base's final database, the
   touched nets routed alone in a scratch session where every other net is
-  held as special wiring, their wiring spliced back and read back equal,
-  then the flow's final report and GDS in a variant of the top's work area.
-  On the first 2.1 top (not a release base) it routed the 108 touched nets
-  with no M1 wire, and sign-off then found base layers, placement, pins, pin
-  order, outline, M8, V8 and M9 unchanged, no cell added or moved, and 107
-  nets rerouted.
+  held as special wiring, their wiring spliced back and read back equal, then
+  rounds of the router's own check on the spliced database, each violation
+  answered by a line-end extension (`eco/extend.tcl`, tested on a made case
+  by `make eco-extend-test`), a keep-out, or on M2 a reroute of the
+  neighbour; then the flow's final report and GDS in a variant of the top's
+  work area. On the 2.1 release base (`runs/eco_trial.rst`, section On the
+  release base) the rounds ended with no violation on a routed net: 18
+  line-end extensions, three base nets routed again on M2.
+- Sign-off on that ECO (`--only` frozen, equiv, routing, LVS, placement,
+  parasitics, slack, electrical, clocks): routing, equivalence with the
+  patched synthesis, LVS, placement and clocks passed; cells_added 0,
+  cells_moved 0, cells_removed 1 (REVISION bit 0's low tie, its output now
+  open), nets_rerouted 110 against the patch's 108 touched nets. Failed:
+  frozen M1 on two base nets that an M2 reroute moved (`net2580`,
+  `net6393`, review row G4); slack (hold -78.9 ps on `apr_last` into a new
+  flop of spare group 12, setup -73.9 ps from the splitter into that group)
+  and electrical (345 ps of slew on ten pins of group 12, and `apr_last`
+  meeting logic without its port buffer), review row G5. DRC, the bench,
+  coverage, mutants, power and drop were not run on it.
 - `signoff/osorno_teq_eco.toml`: the same locked limits and the top's shared
   settings (`signoff/osorno_teq_common.toml`), the patched design, and a
   frozen table that keeps base layers, placement, pins, pin order and
@@ -122,19 +142,15 @@ Written and tried (plan, section Metal-only change; `runs/eco_trial.rst`):
 
 Open:
 
-- The router does not check a corner of a held net's wire against a new one
-  (review row G1). On the first 2.1 top the held-net route left 25
-  corner-to-corner violations, which sign-off's routing and DRC both found
-  and nothing else. The ECO's rounds now run the router's own check on the
-  spliced database and answer each violation: keep-outs cleared every M3
-  spot but moved the new wires to new spots (25, 21, 10 and 8 violations in
-  four rounds), and on M2 a keep-out blocks the new net's own pin-access
-  patch, so the neighbour there is routed again, which moves its VIA12s on
-  M1 and breaks the M1 freeze. The rounds neither converged nor kept to the
-  touched nets; `make eco-layout` stops while a violation is left. A route
-  that sees the held corners is the open design question.
-- No ECO on a 2.1 release base, so no sign-off, `--release`, netlist checks,
-  cells_added, cells_moved or nets_rerouted for 2.2.
+- The ECO's timing (review row G5): the netlist patch has no hold or
+  repeater cells and takes `apr_last` before its port buffer. It needs
+  spare buffers for hold delay and as repeaters, or a spare group nearer
+  the splitter.
+- The ECO's M2 reroute of a neighbour moves that neighbour's VIA12s (review
+  row G4); the router's short at a spare's pin under a held M2 wire still
+  needs that reroute.
+- No ECO sign-off in full, no `--release`, no netlist checks (`make
+  eco-verify`) and no clean-checkout `make signoff` of 2.2 yet.
 
 ### Release 2.0 sign-off run
 
@@ -269,13 +285,14 @@ revision 1 change lives in `eco/`.
 Release 2.1 and 2.2, listed in `signoff/pending`:
 
 - Release 2.1: the top's clean-run verdict failed only its record check,
-  against release 2.0's row, which the spares outgrow; its `--record` (the
-  command writing the top's 2.1 row) and `--release` runs on that build
-  have not finished, so the top of 2.1 is not signed off.
-- Release 2.2: the ECO's route on the 2.1 release base is not clean yet
-  (review row G1; `runs/eco_trial.rst`), so its sign-off, `--release`,
-  netlist checks and figures (cells_added, cells_moved, nets_rerouted
-  against the patch's 108 nets) are still to come. `make signoff` at this
+  against release 2.0's row, which the spares outgrow; `--record` on that
+  build passed and wrote the top's 2.1 row, and `--release` on it has not
+  finished, so 2.1 is not released and the row is not yet in this
+  repository's `runs/signoff.csv`.
+- Release 2.2: the ECO on the 2.1 release base routes clean but fails its
+  M1 freeze (two rerouted neighbours) and its slack and electrical checks
+  (review rows G4 and G5; `runs/eco_trial.rst`); its full sign-off,
+  `--release` and netlist checks are still to come. `make signoff` at this
   commit runs `make eco-signoff` after the base, so it fails at its end
   until the ECO is clean; release 2.1 is built by `make signoff` at 241fc5c.
 - The bench checks STATUS bit 1 at exact beats only while the decoder is
