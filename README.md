@@ -71,8 +71,9 @@ empty build folder, started at 07:50 on the replaced machine
   241fc5c where the specification's locked limits are compared (11:38 to
   13:02): `SIGNOFF PASS osorno_teq: 29 passed; not applicable: frozen,
   antenna, rebuilt, faults, record`, lock passing and record writing the
-  top's row. The row is in that checkout's `runs/signoff.csv`; the top's
-  `--release`, which compares with it, began at 13:02 and has not finished.
+  top's row, which `runs/signoff.csv` now holds (copied from that
+  checkout); the top's `--release`, which compares with it, began at 13:02
+  and has not finished.
 
 ![Routed lane of release 2.1, second clean run at 241fc5c](runs/teq_lane_final.png)
 
@@ -286,9 +287,8 @@ Release 2.1 and 2.2, listed in `signoff/pending`:
 
 - Release 2.1: the top's clean-run verdict failed only its record check,
   against release 2.0's row, which the spares outgrow; `--record` on that
-  build passed and wrote the top's 2.1 row, and `--release` on it has not
-  finished, so 2.1 is not released and the row is not yet in this
-  repository's `runs/signoff.csv`.
+  build passed and wrote the top's 2.1 row (now in `runs/signoff.csv`), and
+  `--release` on it has not finished, so 2.1 is not released.
 - Release 2.2: the ECO on the 2.1 release base routes clean but fails its
   M1 freeze (two rerouted neighbours) and its slack and electrical checks
   (review rows G4 and G5; `runs/eco_trial.rst`); its full sign-off,
