@@ -131,7 +131,15 @@ build, passed for both levels' configurations.
 ``signoff run --release`` of the lane on this build (09:47 to 10:17, four
 threads): ``SIGNOFF PASS teq_lane``.
 
-The top's ``signoff run --record`` started at 11:38 on the same build, from
-the checkout where the lock is compared, so that the top's row is written by
-the command itself; ``--release`` follows it.
+The top's ``signoff run --record`` ran from 11:38 to 13:02 on the same
+build (four threads), from the checkout where the lock is compared, so that
+the top's row is written by the command itself::
+
+   SIGNOFF PASS osorno_teq: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+Lock passed, and record wrote the figures rather than compared them; the
+row it wrote is the top's row of ``signoff.csv`` since commit c7dbbf6. The
+top's ``--release`` on the same build, which compares with that row, began
+at 13:02 (six threads) and had not finished when this record was written.
 
