@@ -353,9 +353,11 @@ make spare-area                         # spare groups, cells and area of each l
 
 `make signoff` took 3 h 35 min on eight threads to the top's sign-off verdict in the
 clean run at d074726, alone on the machine, and about 25 minutes more for the
-project's checks and the views; it runs outside CI. It goes on to the checks and views whatever the
-verdicts, and fails at its end unless both levels pass. Its failures stay listed in
-`signoff/pending` until fixed.
+project's checks and the views; at 241fc5c (release 2.1) the top's verdict came
+after about 4 h 45 min, beside other runs from 11:38. It runs outside CI. It goes on
+to the checks and views whatever the verdicts, and fails at its end unless both
+levels pass; at this commit it then runs the ECO (`make eco-signoff`), which must
+pass too. Its failures stay listed in `signoff/pending` until fixed.
 
 Tools needed:
 
