@@ -144,8 +144,22 @@ first: ``eco_use`` on M2 at (576.820, 13.356), 7 nm).
 
 With the extension's present version in round 1, the rounds would run
 otherwise than in this try; a third try with the committed scripts from the
-start (``ECO_VARIANT=eco_b``) began at 12:53 and had not finished when this
-record was written.
+start (``ECO_VARIANT=eco_b``, 12:53 to about 13:33) ran its rounds so:
+
+======  ============================================================  ==========
+round   what happened                                                 left
+======  ============================================================  ==========
+1       route of 108 nets, the router's short left; check: 27         27
+1       line-end extensions: 26 made (all but the short); check       2
+        again: the short and one new corner spacing
+2       one keep-out; ``net2580`` (M2) routed again with the 108;     23
+        check: 23 corner spacings
+2       line-end extensions: 23 made; checked again                   0
+======  ============================================================  ==========
+
+One base net was routed again (``net2580``, the neighbour of the short), where
+the second try routed three. Its final report and GDS were still being
+written when this record was written, and no sign-off ran on it.
 
 Sign-off on the second try's database (12:53 to 13:06, four threads)::
 
