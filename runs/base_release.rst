@@ -140,6 +140,13 @@ the top's row is written by the command itself::
 
 Lock passed, and record wrote the figures rather than compared them; the
 row it wrote is the top's row of ``signoff.csv`` since commit c7dbbf6. The
-top's ``--release`` on the same build, which compares with that row, began
-at 13:02 (six threads) and had not finished when this record was written.
+top's ``--release`` on the same build, which compares with that row, ran
+from 13:02 to 13:59 (six threads)::
+
+   SIGNOFF PASS osorno_teq: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+With the lane's ``--release`` above, release 2.1 is signed off at both
+levels: commit 241fc5c's design and flow, with the top's row of
+``signoff.csv`` as c7dbbf6 holds it.
 

@@ -10,17 +10,15 @@ controller and an IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 2.0 is signed off at both levels. Release 2.1 (spare cells,
-REVISION, lanes that count their own a-priori beats) had its clean-checkout
-`make signoff` at 241fc5c: the lane is signed off (SIGNOFF PASS, and
-`--release` SIGNOFF PASS); the top passed every check but record, whose
-cell count and area grow with the spares beyond release 2.0's row, and
-`signoff run --record` on the same build then passed and wrote the top's
-2.1 row (SIGNOFF PASS osorno_teq, 29 passed); the top's `--release` on that
-build has not finished, so release 2.1 is not yet released. Release 2.2,
-STATUS bit 1 in metal, is not released: its ECO on the 2.1 base now routes
-clean, but fails its M1 freeze on two rerouted neighbours and its timing
-(review rows G4 and G5).**
+**Releases 2.0 and 2.1 are signed off at both levels. Release 2.1 (spare
+cells, REVISION, lanes that count their own a-priori beats) is commit
+241fc5c's design, built by one clean-checkout `make signoff`: the lane
+SIGNOFF PASS; the top passed every check but record (release 2.0's row,
+which the spares outgrow), `--record` on the same build wrote the top's 2.1
+row (in `runs/signoff.csv` since c7dbbf6), and `signoff run --release` gave
+SIGNOFF PASS at both levels on that build. Release 2.2, STATUS bit 1 in
+metal, is not released: its ECO on the 2.1 base routes clean, but fails its
+M1 freeze on a rerouted neighbour and its timing (review rows G4 and G5).**
 
 Release 2.1 adds what a metal-only change needs once the base layers are
 fixed: spare cell groups at both levels, a REVISION register set by tie
@@ -72,8 +70,11 @@ empty build folder, started at 07:50 on the replaced machine
   13:02): `SIGNOFF PASS osorno_teq: 29 passed; not applicable: frozen,
   antenna, rebuilt, faults, record`, lock passing and record writing the
   top's row, which `runs/signoff.csv` now holds (copied from that
-  checkout); the top's `--release`, which compares with it, began at 13:02
-  and has not finished.
+  checkout). The top's `signoff run --release` on the same build, comparing
+  with that row (13:02 to 13:59): `SIGNOFF PASS osorno_teq: 30 passed; not
+  applicable: frozen, antenna, rebuilt, faults`. Release 2.1 is therefore
+  241fc5c's design and flow, released with the files of c7dbbf6's
+  `runs/signoff.csv` row, as release 2.0 was with cba23d2's.
 
 ![Routed lane of release 2.1, second clean run at 241fc5c](runs/teq_lane_final.png)
 
@@ -285,10 +286,6 @@ revision 1 change lives in `eco/`.
 
 Release 2.1 and 2.2, listed in `signoff/pending`:
 
-- Release 2.1: the top's clean-run verdict failed only its record check,
-  against release 2.0's row, which the spares outgrow; `--record` on that
-  build passed and wrote the top's 2.1 row (now in `runs/signoff.csv`), and
-  `--release` on it has not finished, so 2.1 is not released.
 - Release 2.2: the ECO on the 2.1 release base routes clean but fails its
   M1 freeze (two rerouted neighbours) and its slack and electrical checks
   (review rows G4 and G5; `runs/eco_trial.rst`); its full sign-off,
