@@ -139,6 +139,7 @@ eco-layout:
 	    ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) ECO_REROUTE=$(ECO_REROUTE) || exit 1; \
 	  if ! test -s $(ECO_RESULTS)/eco_drc.txt; then echo "ECO round $$round: no violation on a routed net"; break; fi; \
 	  if [ "$(ECO_EXTEND)" = 1 ]; then \
+	    $(ECO_WIRES) patches $(ECO_RESULTS)/eco_wires.txt > $(ECO_RESULTS)/eco_patches.txt || exit 1; \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/extend.tcl) RUN_LOG_NAME_STEM=eco_5_extend_$$round \
 	      ECO_EXTEND_OVERLAP=$(ECO_EXTEND_OVERLAP) || exit 1; \
 	    if test -s $(ECO_RESULTS)/eco_extend.txt; then \
@@ -220,7 +221,7 @@ spare-area:
 	done
 
 # The line-end extension on a made case (tests/eco/corner_case.tcl): the
-# router's check must find the three corner-spacing violations of the case,
+# router's check must find the four corner-spacing violations of the case,
 # and none once eco/extend.tcl's extensions are spliced in and read back
 ECO_TEST = $(abspath $(BUILD))/eco_extend_test
 ECO_TEST_RUN = RESULTS_DIR=$(ECO_TEST) REPORTS_DIR=$(ECO_TEST) ECO_BLOCK_MARGIN=$(ECO_BLOCK_MARGIN) \
@@ -234,10 +235,11 @@ eco-extend-test:
 	$(ECO_WIRES) wires $(ECO_TEST)/case.def $(ECO_TEST)/eco_route_nets.txt > $(ECO_TEST)/eco_wires.txt
 	$(ECO_WIRES) boxes $(ECO_TEST)/eco_wires.txt > $(ECO_TEST)/eco_boxes.txt
 	$(ECO_TEST_RUN) eco/drc.tcl > $(ECO_TEST)/check_before.log 2>&1
-	test "$$(grep -c ' Corner_Spacing ' $(ECO_TEST)/eco_drc.txt)" = 3 || \
-	  { echo "eco-extend-test: the check did not find the case's three corner violations"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
+	test "$$(grep -c ' Corner_Spacing ' $(ECO_TEST)/eco_drc.txt)" = 4 || \
+	  { echo "eco-extend-test: the check did not find the case's four corner violations"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
+	$(ECO_WIRES) patches $(ECO_TEST)/eco_wires.txt > $(ECO_TEST)/eco_patches.txt
 	$(ECO_TEST_RUN) eco/extend.tcl > $(ECO_TEST)/extend.log 2>&1
-	test "$$(wc -l < $(ECO_TEST)/eco_extend.txt)" = 3
+	test "$$(wc -l < $(ECO_TEST)/eco_extend.txt)" = 4
 	mv $(ECO_TEST)/eco_wires.txt $(ECO_TEST)/eco_wires_routed.txt
 	$(ECO_WIRES) extend $(ECO_TEST)/eco_wires_routed.txt $(ECO_TEST)/eco_extend.txt > $(ECO_TEST)/eco_wires.txt
 	$(ECO_TEST_RUN) eco/splice.tcl > $(ECO_TEST)/splice.log 2>&1
@@ -246,5 +248,5 @@ eco-extend-test:
 	$(ECO_TEST_RUN) eco/drc.tcl > $(ECO_TEST)/check_after.log 2>&1
 	test ! -s $(ECO_TEST)/eco_drc.txt || \
 	  { echo "eco-extend-test: violations left after the extensions"; cat $(ECO_TEST)/eco_drc.txt; exit 1; }
-	@echo "eco-extend-test: three corner violations found, none left after the line-end extensions"
+	@echo "eco-extend-test: four corner violations found, none left after the line-end extensions"
 

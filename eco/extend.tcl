@@ -16,7 +16,7 @@
 # spacing, whose gap across the tracks is under the layer's spacing, or
 # where no touched shape has the corner, gets no extension and is listed.
 #   RESULTS_DIR   holds 6_1_fill.odb, eco_drc.txt, eco_route_nets.txt and
-#                 eco_wires.txt
+#                 eco_patches.txt
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
 set tech [[$block getDb] getTech]
@@ -29,8 +29,9 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-# Every rectangle of a net's wire on one layer: segments, RECT patches and
-# the via's pads on that layer
+# Every rectangle of a net's wire on one layer that the path iterator gives:
+# segments and the vias' pads on that layer (RECT patches come from
+# eco_patches.txt)
 proc eco_net_rects { net layer_name } {
   set rects {}
   set wire [$net getWire]
@@ -66,23 +67,14 @@ proc eco_net_rects { net layer_name } {
 }
 
 # The router's RECT patches (minimum-area patches at line ends), which the
-# path iterator leaves out, from the round's wiring (eco_wires.txt): a
-# rectangle relative to the path's last point
+# path iterator leaves out, as absolute boxes (eco_patches.txt, from
+# scripts/eco/def_wires.py patches on the round's wiring)
 set patches [dict create]
-set file [open $::env(RESULTS_DIR)/eco_wires.txt]
-set current ""
+set file [open $::env(RESULTS_DIR)/eco_patches.txt]
 while { [gets $file line] >= 0 } {
-  set rest [lassign [split $line " "] kind]
-  switch $kind {
-    net { set current [lindex $rest 0] }
-    path { set patch_layer [lindex $rest 0] }
-    point { lassign $rest px py }
-    rect {
-      lassign $rest dx1 dy1 dx2 dy2
-      dict lappend patches "$current $patch_layer" \
-        [list [expr { $px + $dx1 }] [expr { $py + $dy1 }] [expr { $px + $dx2 }] [expr { $py + $dy2 }]]
-    }
-  }
+  # split, not list reading, keeps the backslashes of escaped names
+  lassign [split $line " "] name layer x1 y1 x2 y2
+  dict lappend patches "$name $layer" [list $x1 $y1 $x2 $y2]
 }
 close $file
 

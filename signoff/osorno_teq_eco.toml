@@ -72,4 +72,4 @@ except = [
   "u_regs/_273_",
   "u_regs.revision[0]",
 ]
-reason = "revision 1 is made in metal on the base's layers: spare and tie cells already placed in the base are joined by new wires on M2 to M7, reaching each joined pin by a VIA12 on its M1 pin; the excepted nets are exactly those that eco/netlist.patch touches"
+reason = "revision 1 is made in metal on the base's layers: spare and tie cells already placed in the base are joined by new wires on M2 to M7, reaching each joined pin by a VIA12 on its M1 pin; the excepted nets are exactly those that eco/netlist.patch touches and whose M1 changes"

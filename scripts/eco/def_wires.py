@@ -10,6 +10,8 @@
                                   extension of the file EXT (eco/extend.tcl:
                                   NET LAYER X Y DX1 DY1 DX2 DY2) added to
                                   its net as a path of one point and a RECT
+  def_wires.py patches WIRES      every RECT patch of the file WIRES (the
+                                  output of wires), as rects gives them
   def_wires.py boxes WIRES        boxes that cover every wire of the file
                                   WIRES (the output of wires), 0.5 um wider
                                   on each side, for the router's own check in
@@ -169,6 +171,38 @@ def extend(wires_path, extensions_path):
                  f"such as {sorted(set(added) - used)[0]}")
 
 
+def absolute_rects(steps):
+    """Each RECT of a net's routing steps as (layer, x1, y1, x2, y2): the
+    rectangle is relative to the path's last point."""
+    layer = None
+    point = None
+    for step in steps:
+        if step[0] == "path":
+            layer = step[1]
+        elif step[0] == "point":
+            point = step[1:3]
+        elif step[0] == "rect":
+            x1, y1, x2, y2 = step[1:]
+            yield layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2
+
+
+def wires_file(path):
+    """Yields (name, steps) for each net of a wires file."""
+    name = None
+    steps = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "net":
+                name, steps = fields[1], []
+            elif fields[0] == "end":
+                yield name, steps
+            elif fields[0] in ("point", "rect"):
+                steps.append((fields[0], *[int(value) for value in fields[1:]]))
+            else:
+                steps.append(tuple(fields))
+
+
 def names(path):
     with open(path) as handle:
         return {line.strip() for line in handle if line.strip()}
@@ -178,6 +212,11 @@ def main():
     if len(sys.argv) == 3 and sys.argv[1] == "boxes":
         for box in boxes(sys.argv[2], 500):
             print(*box)
+        return
+    if len(sys.argv) == 3 and sys.argv[1] == "patches":
+        for name, steps in wires_file(sys.argv[2]):
+            for rect in absolute_rects(steps):
+                print(name, *rect)
         return
     if len(sys.argv) == 4 and sys.argv[1] == "extend":
         extend(sys.argv[2], sys.argv[3])
@@ -191,16 +230,8 @@ def main():
         if command == "rects":
             if name in listed:
                 continue
-            layer = None
-            point = None
-            for step in wiring(name, tokens):
-                if step[0] == "path":
-                    layer = step[1]
-                elif step[0] == "point":
-                    point = step[1:3]
-                elif step[0] == "rect":
-                    x1, y1, x2, y2 = step[1:]
-                    print(name, layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+            for rect in absolute_rects(wiring(name, tokens)):
+                print(name, *rect)
         elif name in listed:
             found.add(name)
             print("net", name)
