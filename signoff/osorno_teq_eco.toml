@@ -20,10 +20,10 @@ gds = "build/osorno_teq_eco/6_final.gds"
 # excepted, by name, and no other: the nets that it creates (eco_*) and the
 # base nets that it names whose M1 changes, one by one, written as the frozen
 # check prints them (brackets as they are; a net inside a generate block or a
-# unit with a dot before its own name). Three nets that the patch names show
-# no M1 change on the release base's ECO and are not listed, since the check
-# fails an except name that matches nothing: apr_last, g_spare[12]'s
-# u_flop_3_QN and REVISION bit 0's high tie output. Every other net's M1 and
+# unit with a dot before its own name). One net that the patch names shows no
+# M1 change on the release base's ECO and is not listed, since the check
+# fails an except name that matches nothing: g_spare[15]'s u_flop_0_QN.
+# Every other net's M1 and
 # vias, and all of M8, V8 and M9, are compared.
 [frozen]
 start = "build/osorno_teq/6_final.odb"
@@ -33,29 +33,32 @@ except = [
   "eco_*",
   "g_spare[0].u_group.tie",
   "g_spare[0].u_group.u_flop_0_QN",
-  "g_spare[10].u_group.tie",
-  "g_spare[11].u_group.tie",
-  "g_spare[12].u_group.tie",
-  "g_spare[12].u_group.u_flop_0_QN",
-  "g_spare[12].u_group.u_flop_1_QN",
-  "g_spare[12].u_group.u_flop_2_QN",
-  "g_spare[13].u_group.tie",
-  "g_spare[13].u_group.u_flop_0_QN",
-  "g_spare[13].u_group.u_flop_1_QN",
-  "g_spare[13].u_group.u_flop_2_QN",
-  "g_spare[13].u_group.u_flop_3_QN",
-  "g_spare[14].u_group.tie",
-  "g_spare[14].u_group.u_flop_0_QN",
-  "g_spare[14].u_group.u_flop_1_QN",
-  "g_spare[14].u_group.u_flop_2_QN",
-  "g_spare[14].u_group.u_flop_3_QN",
-  "g_spare[15].u_group.tie",
   "g_spare[2].u_group.tie",
   "g_spare[3].u_group.tie",
   "g_spare[4].u_group.tie",
   "g_spare[5].u_group.tie",
   "g_spare[6].u_group.tie",
   "g_spare[7].u_group.tie",
+  "g_spare[10].u_group.tie",
+  "g_spare[10].u_group.u_flop_0_QN",
+  "g_spare[10].u_group.u_flop_1_QN",
+  "g_spare[11].u_group.tie",
+  "g_spare[11].u_group.u_flop_0_QN",
+  "g_spare[11].u_group.u_flop_1_QN",
+  "g_spare[12].u_group.tie",
+  "g_spare[12].u_group.u_flop_0_QN",
+  "g_spare[12].u_group.u_flop_1_QN",
+  "g_spare[13].u_group.tie",
+  "g_spare[13].u_group.u_flop_0_QN",
+  "g_spare[13].u_group.u_flop_1_QN",
+  "g_spare[14].u_group.tie",
+  "g_spare[14].u_group.u_flop_0_QN",
+  "g_spare[14].u_group.u_flop_1_QN",
+  "g_spare[15].u_group.tie",
+  "g_spare[15].u_group.u_flop_1_QN",
+  "g_spare[16].u_group.tie",
+  "apr_last",
+  "net4891",
   "ring_request_addr[2]",
   "ring_request_data[1]",
   "ring_request_write",
@@ -63,13 +66,12 @@ except = [
   "u_apr_splitter/_010_",
   "u_apr_splitter/_011_",
   "u_control_reset/_0_",
-  "u_middle_reset/_0_",
+  "u_regs.revision[0]",
   "u_regs/_134_",
   "u_regs/_136_",
   "u_regs/_152_",
   "u_regs/_213_",
   "u_regs/_261_",
   "u_regs/_273_",
-  "u_regs.revision[0]",
 ]
 reason = "revision 1 is made in metal on the base's layers: spare and tie cells already placed in the base are joined by new wires on M2 to M7, reaching each joined pin by a VIA12 on its M1 pin; the excepted nets are exactly those that eco/netlist.patch touches and whose M1 changes"
