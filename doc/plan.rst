@@ -881,6 +881,30 @@ of the base (a register's output, a port), a net that the patch creates, or
 stays tied. Where the change breaks into an existing path, the patch
 disconnects the named pin and joins it to a new net.
 
+The patched RTL says where the change's registers lie. The spare group
+module takes a parameter that names the flops a change has taken (flops 0
+and 1 of a group), whose next states come in on a port and whose QN goes
+out; the units compute the next states, and the top joins them to the
+groups that the netlist patch names. So each register of the change has the
+same name in the patched RTL, its synthesis and the ECO's netlist, and the
+RTL comparison pairs it by name. Written as ordinary registers in the units,
+the patched RTL also held the spare flops as tied placeholders of those very
+names, and the comparison with the RTL failed on the 13 flops that the
+change took (``runs/eco_trial.rst``).
+
+Each cell of the netlist patch is taken from the spare group nearest its
+inputs and loads, and paths are built for the clock as a synthesis would:
+the beat count's carry terms come from the count alone (its QN through
+three gates) and the beat-used term joins each bit one gate before its XOR,
+long nets get a spare BUFx4f, and a port goes first into a spare buffer,
+then through spare buffers that add the hold delay the flop's clock leaf
+needs. A first patch that rippled the carry from the beat-used term through
+five groups missed setup by 73.9 ps, and its port-fed flop missed hold by
+78.9 ps. The patch's timing is estimated before any routing on the patched
+database, with the base's sign-off parasitics on every untouched net and
+placement estimates, scaled by 1.2 to match the first patch's routed
+result, on the touched ones.
+
 The script first compares the rebuilt base with the fingerprint recorded
 from release 2.1's run (each level's instances, masters and places, and a
 digest of the base layers) and stops if they differ. It then checks every

@@ -171,6 +171,34 @@ eco-layout:
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
 	  ln -sfn $(ECO_RESULTS)/$$file $(ECO_PUBLISH)/$$file || exit 1; done
 
+# Timing estimate of the netlist patch before any routing (plan, section
+# Metal-only change): the patch applied to the base in a variant of its own,
+# then scripts/eco/estimate.tcl at SS and FF with the base's sign-off
+# parasitics on the untouched nets and scaled placement estimates on the
+# touched ones. It prints figures and judges nothing.
+ECO_ESTIMATE = $(ECO_BUILD)/estimate
+ECO_ESTIMATE_VARIANT = eco_estimate
+ECO_ESTIMATE_RESULTS = $(FLOW_BUILD)/osorno_teq/results/asap7/osorno_teq/$(ECO_ESTIMATE_VARIANT)
+ECO_ESTIMATE_PARASITICS ?= $(BUILD)/signoff/osorno_teq/parasitics
+ECO_ESTIMATE_SCALE = 1.2
+.PHONY: eco-estimate
+eco-estimate:
+	rm -rf $(ECO_ESTIMATE_RESULTS) $(ECO_ESTIMATE)
+	mkdir -p $(ECO_ESTIMATE_RESULTS) $(ECO_ESTIMATE)
+	$(ORFS_TOP_RUN) FLOW_VARIANT=$(ECO_ESTIMATE_VARIANT) run RUN_SCRIPT=$(abspath eco/apply.tcl) \
+	  RUN_LOG_NAME_STEM=eco_1_apply ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(abspath eco/netlist.patch)
+	for corner in SS FF; do \
+	  $(PYTHON_EXE) scripts/eco/filter_spef.py $(ECO_ESTIMATE_PARASITICS)/$$corner.spef \
+	    $(ECO_ESTIMATE_RESULTS)/eco_nets.txt > $(ECO_ESTIMATE)/$$corner.spef || exit 1; \
+	  role=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac); \
+	  EST_DB=$(ECO_ESTIMATE_RESULTS)/eco_patched.odb EST_SPEF=$(ECO_ESTIMATE)/$$corner.spef \
+	  EST_CORNER=$$corner EST_LANE_LIB=$(TOP_LANE_VIEWS)/teq_lane_$$role.lib EST_SCALE=$(ECO_ESTIMATE_SCALE) \
+	  EST_NETS=$(ECO_ESTIMATE_RESULTS)/eco_nets.txt EST_SDC=constraints/osorno_teq.sdc \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/eco/estimate.tcl > $(ECO_ESTIMATE)/$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_ESTIMATE)/$$corner.log; exit 1; }; \
+	  grep '^ESTIMATE' $(ECO_ESTIMATE)/$$corner.log; \
+	done
+
 # Netlist checks on the ECO: the top's netlist from the ECO's database, the
 # lane's as built, the patched RTL for the four-state reset check, and the
 # ECO's own sign-off extraction for flat timing

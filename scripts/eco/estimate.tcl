@@ -1,0 +1,78 @@
+# Timing estimate of a netlist patch before any routing
+#
+# On the patched database (eco/apply.tcl), every net that the patch leaves
+# alone gets the base's sign-off parasitics, and every touched net a
+# placement estimate whose wire resistance and capacitance are scaled by
+# EST_SCALE (1.2 matched the first patch's routed result at its worst
+# endpoints within 16 ps). Prints the worst setup and hold of the whole top,
+# the worst paths through the touched nets, and the largest slews on them. An estimate to choose spares by, not a check:
+# the ECO's sign-off judges the routed result.
+#   EST_DB      the patched database
+#   EST_SPEF    the base's sign-off SPEF without the touched nets
+#               (scripts/eco/filter_spef.py)
+#   EST_CORNER  SS or FF; EST_LANE_LIB the lane's view at that corner
+#   EST_NETS    the touched nets (eco_nets.txt)
+set corner $::env(EST_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${corner}_nldm_*.lib*]] {
+  read_liberty $lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $::env(EST_LANE_LIB)
+read_db $::env(EST_DB)
+
+# The platform's wire values, scaled
+set scale $::env(EST_SCALE)
+set_wire_rc -signal -resistance [expr { 3.23151E-02 * $scale }] -capacitance [expr { 1.73323E-01 * $scale }]
+set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
+estimate_parasitics -placement
+read_spef $::env(EST_SPEF)
+
+set ::env(TEQ_MODE) func
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_sdc $::env(EST_SDC)
+set_propagated_clock [all_clocks]
+
+set touched {}
+set file [open $::env(EST_NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  set net [get_nets -quiet $name]
+  if { $net == "" } {
+    set net [get_nets -quiet [string map {\\ ""} $name]]
+  }
+  if { $net == "" } {
+    puts "ESTIMATE: no net $name"
+    exit 1
+  }
+  lappend touched $net
+}
+close $file
+
+puts "ESTIMATE $corner: worst setup [format %.1f [expr { [sta::worst_slack_cmd max] * 1e12 }]] ps,\
+  worst hold [format %.1f [expr { [sta::worst_slack_cmd min] * 1e12 }]] ps over the whole top"
+puts "ESTIMATE $corner: paths through the [llength $touched] touched nets"
+report_checks -path_delay max -through $touched -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -through $touched -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -through $touched -fields {cap slew} -digits 1
+report_checks -path_delay min -through $touched -fields {cap slew} -digits 1
+# Slack in the library's time unit (ps)
+foreach delay {max min} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -through $touched -group_path_count 1000 -endpoint_path_count 1] {
+    if { $worst == "" || [get_property $path slack] < [get_property $worst slack] } {
+      set worst $path
+    }
+  }
+  puts "ESTIMATE $corner: worst [dict get {max setup min hold} $delay] through a touched net\
+    [format %.1f [get_property $worst slack]] ps at [get_full_name [get_property $worst endpoint]]"
+}
+
+set slews {}
+foreach pin [get_pins -of_objects $touched] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
+  puts "ESTIMATE $corner: slew [format %.1f [lindex $entry 0]] ps at [lindex $entry 1]"
+}
