@@ -10,8 +10,9 @@ after the first synthesis and the first runs of the reference model, and C4
 and C5 changes that the first placed and routed top called for. Rows E1 to E5
 review the plan of the metal-only change (spare cells and a revision number in
 a new base, then STATUS bit 1 as an ECO on it), rows F1 to F7 review the
-base's change itself, worked through its RTL and flow, and rows G1 to G5 come
-from the runs of the ECO script, on the first 2.1 top and on the release base. Severity is high where a case loses or corrupts data or
+base's change itself, worked through its RTL and flow, and rows G1 to G7 come
+from the runs of the ECO script and its checks, on the first 2.1 top and on
+the release base. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -428,11 +429,11 @@ configurations.
        trial, all on nets that the patch touches.
      - medium
      - ``except`` names exactly the nets that the patch touches and whose M1
-       changes (the new ``eco_*`` nets and 40 of the 43 base nets that it
-       names; the other three show no M1 change), as the frozen check prints
-       them, with the reason; every other net's M1 and vias, and all of M8,
-       V8 and M9, stay compared. On the release base's ECO the check fails
-       on exactly the two base nets that an M2 reroute moved (row G4).
+       changes (the new ``eco_*`` nets and the base nets that it names, but
+       one that shows no M1 change), as the frozen check prints them, with
+       the reason; every other net's M1 and vias, and all of M8, V8 and M9,
+       stay compared. On the release base's ECO with the second patch the
+       check passes (``runs/eco_release.rst``).
      - the ECO's sign-off frozen check
    * - G4
      - On the release base, the ECO's M2 answers routed three base nets again
@@ -441,10 +442,13 @@ configurations.
        ``net6393``, came back with a VIA12 at a new place on their M1 pins,
        which the M1 freeze forbids.
      - high
-     - Open. The line-end extension now answers corner spacings on M2 before
-       any reroute, which leaves the short; a route of such a neighbour that
-       keeps its pin access, or a spare whose pin no held wire crosses, is
-       still to be found.
+     - The line-end extension answers corner spacings before any reroute,
+       and the second patch leaves the spare whose pin the held wire crossed
+       (group 2's BUFx4f) unused: its ECO routed with no base net routed
+       again, and the M1 freeze passes (``runs/eco_release.rst``). The
+       rounds can still route a neighbour again where a new patch meets
+       such a pin; the frozen check then fails, and the patch must take
+       another spare.
      - the ECO's sign-off frozen check
    * - G5
      - The netlist patch adds logic without timing repair: on the release
@@ -454,11 +458,45 @@ configurations.
        from the splitter's ``paired`` into group 12 misses setup by 73.9 ps,
        and ten spare pins of group 12 see 345 ps of slew against 320.
      - high
-     - Open. The patch must take ``apr_last`` after its port buffer, and use
-       spare buffers for hold delay and as repeaters on the long nets into
-       group 12, or take a group nearer the splitter; the ECO's sign-off
-       slack and electrical checks judge it.
+     - The second patch takes each cell from the group nearest its inputs
+       and loads, builds the count's carry terms from the count alone (six
+       gates from a QN to a D, where the ripple took twelve), puts
+       ``apr_last`` through a spare port buffer and three spare buffers of
+       hold delay, buffers the long nets, and takes the reset from the
+       splitter's buffered copy. ``make eco-estimate`` gives a patch's
+       timing before routing. On the release base: setup +278.8 ps on the
+       count and hold +42.3 ps (SS) and +19.2 ps (FF) on ``apr_last``, no
+       slew or port-buffer failure; the top's worst paths are the base's
+       (``runs/eco_release.rst``).
      - the ECO's sign-off slack and electrical checks
+   * - G6
+     - The patched RTL wrote revision 1's registers as ordinary registers in
+       the splitter and the register block, and still held the 13 spare flops
+       that the netlist patch takes as tied placeholders under the names
+       that the ECO's netlist gives those registers. The comparison with the
+       RTL paired them by name and failed on all 13; equivalence with the
+       patched synthesis passed, since there the placeholders' outputs are
+       open and drop out.
+     - high
+     - The RTL patch gives the spare group a ``TAKEN`` parameter and ports
+       for flops 0 and 1, the units give the registers' next states and read
+       their values, and the top joins them to the groups that the netlist
+       patch names, so each register has one name in the RTL, its synthesis
+       and the ECO's netlist. The RTL comparison then passes.
+     - the ECO's sign-off rtl and equiv checks, the patched bench
+   * - G7
+     - The flat timing check fails on any driver without parasitics, and the
+       spare cells' open outputs and the revision's unused high ties have no
+       wire to extract: release 2.1's clean ``make signoff`` ended there
+       (2,488 drivers), after both levels' sign-off, and the ECO's netlist
+       checks with it (2,411).
+     - medium
+     - A driver whose pin has no net, or whose net has no load, is taken as
+       open and counted apart; every other driver without parasitics still
+       fails the check, as it did on the ECO's SPEF with one new net taken
+       out. Release 2.1's build and the ECO then pass flat timing at SS and
+       FF.
+     - ``make verify-sta`` (flat timing), ``runs/eco_release.rst``
    * - G3
      - The database's wire path iterator leaves out a wire's minimum-area
        patches, so the held nets of the first top would have lost 43,623
