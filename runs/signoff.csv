@@ -16,6 +16,23 @@ osorno_teq,setup_slack_ns,0.011057
 osorno_teq,synth_cells,19022
 osorno_teq,timed_endpoints,39688
 osorno_teq,wire_length_um,316607
+osorno_teq_eco,bench_bist_cycles,3105
+osorno_teq_eco,bench_frame_cycles,1700
+osorno_teq_eco,bench_pass2_end_ns,8715
+osorno_teq_eco,bench_pass2_start_ns,7996
+osorno_teq_eco,cell_area_um2,3493.62
+osorno_teq_eco,core_area_um2,131566
+osorno_teq_eco,die_area_um2,133975
+osorno_teq_eco,excepted_endpoints,1536
+osorno_teq_eco,exceptions,15
+osorno_teq_eco,hold_slack_ns,0.011094
+osorno_teq_eco,max_delays_ns,0.889
+osorno_teq_eco,period_ns,0.889
+osorno_teq_eco,power_mw,219.245
+osorno_teq_eco,setup_slack_ns,0.009227
+osorno_teq_eco,synth_cells,19095
+osorno_teq_eco,timed_endpoints,39740
+osorno_teq_eco,wire_length_um,318865
 teq_lane,bench_bist_cycles,3105
 teq_lane,bench_frame_cycles,1700
 teq_lane,bench_pass2_end_ns,8715

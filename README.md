@@ -65,6 +65,16 @@ empty build folder, started at 07:50 on the replaced machine
   top's standard cells, 2.16% of their area), and 16 revision tie cells.
 - The base's fingerprint (`runs/base_fingerprint`) comes from this run's
   build (`make base-fingerprint-record`).
+- The run's `make signoff` itself ended with an error after both levels'
+  sign-off: its flat timing check (`make verify-sta`) failed at both corners
+  on 2,488 drivers without parasitics, every one an unused spare cell's
+  open output or an unused revision tie, which have no wire to extract
+  (review row G7). Reset, scan and BIST on the netlists had passed; the
+  views and fingerprint steps after it did not run inside that make. The
+  check takes such outputs as open since 149a464, and on this run's
+  netlists and sign-off SPEF it then passes: SS setup +3.8 ps, hold +21.5
+  ps; FF setup +184.4 ps, hold +4.7 ps (`runs/eco_release.rst`, section
+  Netlist checks). Release 2.1's own commit still holds the old check.
 - The top's `signoff run --record` on the same build, from a checkout of
   241fc5c where the specification's locked limits are compared (11:38 to
   13:02): `SIGNOFF PASS osorno_teq: 29 passed; not applicable: frozen,
