@@ -199,6 +199,21 @@ eco-estimate:
 	  grep '^ESTIMATE' $(ECO_ESTIMATE)/$$corner.log; \
 	done
 
+# Pictures of the ECO's routed top (flow/picture.tcl): the whole die and
+# the middle stretch, with the spares that the patch takes and its new
+# nets drawn from driver to loads
+ECO_PICTURE = $(ECO_BUILD)/picture
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p $(ECO_PICTURE)
+	awk '$$1 == "take" { print $$2 }' eco/netlist.patch > $(ECO_PICTURE)/taken.txt
+	PICTURE_TAKEN=$(ECO_PICTURE)/taken.txt PICTURE_NETS='eco_*' \
+	  $(call picture,$(ECO_PUBLISH)/6_final.odb,$(ECO_PICTURE)/final,1000)
+	PICTURE_TAKEN=$(ECO_PICTURE)/taken.txt PICTURE_NETS='eco_*' PICTURE_AREA='470 0 680 40' \
+	  $(call picture,$(ECO_PUBLISH)/6_final.odb,$(ECO_PICTURE)/middle,1000)
+	cp $(ECO_PICTURE)/final.png runs/osorno_teq_eco_final.png
+	cp $(ECO_PICTURE)/middle.png runs/osorno_teq_eco_middle.png
+
 # Netlist checks on the ECO: the top's netlist from the ECO's database, the
 # lane's as built, the patched RTL for the four-state reset check, and the
 # ECO's own sign-off extraction for flat timing

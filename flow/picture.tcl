@@ -1,11 +1,22 @@
 # Layout picture as SVG: lanes, SRAMs, regions, cells by unit, spare cells, pins
+#   PICTURE_AREA   optional "X1 Y1 X2 Y2" in um: only that window, at
+#                  PICTURE_WIDTH pixels wide; the whole die otherwise
+#   PICTURE_TAKEN  optional file of spare cells that a netlist patch takes
+#                  (one name a line), drawn in a colour of their own
+#   PICTURE_NETS   optional pattern of nets (a patch's new nets) drawn as
+#                  lines from their driver to each load
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set scale [expr { double($::env(PICTURE_WIDTH)) / [$die dx] }]
-set width [expr { round([$die dx] * $scale) }]
-set height [expr { round([$die dy] * $scale) }]
+set window [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if { [info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne "" } {
+  set window [lmap value $::env(PICTURE_AREA) { expr { round($value * [$block getDbUnitsPerMicron]) } }]
+}
+lassign $window ::origin_x ::origin_y window_x window_y
+set scale [expr { double($::env(PICTURE_WIDTH)) / ($window_x - $::origin_x) }]
+set width [expr { round(($window_x - $::origin_x) * $scale) }]
+set height [expr { round(($window_y - $::origin_y) * $scale) }]
 set font {font-family="DejaVu Sans"}
 set colors {#4e79a7 #f28e2b #e15759 #76b7b2 #59a14f #edc948 #b07aa1 #ff9da7 #9c755f #2b3f8c #8c8c2b}
 
@@ -14,6 +25,10 @@ proc pixels { box scale height } {
     set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   lassign $box xlo ylo xhi yhi
+  set xlo [expr { $xlo - $::origin_x }]
+  set xhi [expr { $xhi - $::origin_x }]
+  set ylo [expr { $ylo - $::origin_y }]
+  set yhi [expr { $yhi - $::origin_y }]
   return [list [expr { $xlo * $scale }] [expr { $height - $yhi * $scale }] \
     [expr { ($xhi - $xlo) * $scale }] [expr { ($yhi - $ylo) * $scale }]]
 }
@@ -30,6 +45,19 @@ proc frame { pixels color thickness } {
     [rect [list $x [expr { $y + $dy - $thickness }] $dx $thickness] $color] \
     [rect [list $x $y $thickness $dy] $color] \
     [rect [list [expr { $x + $dx - $thickness }] $y $thickness $dy] $color]] \n]
+}
+
+# A line as a thin polygon, since the reader ignores the stroke's colour
+proc line { x1 y1 x2 y2 thickness fill } {
+  set length [expr { hypot($x2 - $x1, $y2 - $y1) }]
+  if { $length == 0 } {
+    return ""
+  }
+  set dx [expr { -($y2 - $y1) / $length * $thickness / 2.0 }]
+  set dy [expr { ($x2 - $x1) / $length * $thickness / 2.0 }]
+  return [format {<polygon points="%.1f,%.1f %.1f,%.1f %.1f,%.1f %.1f,%.1f" fill="%s"/>} \
+    [expr { $x1 + $dx }] [expr { $y1 + $dy }] [expr { $x2 + $dx }] [expr { $y2 + $dy }] \
+    [expr { $x2 - $dx }] [expr { $y2 - $dy }] [expr { $x1 - $dx }] [expr { $y1 - $dy }] $fill]
 }
 
 proc marker { x y size fill } {
@@ -62,8 +90,8 @@ proc label { choices pixels font } {
 }
 
 proc center { box scale height } {
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 * $scale }] \
-    [expr { $height - ([$box yMin] + [$box yMax]) / 2.0 * $scale }]]
+  return [list [expr { (([$box xMin] + [$box xMax]) / 2.0 - $::origin_x) * $scale }] \
+    [expr { $height - (([$box yMin] + [$box yMax]) / 2.0 - $::origin_y) * $scale }]]
 }
 
 # Spare cells and the revision tie cells, found by name
@@ -71,15 +99,32 @@ set spare_pattern *spare*
 set revision_pattern *u_revision*
 set spare_color #ff00ff
 set revision_color #00e5ff
+set taken_color #ffb000
+set net_color #d00000
+set taken_names [dict create]
+if { [info exists ::env(PICTURE_TAKEN)] && $::env(PICTURE_TAKEN) ne "" } {
+  set file [open $::env(PICTURE_TAKEN)]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set taken_names $name 1
+  }
+  close $file
+}
 set spares {}
+set taken {}
 set revision_ties {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match $revision_pattern $name] } {
     lappend revision_ties $inst
+  } elseif { [dict exists $taken_names [string map {\\ ""} $name]] } {
+    lappend taken $inst
   } elseif { [string match $spare_pattern $name] } {
     lappend spares $inst
   }
+}
+if { [llength $taken] != [dict size $taken_names] } {
+  puts "picture: [dict size $taken_names] taken cells named, [llength $taken] found"
+  exit 1
 }
 
 # Standard cells by unit at the first level
@@ -190,6 +235,11 @@ if { [llength $srams] > 0 } {
 
 # Die edge, pins, then spare cells over everything
 lappend body [frame [list 0 0 $width $height] #808080 1.0]
+if { [lindex $window 0] != [$die xMin] || [lindex $window 2] != [$die xMax] } {
+  lappend body [format {<text x="%d" y="%d" %s font-size="11">x %.1f to %.1f um, y %.1f to %.1f um</text>} \
+    6 [expr { $height - 6 }] $font {*}[lmap value [list [lindex $window 0] [lindex $window 2] [lindex $window 1] [lindex $window 3]] \
+      { expr { $value / double([$block getDbUnitsPerMicron]) } }]]
+}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ni {POWER GROUND} } {
     lassign [center [$bterm getBBox] $scale $height] x y
@@ -202,14 +252,42 @@ foreach inst $spares {
 foreach inst $revision_ties {
   lappend body [marker {*}[center [$inst getBBox] $scale $height] 3.5 $revision_color]
 }
+set new_nets 0
+if { [info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne "" } {
+  foreach net [$block getNets] {
+    if { ![string match $::env(PICTURE_NETS) [$net getName]] } {
+      continue
+    }
+    incr new_nets
+    set drivers [lmap iterm [$net getITerms] { if { [$iterm isOutputSignal] } { set iterm } else { continue } }]
+    foreach driver $drivers {
+      lassign [center [[$driver getInst] getBBox] $scale $height] x1 y1
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] } {
+          lassign [center [[$load getInst] getBBox] $scale $height] x2 y2
+          lappend body [line $x1 $y1 $x2 $y2 1.0 $net_color]
+        }
+      }
+    }
+  }
+}
+foreach inst $taken {
+  lappend body [marker {*}[center [$inst getBBox] $scale $height] 4.5 $taken_color]
+}
 
 # Legend under the die, in rows
 # An entry has a fill, then an edge colour, a marker or a pin, then its text.
 dict for {unit color} $units {
   lappend legend [list $color {} $unit]
 }
-lappend legend [list $spare_color marker "spare cells ([llength $spares])"] \
-  [list $revision_color marker "revision ties ([llength $revision_ties])"] [list #000000 pin pins]
+lappend legend [list $spare_color marker "spare cells ([llength $spares])"]
+if { [llength $taken] > 0 } {
+  lappend legend [list $taken_color marker "spare cells taken by the patch ([llength $taken])"]
+}
+if { $new_nets > 0 } {
+  lappend legend [list $net_color {} "the patch's $new_nets new nets, driver to loads"]
+}
+lappend legend [list $revision_color marker "revision ties ([llength $revision_ties])"] [list #000000 pin pins]
 set items {}
 set x 6
 set y [expr { $height + 18 }]
