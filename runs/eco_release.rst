@@ -169,7 +169,9 @@ build folder (15:55 to 16:27)::
   the patch's 121 touched nets, router violations 0.
 - Timing: setup +12.9 ps in func, capture and bist at SS (``llr_ready`` to
   ``llr_pass[3]``, the base's path and figure), +9.2 ps in shift at SS
-  (the base's shift output +11.1 ps); hold +11.1 ps at FF (the base's).
+  on the base's shift output path (lane 3's ``scan_out[1]`` to
+  ``scan_out[49]``), 1.8 ps below the base's +11.1 ps, which was not traced
+  further; hold +11.1 ps at FF (the base's).
   The ECO's own endpoints: the count +278.8 ps setup, the flag +216.1 ps,
   ``apr_last`` into group 15 hold +42.3 ps at SS and +19.2 ps at FF.
 - Electrical: worst slew 293.9 ps at SS against 320 (a base scan pin), no
@@ -208,3 +210,40 @@ and still fails every other driver without parasitics. With it:
 - on a bad input, the ECO's SPEF without the net ``eco_use``: ``FLAT-STA
   FAIL: 1 drivers without parasitics``, naming ``g_spare[12].u_group/u_buf_1/Y``
   (its driver), at both corners.
+
+Clean checkout (16:33 to 17:36)
+-------------------------------
+
+A fresh clone of 6eff99e in ``/work/rel22``, whose build folder held only
+the 2.1 release base of the second clean run (its lane and top work areas
+and their sign-off folders, linked in), and nothing of the ECO::
+
+   make eco-signoff THREADS=8
+
+- ``eco-check-base``: both levels match ``runs/base_fingerprint``.
+- ``eco-synth``, ``eco-layout`` (the same rounds as above: 31, then 5 after
+  26 extensions; five keep-outs; 26, then 0 after 26 extensions; no base net
+  routed again), ``eco-patch-faults`` (FLW-0735 on a missing spare,
+  FLW-0737 on a used one).
+- ``SIGNOFF PASS osorno_teq_eco: 31 passed; not applicable: antenna,
+  rebuilt, faults``, record compared with the row that the run above wrote
+  (19 of 19 items). Every figure equal to that run's (142 figures; only the
+  RTL simulation's seconds differ).
+- ``make eco-verify``: reset on the patched RTL and the netlists, scan (72
+  and 16 chains), BIST clean and with a fault, flat timing at SS (setup
+  +3.4 ps, hold +15.9 ps) and FF (setup +184.9 ps, hold +3.8 ps): PASS.
+
+Release run
+-----------
+
+In the same clone, on the same build, with a folder of its own (17:24 to
+17:53)::
+
+   signoff run signoff/osorno_teq_eco.toml --release -j 8 --out build/signoff/osorno_teq_eco_release
+
+   SIGNOFF PASS osorno_teq_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Lock, record (19 of 19) and every other check passed, with the figures of
+the runs above. Release 2.2 is therefore 6eff99e's ECO (``eco/``, its
+sign-off configuration and its ``runs/signoff.csv`` row) on release 2.1's
+base as 241fc5c builds it.

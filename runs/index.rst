@@ -80,6 +80,10 @@ base_release, second   teq_lane    sign-off   +15.6     0           +7.0       0
 base_release, second   osorno_teq  sign-off   +11.1     0           +11.1      0         0          3,494 cells only
 eco_trial, base 2.1    osorno_teq  ECO        n/a       n/a         n/a        n/a       1          stopped
 eco_trial, base 2.1 b  osorno_teq  ECO        n/a       n/a         n/a        n/a       0          111 nets, 0 cells
+eco_release            osorno_teq  ECO        n/a       n/a         n/a        n/a       0          121 nets, 0 cells
+eco_release, first     osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
+eco_release, second    osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
+eco_release, clean     osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -165,3 +169,14 @@ the router left, and the second ended its rounds with no violation on a
 routed net in the router's own check (DRC column), 108 touched nets and
 three base nets routed again.
 
+The ``eco_release`` rows are the second netlist patch on the same base
+(``eco_release.rst``): its layout ended its two rounds with no violation on
+a routed net and no base net routed again; the first sign-off failed only
+the RTL comparison (13 spare flops held as placeholders in the patched RTL),
+the lane's level check (no lane run in that build folder) and record (no
+row yet); the second, with the RTL patch that places the registers in those
+flops, passed (SIGNOFF PASS, 30 checks) and wrote the ECO's row. Setup is
+the worst of all modes (shift at SS), hold at FF; both are the base's paths.
+The ``clean`` row is ``make eco-signoff`` from a fresh clone of 6eff99e on
+the same base, whose sign-off and ``--release`` passed with the same
+figures.

@@ -10,15 +10,22 @@ controller and an IEEE 1149.1 TAP.
 
 ## Status
 
-**Releases 2.0 and 2.1 are signed off at both levels. Release 2.1 (spare
+**Releases 2.0 and 2.1 are signed off at both levels, and release 2.2's
+metal-only ECO is signed off on 2.1's release base. Release 2.1 (spare
 cells, REVISION, lanes that count their own a-priori beats) is commit
 241fc5c's design, built by one clean-checkout `make signoff`: the lane
 SIGNOFF PASS; the top passed every check but record (release 2.0's row,
 which the spares outgrow), `--record` on the same build wrote the top's 2.1
 row (in `runs/signoff.csv` since c7dbbf6), and `signoff run --release` gave
-SIGNOFF PASS at both levels on that build. Release 2.2, STATUS bit 1 in
-metal, is not released: its ECO on the 2.1 base routes clean, but fails its
-M1 freeze on a rerouted neighbour and its timing (review rows G4 and G5).**
+SIGNOFF PASS at both levels on that build. That `make signoff` then ended on
+its own flat timing check, which failed on the spares' open outputs; the
+check is corrected since 149a464 and passes on that build (review row G7).
+Release 2.2 (STATUS bit 1 and REVISION 1 in metal) is the ECO of
+`eco/` on that base: SIGNOFF PASS osorno_teq_eco, 30 checks, no cell added,
+moved or resized, 120 nets rerouted: `make eco-signoff` from a clean
+checkout of 6eff99e on that base, and `signoff run --release`, both
+SIGNOFF PASS. Still open: one clean-checkout `make signoff` that builds the
+base and then the ECO in a single run.**
 
 Release 2.1 adds what a metal-only change needs once the base layers are
 fixed: spare cell groups at both levels, a REVISION register set by tie
@@ -100,69 +107,87 @@ SRAMs, the control region, the spine with its slice under each lane and the
 LLR middle region, cells coloured by unit, the 20 spare groups (500 cells)
 in magenta and the 16 revision tie cells in cyan, the supply mesh left out.
 
-### Release 2.2 (open)
+### Release 2.2
 
 Revision 1 in metal: STATUS bit 1, the a-priori framing error, and
-REVISION 1, made on 2.1's routed top by spare and tie cells only. Not
-released: the ECO on the 2.1 release base routes clean, but its frozen,
-slack and electrical checks fail (review rows G4 and G5).
+REVISION 1, made on 2.1's routed top by spare and tie cells only (plan,
+section Metal-only change; `runs/eco_release.rst`; review rows G1 to G7).
 
-Written and tried (plan, section Metal-only change; `runs/eco_trial.rst`):
+**The ECO on the 2.1 release base is signed off: `SIGNOFF PASS
+osorno_teq_eco: 30 passed; not applicable: antenna, rebuilt, faults,
+record`** (`signoff run signoff/osorno_teq_eco.toml --record` in the working
+tree at 6eff99e's files, 15:55 to 16:27, on the release base of the second
+clean run at 241fc5c; its row is in `runs/signoff.csv`). From a fresh
+clone of 6eff99e whose build folder held only that base, `make eco-signoff
+THREADS=8` (16:33 to 17:36: fingerprint check, patched synthesis, ECO,
+patch faults, sign-off, netlist checks) gave `SIGNOFF PASS osorno_teq_eco:
+31 passed`, record compared, with every figure equal to the first run's,
+and `signoff run --release` in that clone (17:24 to 17:53) gave `SIGNOFF
+PASS osorno_teq_eco: 31 passed; not applicable: antenna, rebuilt, faults`.
+Release 2.2 is 6eff99e's ECO on release 2.1's base.
+
+- Figures: cells_added 0, cells_moved 0, cells_resized 0, cells_removed 1
+  (REVISION bit 0's low tie, still placed, its output now open),
+  nets_rerouted 120 against the patch's 121 touched nets; no base net
+  routed again. Frozen: base layers, placement, pins, pin order and outline
+  unchanged, and M1, M8, V8 and M9 unchanged outside the nets that the
+  patch touches.
+- Timing is the base's where the base sets it: setup +12.9 ps (func,
+  capture and bist at SS), hold +11.1 ps at FF; in shift at SS the base's
+  output path (lane 3's `scan_out[1]` to `scan_out[49]`) reads +9.2 ps,
+  1.8 ps below the base's, not traced further. The
+  ECO's own paths: the beat count +278.8 ps setup, the STATUS flag +216.1
+  ps, `apr_last` into its flop hold +42.3 ps at SS and +19.2 ps at FF.
+- Equivalence with the patched synthesis, the RTL comparison (every
+  register), the patched bench (12 runs), coverage and mutants, gate-level
+  simulation, DRC, LVS, routing, IR drop 1.48% and 219.2 mW at TT: passed.
+- Netlist checks (`make eco-verify`): four-state reset on the patched RTL
+  and the netlists, scan shift through all 72 chains, BIST with no fault
+  and with a planted one, flat timing at SS (setup +3.4 ps, hold +15.9 ps)
+  and FF (setup +184.9 ps, hold +3.8 ps): PASS.
+
+What it is made of:
 
 - `eco/rtl.patch` and `eco/bench.patch`, applied to a copy by `make
-  eco-source`. The patched bench passes all 12 runs on the patched RTL
-  under sign-off's bench check (`make ci` runs it), and fails on the base
-  RTL exactly where it must (`make eco-bench-base`: ring reads REVISION 0,
-  core_reset reads STATUS bit 1 clear).
-- `make eco-synth`: the patched RTL synthesized as the base's top is.
-  Equivalence passes between that synthesis and the ECO's netlist, and fails
-  against the base's netlist.
-- `eco/netlist.patch` (78 spare cells, 286 lines) and its check, which stops
-  on a missing spare (FLW-0735) and on one already in use (FLW-0737), both
-  shown by `make eco-patch-faults`.
+  eco-source`. The RTL patch writes revision 1's registers (beat count,
+  `taken_last`, `framing_error`, STATUS bit 1) into the spare flops that
+  the netlist patch takes, through a `TAKEN` parameter and ports on the
+  spare group, so that they have one name in the RTL, its synthesis and the
+  netlist (review row G6). The patched bench fails on the base RTL exactly
+  where it must (`make eco-bench-base`: ring reads REVISION 0, core_reset
+  reads STATUS bit 1 clear).
+- `eco/netlist.patch`: 90 spare cells in groups 0, 3 to 7 and 10 to 16,
+  332 lines, chosen for timing (review row G5): the count's carry terms
+  from the count alone, `apr_last` through a port buffer and three buffers
+  of hold delay, long nets buffered, the reset from the splitter's buffered
+  copy. Its check stops on a missing spare (FLW-0735) and on one already in
+  use (FLW-0737), both shown by `make eco-patch-faults`. `make
+  eco-estimate` gives a patch's timing before routing.
 - `make eco-layout`: the patch applied to the base's final database, the
-  touched nets routed alone in a scratch session where every other net is
-  held as special wiring, their wiring spliced back and read back equal, then
-  rounds of the router's own check on the spliced database, each violation
-  answered by a line-end extension (`eco/extend.tcl`, tested on a made case
-  by `make eco-extend-test`), a keep-out, or on M2 a reroute of the
-  neighbour; then the flow's final report and GDS in a variant of the top's
-  work area. On the 2.1 release base (`runs/eco_trial.rst`, section On the
-  release base) the rounds ended with no violation on a routed net: 18
-  line-end extensions, three base nets routed again on M2.
-- Sign-off on that ECO (`--only` frozen, equiv, routing, LVS, placement,
-  parasitics, slack, electrical, clocks): routing, equivalence with the
-  patched synthesis, LVS, placement and clocks passed; cells_added 0,
-  cells_moved 0, cells_removed 1 (REVISION bit 0's low tie, its output now
-  open), nets_rerouted 110 against the patch's 108 touched nets. Failed:
-  frozen M1 on two base nets that an M2 reroute moved (`net2580`,
-  `net6393`, review row G4); slack (hold -78.9 ps on `apr_last` into a new
-  flop of spare group 12, setup -73.9 ps from the splitter into that group)
-  and electrical (345 ps of slew on ten pins of group 12, and `apr_last`
-  meeting logic without its port buffer), review row G5. DRC, the bench,
-  coverage, mutants, power and drop were not run on it.
+  touched nets routed alone with every other net held as special wiring,
+  spliced back and read back equal, and rounds of the router's own check,
+  each violation answered by a line-end extension (`eco/extend.tcl`, tested
+  by `make eco-extend-test`), a keep-out or on M2 a reroute of the
+  neighbour. On the release base: two rounds, the last with 26 line-end
+  extensions after five keep-outs, no neighbour routed again (review rows
+  G1 and G4).
 - `signoff/osorno_teq_eco.toml`: the same locked limits and the top's shared
-  settings (`signoff/osorno_teq_common.toml`), the patched design, and a
-  frozen table that keeps base layers, placement, pins, pin order and
-  outline, and holds M1, M8, V8 and M9, excepting on M1 exactly the nets
-  that the patch touches (review row G2).
-- `make eco-signoff`, which `make signoff` now runs after the base: the
+  settings, the patched design, and a frozen table that keeps base layers,
+  placement, pins, pin order and outline, and holds M1, M8, V8 and M9,
+  excepting on M1 exactly the base nets that the patch touches and whose M1
+  changes (review row G2).
+- `make eco-signoff`, which `make signoff` runs after the base: the
   fingerprint check, the patched synthesis, the ECO, the patch faults, the
-  ECO's sign-off and the netlist checks on the ECO (`make eco-verify`: scan
-  shift through all 72 chains, BIST, four-state reset on the patched RTL and
-  on the netlists, flat timing at SS and FF). Not run end to end yet.
+  ECO's sign-off and its netlist checks.
 
-Open:
+![ECO of release 2.2 on the 2.1 release base, middle stretch](runs/osorno_teq_eco_middle.png)
 
-- The ECO's timing (review row G5): the netlist patch has no hold or
-  repeater cells and takes `apr_last` before its port buffer. It needs
-  spare buffers for hold delay and as repeaters, or a spare group nearer
-  the splitter.
-- The ECO's M2 reroute of a neighbour moves that neighbour's VIA12s (review
-  row G4); the router's short at a spare's pin under a held M2 wire still
-  needs that reroute.
-- No ECO sign-off in full, no `--release`, no netlist checks (`make
-  eco-verify`) and no clean-checkout `make signoff` of 2.2 yet.
+The middle stretch of the ECO's routed top (x 470 to 680 um), drawn by
+`make eco-picture` from the database of the sign-off above: the spares that
+the patch takes in amber, the others in magenta, and the patch's 80 new nets
+as straight lines from driver to loads (the error pulse's repeaters run on
+west to the control region; `runs/osorno_teq_eco_final.png` shows the whole
+die).
 
 ### Release 2.0 sign-off run
 
@@ -294,18 +319,35 @@ revision 1 change lives in `eco/`.
 
 ## Open work
 
-Release 2.1 and 2.2, listed in `signoff/pending`:
+Release 2.2, listed in `signoff/pending`:
 
-- Release 2.2: the ECO on the 2.1 release base routes clean but fails its
-  M1 freeze (two rerouted neighbours) and its slack and electrical checks
-  (review rows G4 and G5; `runs/eco_trial.rst`); its full sign-off,
-  `--release` and netlist checks are still to come. `make signoff` at this
-  commit runs `make eco-signoff` after the base, so it fails at its end
-  until the ECO is clean; release 2.1 is built by `make signoff` at 241fc5c.
+- No clean checkout has run `make signoff` through both the base and the
+  ECO in one go. The ECO's part ran from a clean checkout of 6eff99e on
+  the base build of 2.1's second clean run (`runs/eco_release.rst`); a
+  full `make signoff` builds the base for about five hours before it.
+  `make signoff` at this commit runs `make eco-signoff` after the base.
+- Release 2.1's own commit holds the flat timing check that its clean run
+  failed on (review row G7); the check is corrected at 149a464.
+
+Weaknesses that no check fails on:
+
 - The bench checks STATUS bit 1 at exact beats only while the decoder is
   paused, does not test an error and a clear in the same cycle, and carries
   the misframed frames in one run (core_reset, seed 5).
 - The lane's hold margin in 2.1 is +7.0 ps at FF (12.1 in release 2.0).
+- Flat timing passes by little on 2.1's build and on the ECO: setup +3.8
+  and +3.4 ps at SS on `llr_data[6]`, whose output budget flat timing
+  refers to a lane register (the top's own run, referring it to a top
+  register, reads +26.8 ps), and hold +4.7 and +3.8 ps at FF on
+  `apr_data[41]` into the splitter, a base path.
+- The netlist patch is written by hand; only sign-off's equivalence and RTL
+  comparison, after the layout, prove it against the patched RTL. The
+  functional model of its splitter part that was run before the layout is
+  not in the repository. `make eco-estimate` missed the routed hold path of
+  `apr_last` by 20 to 30 ps on the optimistic side.
+- Sign-off counts REVISION bit 0's low tie, whose output the ECO moves to
+  the high tie beside it, as a removed cell (cells_removed 1), though it
+  stays placed and the placement and base-layer checks pass.
 
 Weaknesses of release 2.0 that the runs showed and that no check fails on:
 
@@ -355,6 +397,8 @@ make eco-synth eco-layout               # synthesis of the patched RTL; the meta
 make eco-patch-faults                   # the patch check must stop on a missing and on a used spare
 make eco-extend-test                    # the line-end extension on a made corner-spacing case (part of make test)
 make eco-signoff                        # fingerprint check, ECO, its sign-off (signoff/osorno_teq_eco.toml) and netlist checks
+make eco-estimate                       # the netlist patch's timing before routing, on the built base (figures only)
+make eco-picture                        # pictures of the ECO's routed top, whole and the middle stretch, into runs/
 make spare-area                         # spare groups, cells and area of each level's final database
 ```
 
@@ -364,7 +408,8 @@ project's checks and the views; at 241fc5c (release 2.1) the top's verdict came
 after about 4 h 45 min, beside other runs from 11:38. It runs outside CI. It goes on
 to the checks and views whatever the verdicts, and fails at its end unless both
 levels pass; at this commit it then runs the ECO (`make eco-signoff`), which must
-pass too. Its failures stay listed in `signoff/pending` until fixed.
+pass too; that part took 63 minutes on eight threads from a clean checkout of
+6eff99e on a built base. Its failures stay listed in `signoff/pending` until fixed.
 
 Tools needed:
 
