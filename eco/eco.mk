@@ -255,6 +255,16 @@ eco-patch-faults:
 	grep 'FLW-0737' $(ECO_BUILD)/faults/used.log
 	ECO_CHECK_DB=$(ECO_BASE_DB) ECO_PATCH=eco/netlist.patch $(ECO_CHECK) | grep 'ECO patch check'
 
+# The netlist patch's functional model (tests/eco/patch_model.py), before
+# any layout: its splitter and register-block logic against revision 1's
+# behaviour case by case, and its self-test, which must see four altered
+# patches fail
+.PHONY: eco-patch-model
+test: eco-patch-model
+eco-patch-model:
+	python3 tests/eco/patch_model.py
+	python3 tests/eco/patch_model.py --self-test
+
 # Spare groups, cells and area of each level's final database
 .PHONY: spare-area
 spare-area:

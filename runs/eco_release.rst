@@ -50,9 +50,12 @@ flag's update:
 
 90 spare cells, 332 lines. A functional model of the splitter's part (every
 count from 0 to 1023 with every value of the five inputs, 65,536 cases) was
-run against the RTL's next state: no mismatch, and 96 mismatches with one
-pin moved to the wrong QN. The model is not in the repository; equivalence
-and the RTL comparison below are the checks.
+run against the RTL's next state before the layout: no mismatch, and 96
+mismatches with one pin moved to the wrong QN. The model was later written
+into the repository with the register block's part (``make
+eco-patch-model``, after the release runs): PASS on this patch (65,536 and
+131,072 cases), and each of four altered patches fails. Equivalence and the
+RTL comparison below are the sign-off's checks.
 
 Estimate before routing
 -----------------------

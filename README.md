@@ -341,10 +341,12 @@ Weaknesses that no check fails on:
   register, reads +26.8 ps), and hold +4.7 and +3.8 ps at FF on
   `apr_data[41]` into the splitter, a base path.
 - The netlist patch is written by hand; only sign-off's equivalence and RTL
-  comparison, after the layout, prove it against the patched RTL. The
-  functional model of its splitter part that was run before the layout is
-  not in the repository. `make eco-estimate` missed the routed hold path of
-  `apr_last` by 20 to 30 ps on the optimistic side.
+  comparison, after the layout, prove it against the patched RTL. Its
+  functional model (`make eco-patch-model`, in `make test`) checks it case
+  by case before any layout, but takes the base signals that it joins as
+  the functions that the base netlist gave them when it was written.
+  `make eco-estimate` missed the routed hold path of `apr_last` by 20 to 30
+  ps on the optimistic side.
 - Sign-off counts REVISION bit 0's low tie, whose output the ECO moves to
   the high tie beside it, as a removed cell (cells_removed 1), though it
   stays placed and the placement and base-layer checks pass.
@@ -398,6 +400,7 @@ make eco-patch-faults                   # the patch check must stop on a missing
 make eco-extend-test                    # the line-end extension on a made corner-spacing case (part of make test)
 make eco-signoff                        # fingerprint check, ECO, its sign-off (signoff/osorno_teq_eco.toml) and netlist checks
 make eco-estimate                       # the netlist patch's timing before routing, on the built base (figures only)
+make eco-patch-model                    # the netlist patch's logic against revision 1's behaviour, case by case (part of make test)
 make eco-picture                        # pictures of the ECO's routed top, whole and the middle stretch, into runs/
 make spare-area                         # spare groups, cells and area of each level's final database
 ```
