@@ -116,7 +116,7 @@ section Metal-only change; `runs/eco_release.rst`; review rows G1 to G7).
 **The ECO on the 2.1 release base is signed off: `SIGNOFF PASS
 osorno_teq_eco: 30 passed; not applicable: antenna, rebuilt, faults,
 record`** (`signoff run signoff/osorno_teq_eco.toml --record` in the working
-tree at 6eff99e's files, 15:55 to 16:27, on the release base of the second
+tree with a2c8354's ECO files, 15:55 to 16:27, on the release base of the second
 clean run at 241fc5c; its row is in `runs/signoff.csv`). From a fresh
 clone of 6eff99e whose build folder held only that base, `make eco-signoff
 THREADS=8` (16:33 to 17:36: fingerprint check, patched synthesis, ECO,
