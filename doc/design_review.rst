@@ -491,7 +491,8 @@ configurations.
        (2,488 drivers), after both levels' sign-off, and the ECO's netlist
        checks with it (2,411).
      - medium
-     - A driver whose pin has no net, or whose net has no load, is taken as
+     - A driver whose pin has no net, or whose net reaches no load pin and
+       no port, is taken as
        open and counted apart; every other driver without parasitics still
        fails the check, as it did on the ECO's SPEF with one new net taken
        out. Release 2.1's build and the ECO then pass flat timing at SS and

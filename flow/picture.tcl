@@ -235,7 +235,7 @@ if { [llength $srams] > 0 } {
 
 # Die edge, pins, then spare cells over everything
 lappend body [frame [list 0 0 $width $height] #808080 1.0]
-if { [lindex $window 0] != [$die xMin] || [lindex $window 2] != [$die xMax] } {
+if { $window != [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] } {
   lappend body [format {<text x="%d" y="%d" %s font-size="11">x %.1f to %.1f um, y %.1f to %.1f um</text>} \
     6 [expr { $height - 6 }] $font {*}[lmap value [list [lindex $window 0] [lindex $window 2] [lindex $window 1] [lindex $window 3]] \
       { expr { $value / double([$block getDbUnitsPerMicron]) } }]]

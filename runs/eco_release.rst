@@ -200,7 +200,9 @@ The same failure stopped release 2.1's clean run: ``make signoff`` at
 12:48 (``rc=2``), after both levels' sign-off, so its views and fingerprint
 steps did not run inside that make; the fingerprint was written from the
 same build by ``make base-fingerprint-record``. ``scripts/verify/flat_sta.tcl``
-now takes a driver whose pin has no net, or whose net has no load, as open,
+now takes a driver whose pin has no net, or whose net reaches no load pin
+and no port (since the review commit after 80bf335; before it, a net with
+only a port load would also have been taken as open), as open,
 and still fails every other driver without parasitics. With it:
 
 - on the ECO: SS setup +3.4 ps (``llr_data[6]``, whose output budget flat
@@ -213,6 +215,10 @@ and still fails every other driver without parasitics. With it:
 - on a bad input, the ECO's SPEF without the net ``eco_use``: ``FLAT-STA
   FAIL: 1 drivers without parasitics``, naming ``g_spare[12].u_group/u_buf_1/Y``
   (its driver), at both corners.
+
+After the rule was narrowed to count a port as a load, the three runs were
+made again with the same results: 2,411 open outputs on the ECO and 2,488
+on release 2.1's build, the same slacks, and the bad input failing.
 
 Clean checkout (16:33 to 17:36)
 -------------------------------

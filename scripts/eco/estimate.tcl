@@ -22,10 +22,18 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $::env(EST_LANE_LIB)
 read_db $::env(EST_DB)
 
-# The platform's wire values, scaled
+# The platform's own wire values (its setRC.tcl), the signal wires' scaled
+set file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+set rc [read $file]
+close $file
+if { ![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $rc -> resistance capacitance]
+     || ![regexp -line {^set_wire_rc -clock .*$} $rc clock_rc] } {
+  puts "ESTIMATE: the platform's set_wire_rc lines could not be read"
+  exit 1
+}
 set scale $::env(EST_SCALE)
-set_wire_rc -signal -resistance [expr { 3.23151E-02 * $scale }] -capacitance [expr { 1.73323E-01 * $scale }]
-set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
+set_wire_rc -signal -resistance [expr { $resistance * $scale }] -capacitance [expr { $capacitance * $scale }]
+eval $clock_rc
 estimate_parasitics -placement
 read_spef $::env(EST_SPEF)
 

@@ -60,8 +60,8 @@ if { $propagated } {
 # lane output lost its 25 fF inside the lane and hold through the lane edges
 # read 200 ps short. The CTS dummy loads drive nothing and have no
 # parasitics, nor has an output that no net leaves or whose net has no load
-# (an unused spare cell's, which the netlist writes open, or an unused
-# revision tie's), and every other driver must have them.
+# pin and no port (an unused spare cell's, which the netlist writes open, or
+# an unused revision tie's), and every other driver must have them.
 if { $parasitics } {
   read_parasitics
   with_output_to_variable report { report_parasitic_annotation -report_unannotated }
@@ -80,14 +80,15 @@ if { $parasitics } {
   foreach line [split $unannotated_list \n] {
     set pin [string trim $line]
     if { [string match */* $pin] && ![string match */clkload*/Y $pin] && ![string match clkload*/Y $pin] } {
-      # Only a pin found here whose net is none (OpenSTA gives it as NULL)
-      # or has no load is taken as open
+      # Only a pin found here whose net is none (OpenSTA gives it as NULL),
+      # or that reaches no load pin and no port, is taken as open
       set object [get_pins -quiet $pin]
       set open 0
       if { [llength $object] == 1 } {
         set net [get_nets -quiet -of_objects $object]
         set open [expr { $net in {"" NULL}
-                         || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 }]
+                         || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                             && [llength [get_ports -quiet -of_objects $net]] == 0) }]
       }
       if { $open } {
         incr open_outputs

@@ -100,12 +100,12 @@ def read(lines):
             taken.append(words[1])
         elif words[0] == "join" and len(words) == 3:
             instance, pin = words[1].rsplit("/", 1)
-            if words[1].startswith("u_regs/") or not words[1].startswith("g_spare"):
+            if not words[1].startswith("g_spare"):
                 # a base pin joined to a new net: the new net drives it
                 pins.setdefault(("base", words[1]), {})["in"] = words[2]
                 continue
             pins.setdefault(instance, {})[pin] = words[2]
-        elif words[0] in ("free", "move") and len(words) in (2, 3):
+        elif (words[0], len(words)) in (("free", 2), ("move", 3)):
             continue
         else:
             raise PatchError(f"line {number}: cannot read '{line.strip()}'")
