@@ -201,7 +201,7 @@ The same failure stopped release 2.1's clean run: ``make signoff`` at
 steps did not run inside that make; the fingerprint was written from the
 same build by ``make base-fingerprint-record``. ``scripts/verify/flat_sta.tcl``
 now takes a driver whose pin has no net, or whose net reaches no load pin
-and no port (since the review commit after 80bf335; before it, a net with
+and no port (since e8b7fdf; before it, a net with
 only a port load would also have been taken as open), as open,
 and still fails every other driver without parasitics. With it:
 
