@@ -173,8 +173,17 @@ build folder (15:55 to 16:27)::
 - Timing: setup +12.9 ps in func, capture and bist at SS (``llr_ready`` to
   ``llr_pass[3]``, the base's path and figure), +9.2 ps in shift at SS
   on the base's shift output path (lane 3's ``scan_out[1]`` to
-  ``scan_out[49]``), 1.8 ps below the base's +11.1 ps, which was not traced
-  further; hold +11.1 ps at FF (the base's).
+  ``scan_out[49]``), 1.8 ps below the base's +11.1 ps;
+  hold +11.1 ps at FF (the base's).
+  The shift output path, traced afterwards on this run's SS report and SPEF
+  against the base's: the arrival is 1.7 ps later, on the path's last two
+  stages. ``u_regs/_134_``, a base net that the patch joins to group 0's
+  NOR3 and that was routed again, now runs beside the path's last net
+  (``net5728``, ``place5729`` to ``place4882``, near x 9 um, y 31 um) and
+  couples 0.98 fF to it, against 0.45 fF less to ground: 3.58 fF in the
+  base, 4.07 fF in the ECO. The output budget's reference register is
+  another one (``u_coef_loader/u_filter_sram/rdata[208]`` in place of
+  ``u_distributor/bus_data[53]``), clocked 0.2 ps earlier.
   The ECO's own endpoints: the count +278.8 ps setup, the flag +216.1 ps,
   ``apr_last`` into group 15 hold +42.3 ps at SS and +19.2 ps at FF.
 - Electrical: worst slew 293.9 ps at SS against 320 (a base scan pin), no

@@ -135,7 +135,11 @@ Release 2.2 is 6eff99e's ECO on release 2.1's base.
 - Timing is the base's where the base sets it: setup +12.9 ps (func,
   capture and bist at SS), hold +11.1 ps at FF; in shift at SS the base's
   output path (lane 3's `scan_out[1]` to `scan_out[49]`) reads +9.2 ps,
-  1.8 ps below the base's, not traced further. The
+  1.8 ps below the base's: `u_regs/_134_`, a base net that the patch
+  joins to group 0's NOR3 and that was routed again, runs beside the path's last net (`net5728`, `place5729` to `place4882`)
+  and adds 0.98 fF of coupling (0.50 fF net), so the arrival is 1.7 ps
+  later; the output budget's reference register is another one at 0.2 ps
+  earlier clock (`runs/eco_release.rst`). The
   ECO's own paths: the beat count +278.8 ps setup, the STATUS flag +216.1
   ps, `apr_last` into its flop hold +42.3 ps at SS and +19.2 ps at FF.
 - Equivalence with the patched synthesis, the RTL comparison (every
