@@ -112,4 +112,5 @@ clean:
 include tests/unit/datapath/unit.mk
 include tests/unit/lane/unit.mk
 include tests/unit/top/unit.mk
+include tests/eco/unit.mk
 include scripts/verify/verify.mk

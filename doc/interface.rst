@@ -301,7 +301,9 @@ address  name         type  contents
 
 STATUS bit 0 is set by an error of the sample port (see Sample port) and bit 1
 by an error of the a-priori port (see Misframed a-priori stream). Writing 1 to
-a bit clears it, writing 0 leaves it, and a core reset clears both.
+a bit clears it, writing 0 leaves it, and a core reset clears both. A write
+takes effect at the core clock edge at which the core raises its acknowledge,
+so an error pulse sampled at that edge leaves its bit set.
 
 REVISION counts the metal-only changes that a part carries. Each bit is
 driven by a tie cell, with a tie cell of the other value placed beside it, so
