@@ -902,8 +902,10 @@ needs. A first patch that rippled the carry from the beat-used term through
 five groups missed setup by 73.9 ps, and its port-fed flop missed hold by
 78.9 ps. The patch's timing is estimated before any routing on the patched
 database, with the base's sign-off parasitics on every untouched net and
-placement estimates, scaled by 1.2 to match the first patch's routed
-result, on the touched ones.
+placement estimates on the touched ones. Their wires are scaled by 1.2 for
+setup, which matched the first patch's routed result, and by 0.8 for hold,
+which matched the second patch's routed hold buffers, so each side takes
+the bound that is pessimistic for it.
 
 The script first compares the rebuilt base with the fingerprint recorded
 from release 2.1's run (each level's instances, masters and places, and a

@@ -181,6 +181,7 @@ ECO_ESTIMATE_VARIANT = eco_estimate
 ECO_ESTIMATE_RESULTS = $(FLOW_BUILD)/osorno_teq/results/asap7/osorno_teq/$(ECO_ESTIMATE_VARIANT)
 ECO_ESTIMATE_PARASITICS ?= $(BUILD)/signoff/osorno_teq/parasitics
 ECO_ESTIMATE_SCALE = 1.2
+ECO_ESTIMATE_HOLD_SCALE = 0.8
 .PHONY: eco-estimate
 eco-estimate:
 	rm -rf $(ECO_ESTIMATE_RESULTS) $(ECO_ESTIMATE)
@@ -193,6 +194,7 @@ eco-estimate:
 	  role=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac); \
 	  EST_DB=$(ECO_ESTIMATE_RESULTS)/eco_patched.odb EST_SPEF=$(ECO_ESTIMATE)/$$corner.spef \
 	  EST_CORNER=$$corner EST_LANE_LIB=$(TOP_LANE_VIEWS)/teq_lane_$$role.lib EST_SCALE=$(ECO_ESTIMATE_SCALE) \
+	  EST_HOLD_SCALE=$(ECO_ESTIMATE_HOLD_SCALE) \
 	  EST_NETS=$(ECO_ESTIMATE_RESULTS)/eco_nets.txt EST_SDC=constraints/osorno_teq.sdc \
 	    openroad -no_init -no_splash -threads 4 -exit scripts/eco/estimate.tcl > $(ECO_ESTIMATE)/$$corner.log 2>&1 \
 	    || { tail -5 $(ECO_ESTIMATE)/$$corner.log; exit 1; }; \

@@ -79,9 +79,31 @@ flag (group 0 flop 0), setup SS                +89.1 ps      +216.1 ps
 the same, hold FF                              +39.1 ps      +19.2 ps
 =============================================  ============  ============
 
-The estimate missed the routed hold buffers' path by 20 to 30 ps (its wires
-were shorter than the router's), and was pessimistic on the long repeater
-chain, routed on the upper layers.
+The estimate missed the routed hold buffers' path by 20 to 30 ps on the
+optimistic side, and was pessimistic on the long repeater chain, routed on
+the upper layers.
+
+The hold path was traced afterwards, stage by stage, on the estimate's
+database and on the sign-off's routed database and SPEF (SS). The
+placement estimate, scaled by 1.2, gave the path's nets more capacitance
+than the router's wires: 11.5 fF against 7.5 fF after group 15's buffer,
+11.2 fF against 7.5 fF after group 16's BUFx4f. The heavier wires made the
+data 25.2 ps later (9.2 ps of wire, 13.4 ps of cell delay, 3.0 ps at the
+port), and the flop's clock arrived 3.3 ps earlier than on the routed
+database, which is 29.3 ps in all. A scale that is pessimistic for setup
+is optimistic for hold, so ``make eco-estimate`` now scales the touched
+wires by 1.2 for setup and by 0.8 for hold. 0.8 was fitted to this path
+(1.0 read +55.8 ps at SS and +28.0 ps at FF), so the match below is not an
+independent test. The run at this commit's scripts, on the same patch and
+base (57 s)::
+
+   ESTIMATE SS: worst setup through a touched net 45.3 ps at coef_ready
+   ESTIMATE SS: worst hold 30.3 ps over the whole top, touched wires scaled by 0.8
+   ESTIMATE SS: worst hold through a touched net 40.7 ps at g_spare[15].u_group/u_flop_1/D
+   ESTIMATE FF: worst hold 11.1 ps over the whole top, touched wires scaled by 0.8
+   ESTIMATE FF: worst hold through a touched net 17.8 ps at g_spare[15].u_group/u_flop_1/D
+
+against sign-off's +42.3 ps at SS and +19.2 ps at FF on that path.
 
 Layout (14:55 to 15:10)
 -----------------------

@@ -351,8 +351,12 @@ Weaknesses that no check fails on:
   functional model (`make eco-patch-model`, in `make test`) checks it case
   by case before any layout, but takes the base signals that it joins as
   the functions that the base netlist gave them when it was written.
-  `make eco-estimate` missed the routed hold path of `apr_last` by 20 to 30
-  ps on the optimistic side.
+  `make eco-estimate`, with the touched wires scaled by 1.2, read the
+  routed hold path of `apr_last` 29 ps (SS) and 20 ps (FF) optimistic,
+  because the placement estimate gave those nets more capacitance than the
+  router's wires. Hold is now estimated with the wires scaled by 0.8, a
+  value fitted to that one path (within 2 ps at SS and FF), not yet tried
+  on another patch.
 - Sign-off counts REVISION bit 0's low tie, whose output the ECO moves to
   the high tie beside it, as a removed cell (cells_removed 1), though it
   stays placed and the placement and base-layer checks pass.
