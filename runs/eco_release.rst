@@ -88,9 +88,10 @@ database and on the sign-off's routed database and SPEF (SS). The
 placement estimate, scaled by 1.2, gave the path's nets more capacitance
 than the router's wires: 11.5 fF against 7.5 fF after group 15's buffer,
 11.2 fF against 7.5 fF after group 16's BUFx4f. The heavier wires made the
-data 25.2 ps later (9.2 ps of wire, 13.4 ps of cell delay, 3.0 ps at the
-port), and the flop's clock arrived 3.3 ps earlier than on the routed
-database, which is 29.3 ps in all. A scale that is pessimistic for setup
+data 25.2 ps later (8.8 ps of wire, 14.2 ps of cell delay and 3.0 ps at the
+port, less 0.8 ps of launch clock), and the flop's clock came 3.3 ps
+earlier and its hold time 0.9 ps shorter than on the routed database,
+which is 29.3 ps in all. A scale that is pessimistic for setup
 is optimistic for hold, so ``make eco-estimate`` now scales the touched
 wires by 1.2 for setup and by 0.8 for hold. 0.8 was fitted to this path
 (1.0 read +55.8 ps at SS and +28.0 ps at FF), so the match below is not an
