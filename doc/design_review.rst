@@ -298,8 +298,8 @@ configurations.
        interface gives worked examples for 809 and 811 beats.
      - the misframed case in the core_reset run, the model's tests of both
        examples, the ECO's bench patch (STATUS bit 1 checked), and the
-       register block bench ``make eco-regs-unit`` (an error and its clear in
-       the same cycle)
+       register block bench ``make eco-regs-unit`` (an error with its clear,
+       and with a read, in the same cycle)
    * - E2
      - The lane asserted that ``apr_last`` falls on its beat 809, so any test
        of a misframed stream stopped the simulation, and the lanes cannot

@@ -281,8 +281,10 @@ starts no new request while a reply waits.
 Registers
 ~~~~~~~~~
 
-Registers are 16 bits in the core domain. Other addresses read 0 and ignore
-writes.
+Registers are 16 bits in the core domain. Other addresses, and bits that
+the table below does not name, read 0 and ignore writes. A read returns the
+register as it stood before the core clock edge at which the core raises its
+acknowledge, so a STATUS error sampled at that edge shows at the next read.
 
 =======  ===========  ====  ========================================================
 address  name         type  contents

@@ -1,16 +1,21 @@
-// STATUS errors against their W1C clears in the revision 1 register block
+// Revision 1 register block: STATUS errors against clears and reads, unnamed addresses
 
 module tb_regs_status;
 
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam logic [9:0] ADDR_SCRATCH  = 10'h001;
   localparam logic [9:0] ADDR_STATUS   = 10'h002;
   localparam logic [9:0] ADDR_REVISION = 10'h006;
   localparam int         RESET_CYCLES  = 16;
   localparam int         LEAD          = 4;
   localparam int         SWEEP         = 4;
   localparam int         NO_PULSE      = 1000;
+
+  // 0x102 and 0x201 match STATUS and SCRATCH in their low bits, to catch a
+  // decode that drops the upper address bits.
+  localparam logic [9:0] UNNAMED [5] = '{10'h007, 10'h0FF, 10'h3FF, 10'h102, 10'h201};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -42,11 +47,14 @@ module tb_regs_status;
   int checks = 0;
   int failures = 0;
   int latency = 0;
+  int read_latency = 0;
   int cycle = 0;
   int request_cycle = 0;
   int strobe_cycle = 0;
+  int read_cycle = 0;
   int error_cycle [2] = '{0, 0};
   int coincidences [2] = '{0, 0};
+  int read_coincidences [2] = '{0, 0};
   logic request_before = 1'b0;
 
   // Edge log
@@ -70,6 +78,17 @@ module tb_regs_status;
       end
       if (request_data[1] && apr_framing_error) begin
         coincidences[1]++;
+      end
+    end
+
+    // The internal execute strobe only places error pulses against a read.
+    if (u_regs.execute && !request_write && request_addr == ADDR_STATUS) begin
+      read_cycle <= cycle;
+      if (framing_error) begin
+        read_coincidences[0]++;
+      end
+      if (apr_framing_error) begin
+        read_coincidences[1]++;
       end
     end
   end
@@ -172,6 +191,47 @@ module tb_regs_status;
     read_status(name, want);
   endtask
 
+  // One STATUS read from clear, with error pulses placed against its execute
+  // edge. The read shows an error only from an earlier edge, the next read
+  // shows it in every case.
+  task automatic read_trial(string name, int offset_0, int offset_1);
+    int          offset [2];
+    logic [1:0]  want;
+    logic [1:0]  pulsed;
+    logic [15:0] value;
+
+    offset = '{offset_0, offset_1};
+    set_status(name, 2'b00);
+
+    fork
+      begin
+        repeat (LEAD) @(posedge clk);
+        access(name, 1'b0, ADDR_STATUS, 16'd0, value);
+      end
+      if (offset_0 != NO_PULSE) error_pulse(0, LEAD + read_latency + offset_0);
+      if (offset_1 != NO_PULSE) error_pulse(1, LEAD + read_latency + offset_1);
+    join
+    repeat (2) @(posedge clk);
+
+    for (int index = 0; index < 2; index++) begin
+      pulsed[index] = offset[index] != NO_PULSE;
+      want[index]   = 1'b0;
+      if (pulsed[index]) begin
+        int measured;
+        measured = error_cycle[index] - read_cycle;
+        checks++;
+        if (measured != offset[index]) begin
+          $display("FAIL %s: bit %0d error %0d cycles from the read, want %0d",
+                   name, index, measured, offset[index]);
+          failures++;
+        end
+        want[index] = measured < 0;
+      end
+    end
+    check(name, value, {14'd0, want});
+    read_status({name, ", next read"}, pulsed);
+  endtask
+
   task automatic core_reset();
     rst_n <= 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
@@ -189,6 +249,29 @@ module tb_regs_status;
     check("revision", value, 16'h0001);
     read_status("after the first reset", 2'b00);
 
+    // Unnamed addresses
+    // STATUS stays set throughout, so a read that leaks a STATUS bit shows.
+    access("scratch", 1'b1, ADDR_SCRATCH, 16'h5A3C, value);
+    access("scratch", 1'b0, ADDR_SCRATCH, 16'd0, value);
+    check("scratch", value, 16'h5A3C);
+    set_status("unnamed addresses", 2'b11);
+    foreach (UNNAMED[index]) begin
+      string name;
+      name = $sformatf("address %h", UNNAMED[index]);
+      access({name, ", read"}, 1'b0, UNNAMED[index], 16'd0, value);
+      check({name, ", read"}, value, 16'h0000);
+    end
+    foreach (UNNAMED[index]) begin
+      string name;
+      name = $sformatf("address %h, write", UNNAMED[index]);
+      access(name, 1'b1, UNNAMED[index], 16'hFFFF, value);
+      access({name, ", read back"}, 1'b0, UNNAMED[index], 16'd0, value);
+      check({name, ", read back"}, value, 16'h0000);
+      access({name, ", scratch"}, 1'b0, ADDR_SCRATCH, 16'd0, value);
+      check({name, ", scratch"}, value, 16'h5A3C);
+      read_status({name, ", status"}, 2'b11);
+    end
+
     // Strobe latency
     access("latency", 1'b1, ADDR_STATUS, 16'h0000, value);
     latency = strobe_cycle - request_cycle;
@@ -196,6 +279,15 @@ module tb_regs_status;
     checks++;
     if (latency < 1 || latency > 8) begin
       $display("FAIL latency: write strobe %0d edges after the request", latency);
+      failures++;
+    end
+
+    access("read latency", 1'b0, ADDR_STATUS, 16'd0, value);
+    read_latency = read_cycle - request_cycle;
+    $display("read execute %0d edges after the request is first sampled", read_latency);
+    checks++;
+    if (read_latency < 1 || read_latency > 8) begin
+      $display("FAIL read latency: execute %0d edges after the request", read_latency);
       failures++;
     end
 
@@ -244,6 +336,22 @@ module tb_regs_status;
       for (int offset_1 = -SWEEP; offset_1 <= SWEEP; offset_1++) begin
         trial($sformatf("sweep both, offsets %0d and %0d", offset_0, offset_1), 2'b11, 16'h0003,
               offset_0, offset_1);
+      end
+    end
+
+    // Error at a read's edge
+    read_trial("read, bit 0 error with it", 0, NO_PULSE);
+    read_trial("read, bit 1 error with it", NO_PULSE, 0);
+    read_trial("read, both errors with it", 0, 0);
+    read_trial("read, bit 0 error a cycle before", -1, NO_PULSE);
+    read_trial("read, bit 1 error a cycle before", NO_PULSE, -1);
+    read_trial("read, both errors a cycle before", -1, -1);
+    read_trial("read, bit 0 error a cycle after", 1, NO_PULSE);
+    read_trial("read, bit 1 error a cycle after", NO_PULSE, 1);
+    read_trial("read, both errors a cycle after", 1, 1);
+    for (int offset_0 = -SWEEP; offset_0 <= SWEEP; offset_0++) begin
+      for (int offset_1 = -SWEEP; offset_1 <= SWEEP; offset_1++) begin
+        read_trial($sformatf("read sweep, offsets %0d and %0d", offset_0, offset_1), offset_0, offset_1);
       end
     end
 
@@ -314,6 +422,16 @@ module tb_regs_status;
       checks++;
       if (coincidences[index] == 0) begin
         $display("FAIL coverage: no clear of bit %0d met an error in its cycle", index);
+        failures++;
+      end
+    end
+
+    $display("reads with an error at their edge: bit 0 %0d, bit 1 %0d",
+             read_coincidences[0], read_coincidences[1]);
+    for (int index = 0; index < 2; index++) begin
+      checks++;
+      if (read_coincidences[index] == 0) begin
+        $display("FAIL coverage: no read met a bit %0d error at its edge", index);
         failures++;
       end
     end

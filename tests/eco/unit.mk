@@ -10,13 +10,20 @@ ERU_REGS      = $(ERU_SRC)/rtl/top/teq_regs.sv
 ERU_RTL       = $(ERU_SRC)/rtl/common/teq_sync.sv $(ERU_SRC)/rtl/common/teq_revision.sv tb/kit_cells.sv
 ERU_VFLAGS   := --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                 --top-module tb_regs_status
-ERU_PLANTS   := bit_0 bit_1
+ERU_PLANTS   := bit_0 bit_1 unnamed_read read_new
 
 # Planted errors: each swaps a STATUS bit's error and clear branches, so that
 # the clear wins. The expressions take the four lines of the two branches
 # together and reorder them.
 ERU_PLANT_SED_bit_0 := /^ *if (framing_error) begin/{N;N;N;s/if (framing_error) begin\n\(.*\)\n\( *end else \)if (\(.*\)) begin\n\(.*\)/if (\3) begin\n\4\n\2if (framing_error) begin\n\1/}
 ERU_PLANT_SED_bit_1 := /else if (apr_framing_error) begin/{N;N;N;s/\(.*\)\n\(.*\)\n\(.*\)\n\(.*\)/\3\n\4\n\1\n\2/}
+
+# Planted error: the read mux returns STATUS bit 0 on every unnamed address.
+# Each '\'' ends the shell's quoted sed script, adds one quote and reopens it.
+ERU_PLANT_SED_unnamed_read := s/^\( *default: *read_value = \)'\''0;/\1{15'\''d0, status_framing};/
+
+# Planted error: a read shows an error sampled at its own edge
+ERU_PLANT_SED_read_new := s/{14'\''d0, status_apr_framing, status_framing}/{14'\''d0, status_apr_framing_d, status_framing | framing_error}/
 
 .PHONY: eco-regs-unit eco-regs-unit-planted
 
@@ -35,6 +42,7 @@ eco-regs-unit: $(ERU_SRC)/patched
 	  > $(ERU_BUILD)/bench/build.log 2>&1 || (tail -20 $(ERU_BUILD)/bench/build.log; false)
 	$(ERU_BUILD)/bench/obj/tb > $(ERU_BUILD)/bench/sim.log 2>&1 || (grep -m 20 FAIL $(ERU_BUILD)/bench/sim.log; false)
 	grep '^clears with an error' $(ERU_BUILD)/bench/sim.log
+	grep '^reads with an error' $(ERU_BUILD)/bench/sim.log
 	grep '^PASS tb_regs_status' $(ERU_BUILD)/bench/sim.log
 
 # $(1) planted error

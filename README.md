@@ -337,9 +337,10 @@ Weaknesses that no check fails on:
 
 - The bench checks STATUS bit 1 at exact beats only while the decoder is
   paused and carries the misframed frames in one run (core_reset, seed 5).
-  An error and a clear in the same cycle are tested only at the register
-  block, by `make eco-regs-unit` (17 such cycles for each STATUS bit; two
-  planted copies in which the clear wins fail it), not through the chip.
+  An error and a clear, or an error and a read, in the same cycle are
+  tested only at the register block, by `make eco-regs-unit` (17 such
+  clears and 11 such reads for each STATUS bit; four planted copies fail
+  it), not through the chip.
 - The lane's hold margin in 2.1 is +7.0 ps at FF (12.1 in release 2.0).
 - Flat timing passes by little on 2.1's build and on the ECO: setup +3.8
   and +3.4 ps at SS on `llr_data[6]`, whose output budget flat timing
@@ -410,7 +411,7 @@ make eco-patch-faults                   # the patch check must stop on a missing
 make eco-extend-test                    # the line-end extension on a made corner-spacing case (part of make test)
 make eco-signoff                        # fingerprint check, ECO, its sign-off (signoff/osorno_teq_eco.toml) and netlist checks
 make eco-estimate                       # the netlist patch's timing before routing, on the built base (figures only)
-make eco-regs-unit eco-regs-unit-planted # revision 1's STATUS bits against errors in their clear's cycle; planted errors must fail it (part of make test)
+make eco-regs-unit eco-regs-unit-planted # revision 1's register block: STATUS errors against clears and reads in the same cycle, unnamed addresses; planted errors must fail it (part of make test)
 make eco-patch-model                    # the netlist patch's logic against revision 1's behaviour, case by case (part of make test)
 make eco-picture                        # pictures of the ECO's routed top, whole and the middle stretch, into runs/
 make spare-area                         # spare groups, cells and area of each level's final database
