@@ -435,7 +435,7 @@ configurations.
        one that shows no M1 change), as the frozen check prints them, with
        the reason; every other net's M1 and vias, and all of M8, V8 and M9,
        stay compared. On the release base's ECO with the second patch the
-       check passes (``runs/eco_release.rst``).
+       check passes (run record *Metal-only ECO on the 2.1 release base, second netlist patch*).
      - the ECO's sign-off frozen check
    * - G4
      - On the release base, the ECO's M2 answers routed three base nets again
@@ -447,7 +447,7 @@ configurations.
      - The line-end extension answers corner spacings before any reroute,
        and the second patch leaves the spare whose pin the held wire crossed
        (group 2's BUFx4f) unused: its ECO routed with no base net routed
-       again, and the M1 freeze passes (``runs/eco_release.rst``). The
+       again, and the M1 freeze passes (run record *Metal-only ECO on the 2.1 release base, second netlist patch*). The
        rounds can still route a neighbour again where a new patch meets
        such a pin; the frozen check then fails, and the patch must take
        another spare.
@@ -469,7 +469,7 @@ configurations.
        timing before routing. On the release base: setup +278.8 ps on the
        count and hold +42.3 ps (SS) and +19.2 ps (FF) on ``apr_last``, no
        slew or port-buffer failure; the top's worst paths are the base's
-       (``runs/eco_release.rst``).
+       (run record *Metal-only ECO on the 2.1 release base, second netlist patch*).
      - the ECO's sign-off slack and electrical checks
    * - G6
      - The patched RTL wrote revision 1's registers as ordinary registers in
@@ -499,7 +499,7 @@ configurations.
        fails the check, as it did on the ECO's SPEF with one new net taken
        out. Release 2.1's build and the ECO then pass flat timing at SS and
        FF.
-     - ``make verify-sta`` (flat timing), ``runs/eco_release.rst``
+     - ``make verify-sta`` (flat timing), run record *Metal-only ECO on the 2.1 release base, second netlist patch*
    * - G3
      - The database's wire path iterator leaves out a wire's minimum-area
        patches, so the held nets of the first top would have lost 43,623

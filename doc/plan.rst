@@ -890,7 +890,7 @@ same name in the patched RTL, its synthesis and the ECO's netlist, and the
 RTL comparison pairs it by name. Written as ordinary registers in the units,
 the patched RTL also held the spare flops as tied placeholders of those very
 names, and the comparison with the RTL failed on the 13 flops that the
-change took (``runs/eco_trial.rst``).
+change took (run record *Metal-only ECO, trials on the first 2.1 top*).
 
 Each cell of the netlist patch is taken from the spare group nearest its
 inputs and loads, and paths are built for the clock as a synthesis would:

@@ -10,7 +10,7 @@ First clean run
 ---------------
 
 Started at 03:47 on 2026-12-27 in a clean clone of 241fc5c, beside ECO trials
-on four threads (``eco_trial.rst``), so its times are not figures of the
+on four threads (run record *Metal-only ECO, trials on the first 2.1 top*), so its times are not figures of the
 flow.
 
 The lane's sign-off verdict::
@@ -66,7 +66,7 @@ The lane's sign-off verdict came at 09:47, 1 h 57 min after the start::
 Every figure of its record line equals the first run's (setup 0.015582 ns,
 hold 0.007001 ns, 49.828 mW, 57,620 synthesized cells, cell area
 8,933.6 um2, die 24,390 um2): at eight threads the flow repeated exactly.
-Its 16 chains, mutants (two survivors, as listed in ``mutants.rst``), DRC
+Its 16 chains, mutants (two survivors, as listed in the run record *Mutants at the top*), DRC
 (56 of 276 windows drawn) and drop passed as before.
 
 ``runs/teq_lane_final.png`` is drawn from this run's lane database by ``make

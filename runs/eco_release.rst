@@ -1,11 +1,11 @@
 Metal-only ECO on the 2.1 release base, second netlist patch
 ============================================================
 
-The ECO of ``eco_trial.rst`` (section On the release base) routed clean but
+The ECO of the run record *Metal-only ECO, trials on the first 2.1 top* (section On the release base) routed clean but
 failed its M1 freeze on two rerouted neighbours (review row G4) and its
 timing and slew in spare group 12 (review row G5). This record is the second
 netlist patch on the same base: the top of the second clean run at 241fc5c
-(``base_release.rst``), whose work area was copied into the working tree's
+(run record *Release 2.1 clean runs*), whose work area was copied into the working tree's
 build folder; its fingerprint matched ``runs/base_fingerprint``. All times
 are of 2026-12-27.
 

@@ -2,7 +2,7 @@ Metal-only ECO, trials on the first 2.1 top
 ===========================================
 
 The ECO script (``make eco-layout``, plan section Metal-only change) was
-tried on the first routed top of the 2.1 base (``base_spares.rst``), in the
+tried on the first routed top of the 2.1 base (run record *Base with spare cells, first builds*), in the
 working tree, before any release base existed. That database is
 ``5_2_route.odb`` of the first top's build: detailed route and the first
 post-route ECO pass, stopped in its second pass, with no filler cells (the
@@ -100,7 +100,7 @@ On the release base
 -------------------
 
 The same ECO on the 2.1 release base: the top of the second clean run at
-241fc5c (``base_release.rst``), whose work area was copied into the working
+241fc5c (run record *Release 2.1 clean runs*), whose work area was copied into the working
 tree's build folder (its fingerprint then matched ``runs/base_fingerprint``),
 with the patched synthesis of ``make eco-synth``, on four threads beside the
 base's sign-off runs::

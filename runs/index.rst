@@ -90,28 +90,28 @@ From the clock tree on, timing is propagated. The lane's sign-off row is the
 worst over all four modes and three corners of sign-off's own extraction:
 setup +28.0 ps in shift at SS (+55.4 ps in func, capture and bist) and hold
 -11.1 ps on one ``scan_in`` path in shift at SS, which stands in
-``signoff/pending``. Records: ``lane_route.rst`` and ``lane_signoff.rst``.
+``signoff/pending``. Records: *Lane clock tree, routing and GDS* and *Lane sign-off, first whole run*.
 The ECO row gives the extracted slack before the ECO and the router's
-violations when it was stopped (``lane_eco.rst``). The rebuild passed
-sign-off in every mode and corner (``lane_rebuild.rst``).
+violations when it was stopped (run record *Lane ECO on the routed database, stopped*). The rebuild passed
+sign-off in every mode and corner (run record *Lane rebuild and sign-off*).
 
-The top rows from ``top_route.rst`` are at the slow corner in the flow's own
+The top rows from the run record *Top to GDS and its first whole sign-off run* are at the slow corner in the flow's own
 SDC, where scan ports are timed at the core period with a multicycle, and
 the sign-off row gives the worst of its modes (output setup in shift, hold in
 func at SS) and the one routing marker left between the coefficient SRAMs.
-The three ECO rows (``top_closure.rst``, section Third build) ran in a
+The three ECO rows (run record *Top closure, second build*, section Third build) ran in a
 scratch work area on the second build's routed database: the first was
 stopped half way through its router's first pass, the second gives the
 ECO's own extraction in the flow's SDC, and the third sign-off's timing
 checks only (slack, clocks, electrical, routing), with 55 pins over the slew
 limit. The release rows come from one ``make signoff`` from a clean
-checkout of commit f330928 (``top_closure.rst``, section Clean checkout at
+checkout of commit f330928 (run record *Top closure, second build*, section Clean checkout at
 f330928); the top's worst setup is in func at SS, its hold at FF, and its
 shift output misses by 3.8 ps. The two clean starts before it were stopped
 in the lane's flow to take in the ECO's fixes, and the estimates run (the
 ECO with placement estimates under its extraction, on the release's routed
 database) was stopped in its first pass, unfinished; it ran again to the end
-on the same database at commit a5fd011 (``top_closure.rst``, section Fourth
+on the same database at commit a5fd011 (run record *Top closure, second build*, section Fourth
 build), with sign-off's timing checks only. The views-limited row is a
 scratch run from the release's global placement with the lane's limited
 views, stopped in the ECO's second route with hold at -87.3 ps in the ECO's
@@ -137,10 +137,10 @@ worst setup is its shift output at SS and its hold at FF, and its verdict
 failed only on the two stale rows of ``signoff/pending``, which were then
 removed; ``--record`` and ``--release`` ran on the same build. RTL freeze is
 declared at commit 1a1bcd0. Mutant survivors are in
-``mutants.rst``.
+the run record *Mutants at the top*.
 
 The ``base_spares`` rows are the first builds of the 2.1 base with spare cells
-(``base_spares.rst``), in the working tree at 2765b39. The lane's sign-off
+(run record *Base with spare cells, first builds*), in the working tree at 2765b39. The lane's sign-off
 failed only electrical (max slew 336.7 ps at FF); the ``margin`` row is its
 rebuild with a 20% slew margin, on which only placement, electrical, slack
 and routing were run, all passing. The top's rows marked
@@ -151,26 +151,26 @@ row's figures are the ECO's after its first data pass and reroute, in the
 flow's view; the run was stopped in its second pass.
 
 The ``eco_trial`` rows are trials of the metal-only ECO script on the first
-2.1 top's routed database (``eco_trial.rst``), not on a release base. DRC is
+2.1 top's routed database (run record *Metal-only ECO, trials on the first 2.1 top*), not on a release base. DRC is
 the router's own check on the spliced database, which found the same 25
 corner-to-corner violations as sign-off's routing check and DRC after round
 1; round 4 is the trial that also routed M2 neighbours again.
 
 The ``base_release`` rows come from the first clean-checkout ``make signoff``
-of release 2.1's commit 241fc5c (``base_release.rst``): the lane signed off,
+of release 2.1's commit 241fc5c (run record *Release 2.1 clean runs*): the lane signed off,
 with ``--release``; the top's row gives the flow's view before its post-route
 ECO, in which a machine stop ended the run. The ``second`` rows come from the
 second clean run of the same commit: the lane signed off, with
 ``--release``; the top passed every check but record, which the spares put
 outside release 2.0's row (its setup row gives the shift output at SS, its
-hold FF). The last two rows are the ECO on that top (``eco_trial.rst``,
+hold FF). The last two rows are the ECO on that top (run record *Metal-only ECO, trials on the first 2.1 top*,
 section On the release base): the first try stopped on the one short that
 the router left, and the second ended its rounds with no violation on a
 routed net in the router's own check (DRC column), 108 touched nets and
 three base nets routed again.
 
 The ``eco_release`` rows are the second netlist patch on the same base
-(``eco_release.rst``): its layout ended its two rounds with no violation on
+(run record *Metal-only ECO on the 2.1 release base, second netlist patch*): its layout ended its two rounds with no violation on
 a routed net and no base net routed again; the first sign-off failed only
 the RTL comparison (13 spare flops held as placeholders in the patched RTL),
 the lane's level check (no lane run in that build folder) and record (no

@@ -37,7 +37,7 @@ Spare cells and Metal-only change; review rows E1 to E5 and F1 to F7).
 ### Release 2.1 sign-off run
 
 One `make signoff THREADS=8` in a clean clone of commit 241fc5c, with an
-empty build folder, started at 03:47 beside other jobs (`runs/base_release.rst`,
+empty build folder, started at 03:47 beside other jobs (run record *Release 2.1 clean runs*,
 section First clean run). The machine was stopped at about 07:45, while the
 top was in its post-route ECO, which ended the run: the top has no final
 database and no verdict from it. The lane's results:
@@ -54,7 +54,7 @@ database and no verdict from it. The lane's results:
 
 A second `make signoff THREADS=8` in a new clean clone of 241fc5c, with an
 empty build folder, started at 07:50 on the replaced machine
-(`runs/base_release.rst`, section Second clean run):
+(run record *Release 2.1 clean runs*, section Second clean run):
 
 - `teq_lane` at 09:47: SIGNOFF PASS, with every figure equal to the first
   run's; `signoff run --release` on its build: SIGNOFF PASS.
@@ -80,7 +80,7 @@ empty build folder, started at 07:50 on the replaced machine
   views and fingerprint steps after it did not run inside that make. The
   check takes such outputs as open since 149a464, and on this run's
   netlists and sign-off SPEF it then passes: SS setup +3.8 ps, hold +21.5
-  ps; FF setup +184.4 ps, hold +4.7 ps (`runs/eco_release.rst`, section
+  ps; FF setup +184.4 ps, hold +4.7 ps (run record *Metal-only ECO on the 2.1 release base, second netlist patch*, section
   Netlist checks). Release 2.1's own commit still holds the old check.
 - The top's `signoff run --record` on the same build, from a checkout of
   241fc5c where the specification's locked limits are compared (11:38 to
@@ -111,7 +111,7 @@ in magenta and the 16 revision tie cells in cyan, the supply mesh left out.
 
 Revision 1 in metal: STATUS bit 1, the a-priori framing error, and
 REVISION 1, made on 2.1's routed top by spare and tie cells only (plan,
-section Metal-only change; `runs/eco_release.rst`; review rows G1 to G7).
+section Metal-only change; run record *Metal-only ECO on the 2.1 release base, second netlist patch*; review rows G1 to G7).
 
 **The ECO on the 2.1 release base is signed off: `SIGNOFF PASS
 osorno_teq_eco: 30 passed; not applicable: antenna, rebuilt, faults,
@@ -139,7 +139,7 @@ Release 2.2 is 6eff99e's ECO on release 2.1's base.
   joins to group 0's NOR3 and that was routed again, runs beside the path's last net (`net5728`, `place5729` to `place4882`)
   and adds 0.98 fF of coupling (0.50 fF net), so the arrival is 1.7 ps
   later; the output budget's reference register is another one at 0.2 ps
-  earlier clock (`runs/eco_release.rst`). The
+  earlier clock (run record *Metal-only ECO on the 2.1 release base, second netlist patch*). The
   ECO's own paths: the beat count +278.8 ps setup, the STATUS flag +216.1
   ps, `apr_last` into its flop hold +42.3 ps at SS and +19.2 ps at FF.
 - Equivalence with the patched synthesis, the RTL comparison (every
@@ -196,7 +196,7 @@ die).
 ### Release 2.0 sign-off run
 
 One `make signoff THREADS=8` in a clean clone
-of commit d074726, with an empty build folder (`runs/top_closure.rst`,
+of commit d074726, with an empty build folder (run record *Top closure, second build*,
 section Clean checkout at d074726), built both levels from RTL to GDS and
 ran sign-off on each:
 
@@ -327,7 +327,7 @@ Release 2.2, listed in `signoff/pending`:
 
 - No clean checkout has run `make signoff` through both the base and the
   ECO in one go. The ECO's part ran from a clean checkout of 6eff99e on
-  the base build of 2.1's second clean run (`runs/eco_release.rst`); a
+  the base build of 2.1's second clean run (run record *Metal-only ECO on the 2.1 release base, second netlist patch*); a
   full `make signoff` builds the base for about five hours before it.
   `make signoff` at this commit runs `make eco-signoff` after the base.
 - Release 2.1's own commit holds the flat timing check that its clean run
@@ -383,7 +383,7 @@ Weaknesses of release 2.0 that the runs showed and that no check fails on:
   repairs setup only and does not repair hold after its resizing.
 - Hold passes by 8.4 ps at FF, in flat timing and in the top's run alike.
   The lane views' 5 ps of optimism at FF on clock-to-output against flat
-  timing (`runs/top_closure.rst`, section Fourth build) is covered by the
+  timing (run record *Top closure, second build*, section Fourth build) is covered by the
   ECO's hold margin and by flat timing, which the recipe runs.
 - Flat timing and the top's own run refer the port budgets to different
   registers (flat picks from both levels' registers). With the port
