@@ -288,3 +288,33 @@ Lock, record (19 of 19) and every other check passed, with the figures of
 the runs above. Release 2.2 is therefore 6eff99e's ECO (``eco/``, its
 sign-off configuration and its ``runs/signoff.csv`` row) on release 2.1's
 base as 241fc5c builds it.
+
+Base and ECO in one clean run
+-----------------------------
+
+A clean clone of 5f481e2, with an empty build folder and an empty home
+folder (18:43 to 23:19)::
+
+   make signoff THREADS=8
+
+================================  ======  ============================================
+step                              end     result
+================================  ======  ============================================
+lane sign-off                     20:04   SIGNOFF PASS teq_lane, 29 checks, record 18 of 18
+top sign-off                      21:54   SIGNOFF PASS osorno_teq, 30 checks, record 19 of 19
+base netlist checks and views     22:15   reset, scan, BIST, flat timing: PASS
+``eco-check-base``                22:15   both levels match ``runs/base_fingerprint``
+ECO synthesis and layout          22:28   two rounds, 0 violations on routed nets
+ECO sign-off                      23:02   SIGNOFF PASS osorno_teq_eco, 31 checks, record 19 of 19
+ECO netlist checks                23:19   reset, scan, BIST, flat timing: PASS
+================================  ======  ============================================
+
+Every figure of the lane (110) and of the top (137) equals the second clean
+run of 241fc5c, and every figure of the ECO (142) equals the run from the
+clean checkout of 6eff99e, except the RTL simulation's seconds. The ECO's
+layout rounds read as before: 31 violations on the round's nets, 26 line-end
+extensions and five left at (554.58, 12.08) on ``net4891``; five keep-outs,
+26, then 0. Flat timing on the base: SS setup +3.8 ps, hold +21.5 ps; FF
+setup +184.4 ps, hold +4.7 ps. On the ECO: SS setup +3.4 ps, hold +15.9 ps;
+FF setup +184.9 ps, hold +3.8 ps. ``make signoff`` ended with exit status 0.
+The commits after 5f481e2 change no step that it runs.

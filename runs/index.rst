@@ -84,6 +84,9 @@ eco_release            osorno_teq  ECO        n/a       n/a         n/a        n
 eco_release, first     osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
 eco_release, second    osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
 eco_release, clean     osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
+full_clean             teq_lane    sign-off   +15.6     0           +7.0       0         0          8,934 cells only
+full_clean             osorno_teq  sign-off   +11.1     0           +11.1      0         0          3,494 cells only
+full_clean, ECO        osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -180,3 +183,9 @@ the worst of all modes (shift at SS), hold at FF; both are the base's paths.
 The ``clean`` row is ``make eco-signoff`` from a fresh clone of 6eff99e on
 the same base, whose sign-off and ``--release`` passed with the same
 figures.
+
+The ``full_clean`` rows are one ``make signoff`` from a clean checkout of
+5f481e2 with an empty build folder, which built the base at both levels and
+then the ECO on it (run record *Metal-only ECO on the 2.1 release base,
+second netlist patch*, section Base and ECO in one clean run). Every
+figure equals the ``base_release, second`` and ``eco_release, clean`` runs.

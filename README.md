@@ -10,22 +10,20 @@ controller and an IEEE 1149.1 TAP.
 
 ## Status
 
-**Releases 2.0 and 2.1 are signed off at both levels, and release 2.2's
-metal-only ECO is signed off on 2.1's release base. Release 2.1 (spare
-cells, REVISION, lanes that count their own a-priori beats) is commit
-241fc5c's design, built by one clean-checkout `make signoff`: the lane
-SIGNOFF PASS; the top passed every check but record (release 2.0's row,
-which the spares outgrow), `--record` on the same build wrote the top's 2.1
-row (in `runs/signoff.csv` since c7dbbf6), and `signoff run --release` gave
-SIGNOFF PASS at both levels on that build. That `make signoff` then ended on
-its own flat timing check, which failed on the spares' open outputs; the
-check is corrected since 149a464 and passes on that build (review row G7).
-Release 2.2 (STATUS bit 1 and REVISION 1 in metal) is the ECO of
-`eco/` on that base: SIGNOFF PASS osorno_teq_eco, 30 checks, no cell added,
-moved or resized, 120 nets rerouted: `make eco-signoff` from a clean
-checkout of 6eff99e on that base, and `signoff run --release`, both
-SIGNOFF PASS. Still open: one clean-checkout `make signoff` that builds the
-base and then the ECO in a single run.**
+**Releases 2.0, 2.1 and 2.2 are signed off. One `make signoff THREADS=8`
+from a clean checkout of 5f481e2, with an empty build folder, built release
+2.1's base at both levels and then release 2.2's ECO on it, and passed
+(18:43 to 23:19): SIGNOFF PASS teq_lane (29 checks), osorno_teq (30) and
+osorno_teq_eco (31), each with its record compared and every figure equal
+to the runs that made the release rows; reset, scan, BIST and flat timing
+passed on the base's and on the ECO's netlists, and the rebuilt base
+matched the recorded fingerprint. Release 2.1 (spare cells, REVISION, lanes
+that count their own a-priori beats) is 241fc5c's design with c7dbbf6's
+`runs/signoff.csv` row. Release 2.2 (STATUS bit 1 and REVISION 1 in metal)
+is the ECO of `eco/` on that base: no cell added, moved or resized, 120
+nets rerouted. The commits after 5f481e2 change no step that `make signoff`
+runs (a register block bench in `make test`, the estimate's hold scale,
+records).**
 
 Release 2.1 adds what a metal-only change needs once the base layers are
 fixed: spare cell groups at both levels, a REVISION register set by tie
@@ -33,6 +31,34 @@ cells, and a specification of the a-priori port's misframing, with lanes that
 count their own beats so that the check can come later in metal alone
 (interface description, section Misframed a-priori stream; plan, sections
 Spare cells and Metal-only change; review rows E1 to E5 and F1 to F7).
+
+### Base and ECO in one clean run
+
+One `make signoff THREADS=8` in a clean clone of 5f481e2 with an empty build
+folder and an empty home folder, alone on the machine apart from two CI
+runs and short timing reports in its first 45 minutes:
+
+- `teq_lane` at 20:04: `SIGNOFF PASS teq_lane: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults`, record 18 of 18.
+- `osorno_teq` at 21:54: `SIGNOFF PASS osorno_teq: 30 passed; not
+  applicable: frozen, antenna, rebuilt, faults`, record 19 of 19 (release
+  2.1's row). Every figure of both levels equals release 2.1's second clean
+  run (110 and 137 figures; only the RTL simulation's seconds differ).
+- The base's netlist checks: reset, scan, BIST clean and with a fault, and
+  flat timing at SS (setup +3.8 ps, hold +21.5 ps) and FF (setup +184.4 ps,
+  hold +4.7 ps): PASS. Views built.
+- `make eco-signoff` from 22:15: both levels match `runs/base_fingerprint`,
+  the patched synthesis, the ECO's layout in the same two rounds as before
+  (31 violations, then 5 after 26 line-end extensions; five keep-outs, 26,
+  then 0), the patch faults (FLW-0735 and FLW-0737), and at 23:02
+  `SIGNOFF PASS osorno_teq_eco: 31 passed; not applicable: antenna,
+  rebuilt, faults`, record 19 of 19, all 142 figures equal to those of
+  `make eco-signoff` from a clean checkout of 6eff99e (below) but the RTL
+  simulation's seconds.
+- The ECO's netlist checks: reset on the patched RTL and the netlists, scan
+  through 72 and 16 chains, BIST clean and with a fault, flat timing at SS
+  (setup +3.4 ps, hold +15.9 ps) and FF (setup +184.9 ps, hold +3.8 ps):
+  PASS. `make signoff` ended with exit status 0 after 4 h 36 min.
 
 ### Release 2.1 sign-off run
 
@@ -268,6 +294,21 @@ of which the flow reads. Release 1.0 (f330928) signed off the lane only.
 
 ## Targets
 
+Release 2.2, from the sign-off figures of the clean run at 5f481e2 (the
+base's levels and the ECO'd top):
+
+| target | limit | release 2.2 |
+|---|---|---|
+| lane setup and hold, every mode and corner | 0 ps | setup +15.6 ps (shift at SS), hold +7.0 ps (FF) |
+| top setup and hold, every mode and corner | 0 ps | setup +12.9 ps (func, capture and bist at SS), shift output +9.2 ps; hold +11.1 ps (FF) |
+| flat timing, both levels with parasitics | 0 ps | SS setup +3.4 ps, hold +15.9 ps; FF setup +184.9 ps, hold +3.8 ps |
+| static IR drop | lane 0.8%, top 1.6% | lane 0.33%, top 1.48% |
+| top clock slew | 60 ps | 37.4 ps |
+| metal-only change | no cell added, moved or resized | none; one tie cell's output left open, 120 nets rerouted |
+| power, pass 2 at TT | none set | lane 49.8 mW, top 219.2 mW |
+
+The table below gives release 2.0's figures against every target.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, steady state | 1,700 cycles a frame | 1,700 (`bench_frame_cycles`) | bench, test=workload |
@@ -323,15 +364,10 @@ revision 1 change lives in `eco/`.
 
 ## Open work
 
-Release 2.2, listed in `signoff/pending`:
-
-- No clean checkout has run `make signoff` through both the base and the
-  ECO in one go. The ECO's part ran from a clean checkout of 6eff99e on
-  the base build of 2.1's second clean run (run record *Metal-only ECO on the 2.1 release base, second netlist patch*); a
-  full `make signoff` builds the base for about five hours before it.
-  `make signoff` at this commit runs `make eco-signoff` after the base.
-- Release 2.1's own commit holds the flat timing check that its clean run
-  failed on (review row G7); the check is corrected at 149a464.
+Nothing is listed in `signoff/pending`. Release 2.1's own commit holds
+the flat timing check that its clean run failed on (review row G7); the
+check is corrected at 149a464, and the clean run at 5f481e2 passed it on
+the same base.
 
 Weaknesses that no check fails on:
 
@@ -422,9 +458,11 @@ clean run at d074726, alone on the machine, and about 25 minutes more for the
 project's checks and the views; at 241fc5c (release 2.1) the top's verdict came
 after about 4 h 45 min, beside other runs from 11:38. It runs outside CI. It goes on
 to the checks and views whatever the verdicts, and fails at its end unless both
-levels pass; at this commit it then runs the ECO (`make eco-signoff`), which must
-pass too; that part took 63 minutes on eight threads from a clean checkout of
-6eff99e on a built base. Its failures stay listed in `signoff/pending` until fixed.
+levels pass; it then runs the ECO (`make eco-signoff`), which must pass too. From a
+clean checkout of 5f481e2 the whole run took 4 h 36 min on eight threads: the lane's
+verdict after 1 h 21 min, the top's after 3 h 11 min, the base's checks and views to
+3 h 32 min, and the ECO 64 minutes more. Its failures are listed in
+`signoff/pending` until fixed.
 
 Tools needed:
 
