@@ -318,3 +318,10 @@ extensions and five left at (554.58, 12.08) on ``net4891``; five keep-outs,
 setup +184.4 ps, hold +4.7 ps. On the ECO: SS setup +3.4 ps, hold +15.9 ps;
 FF setup +184.9 ps, hold +3.8 ps. ``make signoff`` ended with exit status 0.
 The commits after 5f481e2 change no step that it runs.
+
+In the same clone, on that build, with a folder of its own (23:21 to
+23:52)::
+
+   signoff run signoff/osorno_teq_eco.toml --release -j 8 --out build/signoff/osorno_teq_eco_release
+
+   SIGNOFF PASS osorno_teq_eco: 31 passed; not applicable: antenna, rebuilt, faults

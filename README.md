@@ -59,6 +59,10 @@ runs and short timing reports in its first 45 minutes:
   through 72 and 16 chains, BIST clean and with a fault, flat timing at SS
   (setup +3.4 ps, hold +15.9 ps) and FF (setup +184.9 ps, hold +3.8 ps):
   PASS. `make signoff` ended with exit status 0 after 4 h 36 min.
+- `signoff run signoff/osorno_teq_eco.toml --release` on that build, in a
+  folder of its own (23:21 to 23:52): `SIGNOFF PASS osorno_teq_eco: 31
+  passed; not applicable: antenna, rebuilt, faults`, lock and record 19 of
+  19 passing.
 
 ### Release 2.1 sign-off run
 
