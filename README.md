@@ -10,20 +10,16 @@ controller and an IEEE 1149.1 TAP.
 
 ## Status
 
-**Releases 2.0, 2.1 and 2.2 are signed off. One `make signoff THREADS=8`
-from a clean checkout of 5f481e2, with an empty build folder, built release
-2.1's base at both levels and then release 2.2's ECO on it, and passed
-(18:43 to 23:19): SIGNOFF PASS teq_lane (29 checks), osorno_teq (30) and
-osorno_teq_eco (31), each with its record compared and every figure equal
-to the runs that made the release rows; reset, scan, BIST and flat timing
-passed on the base's and on the ECO's netlists, and the rebuilt base
-matched the recorded fingerprint. Release 2.1 (spare cells, REVISION, lanes
-that count their own a-priori beats) is 241fc5c's design with c7dbbf6's
+**Releases 2.0, 2.1 and 2.2 are signed off, and nothing is pending. One
+`make signoff THREADS=8` from a clean checkout of 5f481e2 built release
+2.1's base at both levels and then release 2.2's ECO on it, and passed at
+every level with every sign-off figure equal to the release runs' (section
+Base and ECO in one clean run; the figures below come from that run unless
+a section names another). Release 2.1 (spare cells, REVISION, lanes that
+count their own a-priori beats) is 241fc5c's design with c7dbbf6's
 `runs/signoff.csv` row. Release 2.2 (STATUS bit 1 and REVISION 1 in metal)
-is the ECO of `eco/` on that base: no cell added, moved or resized, 120
-nets rerouted. The commits after 5f481e2 change no step that `make signoff`
-runs (a register block bench in `make test`, the estimate's hold scale,
-records).**
+is the ECO of `eco/` on that base. The commits after 5f481e2 change no step
+that `make signoff` runs.**
 
 Release 2.1 adds what a metal-only change needs once the base layers are
 fixed: spare cell groups at both levels, a REVISION register set by tie
