@@ -22,7 +22,7 @@ CI_TOP_THREADS ?= 8
 CI_LANE_THREADS ?= 4
 CI_EARLY_THREADS ?= 6
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_PARTS = ci-signoff-top ci-signoff-lane ci-signoff-eco ci-flow ci-early-lane ci-early-top ci-formal
+CI_PARTS = ci-signoff-top ci-signoff-lane ci-flow ci-early-lane ci-early-top ci-formal
 ci_stamp = @echo "$@ $(1) at $$(date +%T)"
 
 .PHONY: $(CI_PARTS)
@@ -38,17 +38,6 @@ ci-signoff-top:
 ci-signoff-lane:
 	$(call ci_stamp,starts)
 	signoff run signoff/teq_lane.toml --only $(CI_CHECKS) -j $(CI_LANE_THREADS) --out $(BUILD)/ci/signoff_lane
-	$(call ci_stamp,ends)
-
-# Revision 1 on the patched copy: its bench under sign-off, and the patched
-# bench failing on the base RTL
-ci-signoff-eco:
-	$(call ci_stamp,starts)
-	$(MAKE) --no-print-directory eco-source > $(BUILD)/ci/eco_source.log
-	signoff run signoff/osorno_teq_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/signoff_eco
-	$(MAKE) --no-print-directory eco-bench-base > $(BUILD)/ci/eco_bench_base.log 2>&1 \
-	  || { tail -20 $(BUILD)/ci/eco_bench_base.log; exit 1; }
-	tail -1 $(BUILD)/ci/eco_bench_base.log
 	$(call ci_stamp,ends)
 
 ci-early-lane: ci-lane-place
@@ -95,7 +84,6 @@ signoff:
 	@for level in teq_lane osorno_teq; do \
 	  echo "$$level: signoff run exited $$(cat $(BUILD)/signoff/$$level.status)"; done
 	@test "$$(cat $(call SIGNOFF_STATUS,teq_lane))" = 0 && test "$$(cat $(call SIGNOFF_STATUS,osorno_teq))" = 0
-	$(MAKE) eco-signoff
 
 .PHONY: signoff-lane signoff-top-build
 signoff-lane:
@@ -112,5 +100,5 @@ clean:
 include tests/unit/datapath/unit.mk
 include tests/unit/lane/unit.mk
 include tests/unit/top/unit.mk
-include tests/eco/unit.mk
+include tests/unit/regs/unit.mk
 include scripts/verify/verify.mk

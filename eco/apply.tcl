@@ -1,6 +1,6 @@
 # Metal-only ECO, step 1 of 3: the netlist patch on the base's routed top
 #
-# Reads the base's final database, checks eco/netlist.patch against it (a
+# Reads the base's final database, checks the netlist patch against it (a
 # missing or an already used spare stops here), applies it and takes the
 # wires off every net whose pins changed. Writes the patched database, its
 # DEF for the routing session, and the list of touched nets.

@@ -1,43 +1,11 @@
 # Metal-only ECO on the base's routed top
 #
 # rtl/, tb/ and the flow stay as the base has them, so that make rebuilds the
-# base. The change is applied to a copy under $(ECO_BUILD)/src.
+# base. A change comes as a netlist patch (ECO_PATCH, format in eco/patch.tcl)
+# on the base's final database.
 ECO_BUILD = $(BUILD)/eco
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch eco/bench.patch
-
-.PHONY: eco-source eco-bench
-
-# Sources with the change applied
-eco-source:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r Makefile designs rtl tb model tests scripts flow constraints signoff $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/eco
-	cp eco/eco.mk $(ECO_SRC)/eco/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-
-# The patched bench on the patched RTL
-eco-bench: eco-source
-	$(MAKE) -C $(ECO_SRC) bench BUILD=$(abspath $(ECO_BUILD))/build
-
-# The patched bench on the base's RTL must fail: the ring run reads
-# REVISION 0 where it expects 1, and the core-reset run's misframed frames
-# leave STATUS bit 1 clear where it expects it set.
-ECO_BASE_SRC = $(ECO_BUILD)/base_src
-.PHONY: eco-bench-base
-eco-bench-base:
-	rm -rf $(ECO_BASE_SRC)
-	mkdir -p $(ECO_BASE_SRC)
-	cp -r Makefile designs rtl tb model tests scripts flow constraints signoff $(ECO_BASE_SRC)/
-	mkdir -p $(ECO_BASE_SRC)/eco
-	cp eco/eco.mk $(ECO_BASE_SRC)/eco/
-	patch -d $(ECO_BASE_SRC) -p1 --no-backup-if-mismatch < eco/bench.patch
-	-$(MAKE) -C $(ECO_BASE_SRC) bench BUILD=$(abspath $(ECO_BUILD))/base_build | tee $(ECO_BUILD)/base_bench.txt
-	test -x $(ECO_BUILD)/base_build/tb/bench/obj/bench
-	grep -q '^FAIL  test=ring' $(ECO_BUILD)/base_bench.txt
-	grep -q '^FAIL  test=core_reset' $(ECO_BUILD)/base_bench.txt
-	@echo "eco-bench-base: the patched bench fails on the base RTL, as it must"
+ECO_PATCH ?=
+eco_need_patch = @test -n "$(ECO_PATCH)" || { echo "$@: set ECO_PATCH to a netlist patch"; exit 1; }
 
 # Base fingerprint
 # Each level's instance, master and location list and the digest of its
@@ -81,14 +49,12 @@ eco-check-base: base-fingerprint
 	  echo "eco-check-base: $$level matches the recorded base"; \
 	done
 
-# The ECO's synthesis and layout
-# eco-synth synthesizes the patched copy against the base's lane views;
-# equiv compares the ECO's netlist with it. eco-layout runs the three ECO
-# steps on the base's routed top (ECO_BASE_DB), then the flow's final report
-# and GDS in a variant of the top's work area of its own.
+# The ECO's layout
+# eco-layout runs the three ECO steps on the base's routed top (ECO_BASE_DB),
+# then the flow's final report and GDS in a variant of the top's work area of
+# its own.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_BUILD)/osorno_teq/results/asap7/osorno_teq/$(ECO_VARIANT)
-ECO_SYNTH = $(abspath $(ECO_BUILD))/synth
 ECO_PUBLISH = $(FLOW_BUILD)/osorno_teq_eco
 ECO_BASE_DB ?= $(TOP_RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(TOP_RESULTS)/6_final.sdc
@@ -103,20 +69,14 @@ ECO_REROUTE = 1
 ECO_EXTEND = 1
 ECO_EXTEND_OVERLAP = 4
 
-.PHONY: eco-synth eco-layout eco-nets-rerouted
-
-eco-synth: eco-source
-	mkdir -p $(ECO_SYNTH) $(ECO_PUBLISH)
-	cp $(TOP_STUB) $(ECO_SYNTH)/
-	$(ORFS) DESIGN_CONFIG=$(abspath $(ECO_SRC))/flow/osorno_teq/config.mk WORK_HOME=$(ECO_SYNTH) \
-	  LANE_VIEWS=$(TOP_LANE_VIEWS) synth
-	ln -sfn $(ECO_SYNTH)/results/asap7/osorno_teq/base/1_2_yosys.v $(ECO_PUBLISH)/1_2_yosys.v
+.PHONY: eco-layout
 
 eco-layout:
+	$(eco_need_patch)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_PUBLISH)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/apply.tcl) RUN_LOG_NAME_STEM=eco_1_apply \
-	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(abspath eco/netlist.patch)
+	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(abspath $(ECO_PATCH))
 	# Rounds of route, splice and the router's check on the spliced database
 	# (eco/drc.tcl says how a violation on a routed net is answered in the
 	# next round). The spliced wiring must read back as the routing session
@@ -184,10 +144,11 @@ ECO_ESTIMATE_SCALE = 1.2
 ECO_ESTIMATE_HOLD_SCALE = 0.8
 .PHONY: eco-estimate
 eco-estimate:
+	$(eco_need_patch)
 	rm -rf $(ECO_ESTIMATE_RESULTS) $(ECO_ESTIMATE)
 	mkdir -p $(ECO_ESTIMATE_RESULTS) $(ECO_ESTIMATE)
 	$(ORFS_TOP_RUN) FLOW_VARIANT=$(ECO_ESTIMATE_VARIANT) run RUN_SCRIPT=$(abspath eco/apply.tcl) \
-	  RUN_LOG_NAME_STEM=eco_1_apply ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(abspath eco/netlist.patch)
+	  RUN_LOG_NAME_STEM=eco_1_apply ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(abspath $(ECO_PATCH))
 	for corner in SS FF; do \
 	  $(PYTHON_EXE) scripts/eco/filter_spef.py $(ECO_ESTIMATE_PARASITICS)/$$corner.spef \
 	    $(ECO_ESTIMATE_RESULTS)/eco_nets.txt > $(ECO_ESTIMATE)/$$corner.spef || exit 1; \
@@ -200,72 +161,6 @@ eco-estimate:
 	    || { tail -5 $(ECO_ESTIMATE)/$$corner.log; exit 1; }; \
 	  grep '^ESTIMATE' $(ECO_ESTIMATE)/$$corner.log; \
 	done
-
-# Pictures of the ECO's routed top (flow/picture.tcl): the whole die and
-# the middle stretch, with the spares that the patch takes and its new
-# nets drawn from driver to loads
-ECO_PICTURE = $(ECO_BUILD)/picture
-.PHONY: eco-picture
-eco-picture:
-	mkdir -p $(ECO_PICTURE)
-	awk '$$1 == "take" { print $$2 }' eco/netlist.patch > $(ECO_PICTURE)/taken.txt
-	PICTURE_TAKEN=$(ECO_PICTURE)/taken.txt PICTURE_NETS='eco_*' \
-	  $(call picture,$(ECO_PUBLISH)/6_final.odb,$(ECO_PICTURE)/final,1000)
-	PICTURE_TAKEN=$(ECO_PICTURE)/taken.txt PICTURE_NETS='eco_*' PICTURE_AREA='470 0 680 40' \
-	  $(call picture,$(ECO_PUBLISH)/6_final.odb,$(ECO_PICTURE)/middle,1000)
-	cp $(ECO_PICTURE)/final.png runs/osorno_teq_eco_final.png
-	cp $(ECO_PICTURE)/middle.png runs/osorno_teq_eco_middle.png
-
-# Netlist checks on the ECO: the top's netlist from the ECO's database, the
-# lane's as built, the patched RTL for the four-state reset check, and the
-# ECO's own sign-off extraction for flat timing
-eco-verify:
-	$(MAKE) verify VERIFY_STAGE=6_final VERIFY_BUILD=$(abspath $(BUILD))/verify_eco \
-	  VERIFY_TOP_DB=$(ECO_PUBLISH)/6_final.odb VERIFY_RTL_ROOT=$(ECO_SRC) \
-	  VERIFY_SPEF_DIR_TOP=$(BUILD)/signoff/osorno_teq_eco/parasitics
-
-# The ECO's part of make signoff, on the base that make signoff has built:
-# the base's fingerprint, the patched synthesis, the ECO, its sign-off and
-# its netlist checks
-.PHONY: eco-verify eco-signoff
-eco-signoff:
-	rm -f $(call SIGNOFF_STATUS,osorno_teq_eco)
-	$(MAKE) eco-check-base
-	$(MAKE) FLOW_CORES=$(THREADS) eco-synth
-	$(MAKE) FLOW_CORES=$(THREADS) eco-layout
-	$(MAKE) eco-patch-faults
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/osorno_teq_eco.toml -j $(THREADS) --out $(BUILD)/signoff/osorno_teq_eco; \
-	  echo $$? > $(call SIGNOFF_STATUS,osorno_teq_eco)
-	$(MAKE) eco-verify
-	@echo "osorno_teq_eco: signoff run exited $$(cat $(call SIGNOFF_STATUS,osorno_teq_eco))"
-	@test "$$(cat $(call SIGNOFF_STATUS,osorno_teq_eco))" = 0
-
-# The patch check must stop on a spare that the database lacks (a copy of the
-# patch naming group 99) and on one already in use (the patch against the
-# ECO's own database, where its spares are taken)
-ECO_CHECK = openroad -no_init -no_splash -threads 1 -exit eco/check.tcl
-.PHONY: eco-patch-faults
-eco-patch-faults:
-	mkdir -p $(ECO_BUILD)/faults
-	sed '0,/^take g_spare\[13\]/s//take g_spare[99]/' eco/netlist.patch > $(ECO_BUILD)/faults/missing.patch
-	! ECO_CHECK_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_BUILD)/faults/missing.patch $(ECO_CHECK) \
-	  > $(ECO_BUILD)/faults/missing.log 2>&1
-	grep 'FLW-0735' $(ECO_BUILD)/faults/missing.log
-	! ECO_CHECK_DB=$(ECO_PUBLISH)/6_final.odb ECO_PATCH=eco/netlist.patch $(ECO_CHECK) \
-	  > $(ECO_BUILD)/faults/used.log 2>&1
-	grep 'FLW-0737' $(ECO_BUILD)/faults/used.log
-	ECO_CHECK_DB=$(ECO_BASE_DB) ECO_PATCH=eco/netlist.patch $(ECO_CHECK) | grep 'ECO patch check'
-
-# The netlist patch's functional model (tests/eco/patch_model.py), before
-# any layout: its splitter and register-block logic against revision 1's
-# behaviour case by case, and its self-test, which must see four altered
-# patches fail
-.PHONY: eco-patch-model
-test: eco-patch-model
-eco-patch-model:
-	python3 tests/eco/patch_model.py
-	python3 tests/eco/patch_model.py --self-test
 
 # Spare groups, cells and area of each level's final database
 .PHONY: spare-area

@@ -1,5 +1,19 @@
 # Netlist patch of a metal-only change: reading, checking and applying it
-# to the open database. See eco/netlist.patch for the format.
+# to the open database. Every line of a patch names one spare cell or one
+# connection:
+#
+#   take CELL                 a spare cell that the change uses; it must be
+#                             unused (inputs on its group's tie, output open)
+#   join CELL/PIN NET         joins a pin to NET, which is one of
+#                               new:NAME      a net that this patch makes
+#                               pin:INST/PIN  the net on a pin of the base
+#                               net:NAME      a net of the base by name
+#                               port:NAME     the net of a top-level port
+#   free INST/PIN             takes a pin of the base off its net
+#   move INST/PIN INST/PIN    moves a driver's net from the first pin to the
+#                             second (the revision ties)
+#
+# Lines starting with # are comments.
 
 # Database names escape the brackets of generate blocks and buses
 proc eco_db_name { name } {

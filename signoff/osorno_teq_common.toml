@@ -1,6 +1,6 @@
-# Settings that the top's base and its metal-only ECO share: macros, modes,
+# Settings of the top: macros, modes,
 # port budgets, crossings, inserted scan and the power workload and bumps.
-# Included by osorno_teq.toml and osorno_teq_eco.toml.
+# Included by osorno_teq.toml.
 
 # Macros
 [[macro]]

@@ -4,8 +4,8 @@ module teq_revision (
   output logic [7:0] revision
 );
 
-  // Raised by each metal-only change
-  localparam logic [7:0] REVISION = 8'd0;
+  // Function revision that software reads. Revision 1 adds STATUS bit 1.
+  localparam logic [7:0] REVISION = 8'd1;
 
   // Each bit has a low and a high tie cell side by side, and only the one
   // that REVISION selects drives it. The other stays placed with its output

@@ -226,6 +226,7 @@ module osorno_teq #(
   logic [3:0]  lane_apr_valid;
   logic [29:0] lane_apr_data [4];
   logic [3:0]  lane_apr_room;
+  logic        apr_framing_error;
 
   teq_apr_splitter u_apr_splitter (
     .clk          (clk),
@@ -234,8 +235,10 @@ module osorno_teq #(
     .apr_data     (apr_data),
     .apr_valid    (apr_valid),
     .apr_ready    (apr_ready),
+    .apr_last     (apr_last),
     .apr_restart  (apr_restart),
     .restart_sent (restart_sent),
+    .framing_error (apr_framing_error),
     .lane_valid   (lane_apr_valid),
     .lane_data    (lane_apr_data),
     .lane_room    (lane_apr_room)
@@ -354,6 +357,7 @@ module osorno_teq #(
     .acknowledge_data (ring_acknowledge_data),
     .frame_started    (frame_started),
     .framing_error    (framing_error),
+    .apr_framing_error (apr_framing_error),
     .passes_sent      (passes_sent),
     .bist_done        (bist_done),
     .bist_busy        (bist_busy),
@@ -362,8 +366,7 @@ module osorno_teq #(
 
   // Lanes
   // A lane counts its a-priori beats and never reads apr_last, so its pins
-  // are tied. In revision 0 the port's apr_last is not read either; revision 1
-  // checks the framing with spare cells beside the splitter.
+  // are tied. The splitter checks the framing.
   teq_lane u_lane0 (
     .clk        (clk),
     .rst_n      (lane_rst_n[0]),

@@ -4,7 +4,9 @@
 // each lane. Each field is captured under its lane without waiting for the
 // handshake, and the decision to pass the beat on follows a cycle later. After
 // a core reset, beats are taken and dropped until our own llr_restart beat has
-// left and a beat arrives with apr_restart.
+// left and a beat arrives with apr_restart. Used beats are counted modulo 810,
+// and one whose apr_last disagrees with the count raises framing_error for a
+// cycle.
 
 module teq_apr_splitter (
   input  logic         clk,
@@ -14,9 +16,11 @@ module teq_apr_splitter (
   input  logic [119:0] apr_data,
   input  logic         apr_valid,
   output logic         apr_ready,
+  input  logic         apr_last,
   input  logic         apr_restart,
 
   input  logic         restart_sent,
+  output logic         framing_error,
 
   output logic [3:0]   lane_valid,
   output logic [29:0]  lane_data [4],
@@ -31,6 +35,9 @@ module teq_apr_splitter (
   logic       taken;
   logic       taken_marked;
   logic       use_beat;
+  logic       taken_last;
+  logic [9:0] beat_count;
+  logic       beat_final;
 
   // Room seen from the lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_room
@@ -67,6 +74,10 @@ module teq_apr_splitter (
     end
   end
 
+  always_ff @(posedge clk) begin
+    taken_last <= apr_last;
+  end
+
   // Restart pairing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,6 +94,23 @@ module teq_apr_splitter (
   end
 
   assign use_beat = taken & (paired | taken_marked);
+
+  // Framing check
+  // The count runs whatever apr_last says, as the lanes' counts do, so a
+  // misframed frame is flagged again in every later frame until a core reset.
+  assign beat_final = beat_count == 10'd809;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count    <= '0;
+      framing_error <= 1'b0;
+    end else begin
+      if (use_beat) begin
+        beat_count <= beat_final ? 10'd0 : beat_count + 10'd1;
+      end
+      framing_error <= use_beat & (taken_last != beat_final);
+    end
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [29:0] field;

@@ -1,8 +1,8 @@
 // Control and status registers, core side of the ring handshake.
 // A request is executed once the synchronized request level is seen high and
 // answered by raising acknowledge with the read data, which stays stable until
-// the request falls. The counters and the framing error come from the
-// distributor and the LLR merger as single-cycle pulses.
+// the request falls. The counters and the framing errors come from the
+// distributor, the a-priori splitter and the LLR merger as single-cycle pulses.
 
 module teq_regs (
   input  logic        clk,
@@ -17,6 +17,7 @@ module teq_regs (
 
   input  logic        frame_started,
   input  logic        framing_error,
+  input  logic        apr_framing_error,
   input  logic [2:0]  passes_sent,
 
   input  logic        bist_done,
@@ -38,6 +39,7 @@ module teq_regs (
   logic        write_now;
   logic [15:0] scratch;
   logic        status_framing;
+  logic        status_apr_framing;
   logic [15:0] frames_in;
   logic [15:0] passes_out;
   logic [15:0] read_value;
@@ -73,7 +75,7 @@ module teq_regs (
     case (request_addr)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_SCRATCH:    read_value = scratch;
-      ADDR_STATUS:     read_value = {15'd0, status_framing};
+      ADDR_STATUS:     read_value = {14'd0, status_apr_framing, status_framing};
       ADDR_FRAMES_IN:  read_value = frames_in;
       ADDR_PASSES_OUT: read_value = passes_out;
       ADDR_BIST:       read_value = {bist_done, bist_busy, bist_fail};
@@ -93,10 +95,11 @@ module teq_regs (
   // Registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scratch        <= '0;
-      status_framing <= 1'b0;
-      frames_in      <= '0;
-      passes_out     <= '0;
+      scratch            <= '0;
+      status_framing     <= 1'b0;
+      status_apr_framing <= 1'b0;
+      frames_in          <= '0;
+      passes_out         <= '0;
     end else begin
       if (write_now && request_addr == ADDR_SCRATCH) begin
         scratch <= request_data;
@@ -107,6 +110,12 @@ module teq_regs (
         status_framing <= 1'b1;
       end else if (write_now && request_addr == ADDR_STATUS && request_data[0]) begin
         status_framing <= 1'b0;
+      end
+
+      if (apr_framing_error) begin
+        status_apr_framing <= 1'b1;
+      end else if (write_now && request_addr == ADDR_STATUS && request_data[1]) begin
+        status_apr_framing <= 1'b0;
       end
 
       if (frame_started) begin

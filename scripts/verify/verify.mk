@@ -18,7 +18,7 @@ $(VERIFY_BUILD)/$(VERIFY_STAGE)/teq_lane.v: $(BUILD)/teq_lane/$(VERIFY_STAGE).od
 	mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -no_splash -threads 1 -exit scripts/verify/write_netlist.tcl
 
-# VERIFY_TOP_DB is the ECO's database in make eco-verify
+# VERIFY_TOP_DB can name an ECO's database
 VERIFY_TOP_DB ?= $(BUILD)/osorno_teq/$(VERIFY_STAGE).odb
 $(VERIFY_BUILD)/$(VERIFY_STAGE)/osorno_teq.v: $(VERIFY_TOP_DB)
 	mkdir -p $(dir $@)
@@ -51,7 +51,7 @@ $(VERIFY_BUILD)/cells/asap7_clock_gates.sv: tb/cells.sv
 # Simulators
 # A gate-level run takes seconds, so Verilator's C++ is built without optimization, which cut
 # the whole-chip build from 17 to under 5 minutes.
-# VERIFY_RTL_ROOT is the patched copy in make eco-verify
+# VERIFY_RTL_ROOT can name a patched copy of the sources
 VERIFY_RTL_ROOT ?= .
 VERIFY_RTL = $(VERIFY_RTL_ROOT)/rtl/lane/teq_lane_pkg.sv $(filter-out $(VERIFY_RTL_ROOT)/rtl/lane/teq_lane_pkg.sv, \
 	$(wildcard $(VERIFY_RTL_ROOT)/rtl/common/*.sv $(VERIFY_RTL_ROOT)/rtl/lane/*.sv $(VERIFY_RTL_ROOT)/rtl/top/*.sv))

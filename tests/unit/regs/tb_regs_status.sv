@@ -1,4 +1,4 @@
-// Revision 1 register block: STATUS errors against clears and reads, unnamed addresses
+// Register block: STATUS errors against clears and reads, unnamed addresses
 
 module tb_regs_status;
 
@@ -27,22 +27,14 @@ module tb_regs_status;
   logic [15:0] acknowledge_data;
   logic        framing_error = 1'b0;
   logic        apr_framing_error = 1'b0;
-  logic        status_apr_framing_d;
-  logic        status_apr_framing;
-
   always #0.4445 clk = ~clk;
 
   teq_regs u_regs (
     .clk, .rst_n, .request, .request_write, .request_addr, .request_data,
     .acknowledge, .acknowledge_data, .frame_started (1'b0), .framing_error, .apr_framing_error,
-    .passes_sent (3'd0), .status_apr_framing_d, .status_apr_framing,
+    .passes_sent (3'd0),
     .bist_done (1'b0), .bist_busy (1'b0), .bist_fail (14'd0)
   );
-
-  // STATUS bit 1 flop, a spare flop of the top
-  always_ff @(posedge clk) begin
-    status_apr_framing <= status_apr_framing_d;
-  end
 
   int checks = 0;
   int failures = 0;
