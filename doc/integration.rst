@@ -129,18 +129,16 @@ The master must space its requests to this node as the Osorno-TEQ interface
 gives them (section Packet spacing), and resend any request that returns to it
 unexecuted.
 
-REVISION (address 0x006) gives the metal revision of the part. Its bits come
-from tie cells that only a change of the metal layers can rewire, so parts
-made from one set of base layers differ only in this number and in the
-metal-only changes that it counts. Software reads it before it relies on a
-later change:
+REVISION (address 0x006) gives the function revision of the part. Its bits
+come from tie cells that a change of the metal layers alone can rewire.
+Software reads it before it relies on a later change:
 
-========  =============================================================
-revision  change
-========  =============================================================
-0         base layers of release 2.1
-1         STATUS bit 1, the a-priori framing error
-========  =============================================================
+========  ===========================================  ===================
+revision  change                                       releases
+========  ===========================================  ===================
+0         base layers of release 2.1                   2.1
+1         STATUS bit 1, the a-priori framing error     2.2 (metal), 3.0
+========  ===========================================  ===================
 
 Power
 -----
@@ -199,8 +197,8 @@ is safe and only slows the sample port once it passes about 640 cycles.
 A frame of 809 or 811 a-priori beats is not detected by the lanes, which
 count beats and keep going with every later frame a symbol off, so their
 pass-2 LLRs are wrong until the next core reset, and after a short frame the
-frame period rises to about 2,270 cycles. From revision 1, STATUS bit 1 flags
-it, again in every later frame. Software that sees it should reset the
+frame period rises to about 2,270 cycles. STATUS bit 1 flags it, again in
+every later frame. Software that sees it should reset the
 core (which the decoder follows with its restart) rather than only clear the
 bit.
 

@@ -163,9 +163,8 @@ Misframed a-priori stream
 
 The splitter and every lane count the a-priori beats that they use modulo
 810, whatever ``apr_last`` says. The used beat that carries ``apr_restart`` is
-beat 0, and a core reset clears the count. From revision 1 (see REVISION), a
-used beat whose ``apr_last`` differs from (count = 809) sets the a-priori
-framing error, STATUS bit 1. In revision 0 that bit reads 0.
+beat 0, and a core reset clears the count. A used beat whose ``apr_last``
+differs from (count = 809) sets the a-priori framing error, STATUS bit 1.
 
 A decoder that sends a frame of 809 or 811 beats shifts every later frame by
 a symbol until a core reset, because both sides keep counting. The error is
@@ -293,12 +292,12 @@ address  name         type  contents
 0x001    SCRATCH      RW    reset 0
 0x002    STATUS       W1C   [0] framing error, sticky (an error in the cycle of a
                             clear wins); [1] a-priori framing error, sticky, the
-                            same way (revision 1 on; 0 in revision 0)
+                            same way
 0x003    FRAMES_IN    RO    frames started by the distributor, wraps
 0x004    PASSES_OUT   RO    lane passes completed (``llr_last`` bits transferred),
                             wraps
 0x005    BIST         RO    [15] done, [14] busy, [13:0] fail vector of the last run
-0x006    REVISION     RO    [7:0] metal revision, [15:8] 0
+0x006    REVISION     RO    [7:0] function revision, [15:8] 0
 =======  ===========  ====  ========================================================
 
 STATUS bit 0 is set by an error of the sample port (see Sample port) and bit 1
@@ -307,10 +306,12 @@ a bit clears it, writing 0 leaves it, and a core reset clears both. A write
 takes effect at the core clock edge at which the core raises its acknowledge,
 so an error pulse sampled at that edge leaves its bit set.
 
-REVISION counts the metal-only changes that a part carries. Each bit is
-driven by a tie cell, with a tie cell of the other value placed beside it, so
-a change of the metal layers alone can set it. Revision 0 is the first base
-layers, and revision 1 adds STATUS bit 1.
+REVISION gives the function revision that software reads. Revision 0 was the
+first base layers, and revision 1 adds STATUS bit 1. Release 2.2 made
+revision 1 in metal on release 2.1's base layers, and release 3.0 carries it
+in its own base layers, so both read 1. Each bit is driven by a tie cell,
+with a tie cell of the other value placed beside it, so that a later change
+of the metal layers alone can set revision 2.
 
 Packet spacing
 ~~~~~~~~~~~~~~

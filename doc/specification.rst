@@ -377,8 +377,8 @@ the ones after it are used.
 
 Misframing. The splitter and every lane count the used a-priori beats modulo
 810 from that beat, whatever ``apr_last`` says, and a lane never reads
-``apr_last``. From revision 1 the splitter sets STATUS bit 1 on every used beat
-whose ``apr_last`` differs from (count = 809). A frame of 809 or 811 beats
+``apr_last``. The splitter sets STATUS bit 1 on every used beat whose
+``apr_last`` differs from (count = 809). A frame of 809 or 811 beats
 shifts every later frame by a symbol, so the flag is set again in every frame
 until a core reset clears the count. A lane neither hangs nor loses its FIFO
 accounting on such a stream, its pass-2 LLRs are undefined until a core reset,
@@ -472,12 +472,12 @@ address  name         type  contents
 =======  ===========  ====  ========================================================
 0x000    ID           RO    0x7E51
 0x001    SCRATCH      RW    reset 0
-0x002    STATUS       W1C   [0] framing error, [1] a-priori framing error
-                            (revision 1 on), both sticky
+0x002    STATUS       W1C   [0] framing error, [1] a-priori framing error,
+                            both sticky
 0x003    FRAMES_IN    RO    frames started by the distributor, wraps
 0x004    PASSES_OUT   RO    lane passes completed (llr_last beats sent), wraps
 0x005    BIST         RO    [15] done, [14] busy, [13:0] fail vector
-0x006    REVISION     RO    [7:0] metal revision (0 in the base layers)
+0x006    REVISION     RO    [7:0] function revision, 1
 =======  ===========  ====  ========================================================
 
 TAP and memory BIST

@@ -439,18 +439,16 @@ def frame_passes(frame_samples, filter_word, demap_word, apr=None, ff_taps=6):
 
 # Registers and the a-priori framing check
 
-REVISION_BASE = 0
-REVISION_APR_FRAMING = 1
+REVISION = 1
 
 
-def revision_register(revision):
-    """REVISION (0x006): the metal revision in [7:0], [15:8] zero."""
-    assert 0 <= revision < 256
-    return revision
+def revision_register():
+    """REVISION (0x006): the function revision in [7:0], [15:8] zero."""
+    return REVISION
 
 
 def apr_framing_errors(lasts):
-    """Indices of the used a-priori beats that set STATUS bit 1 from revision 1.
+    """Indices of the used a-priori beats that set STATUS bit 1.
 
     lasts holds apr_last of every used beat, starting with the beat that
     carries apr_restart. The count runs modulo 810 whatever apr_last says."""
@@ -458,8 +456,7 @@ def apr_framing_errors(lasts):
             if bool(last) != (n % CORE_SYMBOLS == CORE_SYMBOLS - 1)]
 
 
-def status_register(sample_error, apr_error, revision):
-    """STATUS (0x002) as read: bit 0 the sample port's framing error and,
-    from revision 1, bit 1 the a-priori framing error."""
-    apr_bit = bool(apr_error) and revision >= REVISION_APR_FRAMING
-    return int(bool(sample_error)) | (int(apr_bit) << 1)
+def status_register(sample_error, apr_error):
+    """STATUS (0x002) as read: bit 0 the sample port's framing error, bit 1
+    the a-priori framing error."""
+    return int(bool(sample_error)) | (int(bool(apr_error)) << 1)

@@ -395,13 +395,12 @@ def test_apr_framing_good_stream():
     assert tm.apr_framing_errors([0] * 810) == [809]
 
 
-def test_registers_by_revision():
-    assert tm.revision_register(tm.REVISION_BASE) == 0x0000
-    assert tm.revision_register(tm.REVISION_APR_FRAMING) == 0x0001
-    assert tm.status_register(False, True, tm.REVISION_BASE) == 0
-    assert tm.status_register(True, True, tm.REVISION_BASE) == 1
-    assert tm.status_register(False, True, tm.REVISION_APR_FRAMING) == 2
-    assert tm.status_register(True, True, tm.REVISION_APR_FRAMING) == 3
+def test_registers():
+    assert tm.revision_register() == 0x0001
+    assert tm.status_register(False, False) == 0
+    assert tm.status_register(True, False) == 1
+    assert tm.status_register(False, True) == 2
+    assert tm.status_register(True, True) == 3
 
 
 # Committed stream case
