@@ -125,6 +125,7 @@ module osorno_teq #(
   teq_distributor u_distributor (
     .clk           (clk),
     .rst_n         (samples_rst_n),
+    .test_mode     (test_mode),
     .smp_tdata     (smp_tdata),
     .smp_tvalid    (smp_tvalid),
     .smp_tready    (smp_tready),
@@ -149,6 +150,7 @@ module osorno_teq #(
     teq_seg_slice u_seg_slice (
       .clk        (clk),
       .rst_n      (lane_rst_n[lane]),
+      .test_mode  (test_mode),
       .bus_valid  (spine_seg_valid[lane]),
       .bus_data   (spine_seg_data[lane]),
       .bus_header (spine_seg_header[lane]),
@@ -176,6 +178,7 @@ module osorno_teq #(
   teq_coef_loader u_coef_loader (
     .clk          (clk),
     .rst_n        (control_rst_n),
+    .test_mode    (test_mode),
     .coef_valid   (coef_valid),
     .coef_ready   (coef_ready),
     .coef_addr    (coef_addr),
@@ -206,6 +209,7 @@ module osorno_teq #(
   teq_llr_merger u_llr_merger (
     .clk            (clk),
     .rst_n          (middle_rst_n),
+    .test_mode      (test_mode),
     .lane_rst_n     (lane_rst_n),
     .lane_valid     (lane_llr_valid),
     .lane_ready     (lane_llr_ready),
@@ -231,6 +235,7 @@ module osorno_teq #(
   teq_apr_splitter u_apr_splitter (
     .clk          (clk),
     .rst_n        (middle_rst_n),
+    .test_mode    (test_mode),
     .lane_rst_n   (lane_rst_n),
     .apr_data     (apr_data),
     .apr_valid    (apr_valid),
@@ -349,6 +354,7 @@ module osorno_teq #(
   teq_regs u_regs (
     .clk              (clk),
     .rst_n            (control_rst_n),
+    .test_mode        (test_mode),
     .request          (ring_request),
     .request_write    (ring_request_write),
     .request_addr     (ring_request_addr),

@@ -11,6 +11,7 @@
 module teq_apr_splitter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [3:0]   lane_rst_n,
 
   input  logic [119:0] apr_data,
@@ -114,6 +115,8 @@ module teq_apr_splitter (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [29:0] field;
+    logic        data_enable;
+    logic        data_clk;
 
     // Field capture under the lane's pins
     always_ff @(posedge clk) begin
@@ -129,11 +132,21 @@ module teq_apr_splitter (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (use_beat) begin
-        lane_data[lane] <= field;
-      end
+    // The field reaches the lane only with a used beat
+    assign data_enable = use_beat;
+
+    teq_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      lane_data[lane] <= field;
     end
+
+    data_gate_hold: assert property (@(posedge clk) data_enable || !use_beat || lane_data[lane] == field);
   end
 
 endmodule

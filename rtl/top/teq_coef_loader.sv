@@ -9,6 +9,7 @@
 module teq_coef_loader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         coef_valid,
   output logic         coef_ready,
@@ -41,11 +42,15 @@ module teq_coef_loader (
   logic         held_valid;
   logic [8:0]   held_addr;
   logic [63:0]  held_data;
+  logic         held_enable;
+  logic         held_clk;
 
   logic         apply_valid;
   logic [8:0]   apply_addr;
   logic [63:0]  apply_data;
   logic         take;
+  logic         stage_enable;
+  logic         stage_clk;
   logic [2:0]   quarter_index;
   logic [5:0]   write_carrier;
   logic [7:0]   quarter_onehot;
@@ -92,12 +97,22 @@ module teq_coef_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid && !take) begin
-      held_addr <= capture_addr;
-      held_data <= capture_data;
-    end
+  assign held_enable = capture_valid & ~take;
+
+  teq_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_addr <= capture_addr;
+    held_data <= capture_data;
   end
+
+  held_gate_hold: assert property (@(posedge clk) held_enable || !capture_valid || take ||
+    {held_addr, held_data} == {capture_addr, capture_data});
 
   // Staged set
   // A set written to the SRAMs in this cycle no longer counts, so a write
@@ -123,11 +138,22 @@ module teq_coef_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      stage_data[quarter_index] <= apply_data;
-    end
+  // Quarters load only with a write that the stage takes
+  assign stage_enable = take;
+
+  teq_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data[quarter_index] <= apply_data;
   end
+
+  stage_gate_hold: assert property (@(posedge clk) stage_enable || !take ||
+    stage_data[quarter_index] == apply_data);
 
   assign filter_word = {stage_data[3], stage_data[2], stage_data[1], stage_data[0]};
   assign demap_word  = {stage_data[7], stage_data[6], stage_data[5], stage_data[4]};
@@ -139,6 +165,7 @@ module teq_coef_loader (
   teq_sram_64x256 u_filter_sram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .ce         (read_request | write_now),
     .we         (write_now),
     .addr       (sram_addr),
@@ -156,6 +183,7 @@ module teq_coef_loader (
   teq_sram_64x256 u_demap_sram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .ce         (read_request | write_now),
     .we         (write_now),
     .addr       (sram_addr),

@@ -9,6 +9,7 @@
 module teq_distributor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [63:0] smp_tdata,
   input  logic        smp_tvalid,
@@ -62,6 +63,8 @@ module teq_distributor (
   logic        head_last;
   logic [5:0]  head_carrier;
   logic        head_valid;
+  logic        fifo_enable;
+  logic        fifo_clk;
 
   state_t      state;
   logic [10:0] beat;
@@ -87,6 +90,8 @@ module teq_distributor (
   logic [63:0] bus_data;
   logic        bus_header;
   logic [3:0]  bus_last;
+  logic        bus_enable;
+  logic        bus_clk;
 
   // Sample port
   // The port is captured without an enable, and the FIFO takes the captured
@@ -125,6 +130,16 @@ module teq_distributor (
     end
   end
 
+  // Entries move only on a push or a pop
+  assign fifo_enable = push | pop;
+
+  teq_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (fifo_enable),
+    .test_enable (test_mode),
+    .gated_clk   (fifo_clk)
+  );
+
   for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_fifo
     logic from_next;
     logic from_capture;
@@ -137,13 +152,15 @@ module teq_distributor (
     end
     assign from_capture = push && ((pop && 2'(index + 1) == fifo_count) || (!pop && 2'(index) == fifo_count));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fifo_clk) begin
       if (from_next) begin
         fifo_entry[index] <= fifo_entry[(index + 1) % FIFO_DEPTH];
       end else if (from_capture) begin
         fifo_entry[index] <= capture_entry;
       end
     end
+
+    fifo_gate_hold: assert property (@(posedge clk) fifo_enable || !(from_next || from_capture));
   end
 
   // Room and slot seen from the lanes
@@ -350,9 +367,18 @@ module teq_distributor (
     end
   end
 
-  // Bus data needs no send enable, because the slices only take it with a
-  // valid lane bit.
-  always_ff @(posedge clk) begin
+  // Bus data loads only with a beat that leaves, because the spine registers
+  // take it only with a valid lane bit.
+  assign bus_enable = send;
+
+  teq_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (test_mode),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     case (state)
       HEADER:  bus_data <= header_quarter;
       SAMPLE:  bus_data <= head_data;
@@ -360,8 +386,14 @@ module teq_distributor (
     endcase
   end
 
+  bus_gate_used: assert property (@(posedge clk) disable iff (!rst_n)
+    bus_valid == 4'b0000 || $past(bus_enable));
+
   // Register per lane on the spine, ahead of the slice under the lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_slice
+    logic data_enable;
+    logic data_clk;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         seg_valid[lane]  <= 1'b0;
@@ -376,11 +408,21 @@ module teq_distributor (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (bus_valid[lane]) begin
-        seg_data[lane] <= bus_data;
-      end
+    assign data_enable = bus_valid[lane];
+
+    teq_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      seg_data[lane] <= bus_data;
     end
+
+    data_gate_hold: assert property (@(posedge clk) data_enable || !bus_valid[lane] ||
+      seg_data[lane] == bus_data);
   end
 
 endmodule

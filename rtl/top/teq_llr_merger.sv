@@ -8,6 +8,7 @@
 module teq_llr_merger (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [3:0]   lane_rst_n,
 
   input  logic [3:0]   lane_valid,
@@ -57,6 +58,8 @@ module teq_llr_merger (
     logic [COUNT_BITS-1:0] count;
     logic [31:0]           head;
     logic                  pop;
+    logic [DEPTH-1:0]      entry_enable;
+    logic [DEPTH-1:0]      entry_clk;
 
     // Slice under the lane
     teq_llr_slice #(
@@ -85,12 +88,27 @@ module teq_llr_merger (
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (hop_valid && write_index == INDEX_BITS'(slot)) begin
-          entry[slot] <= hop_entry;
-        end
+    // One clock gate per entry, open only for the write into it
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+      logic [31:0] value;
+
+      assign entry_enable[slot] = hop_valid & (write_index == INDEX_BITS'(slot));
+
+      teq_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable[slot]),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk[slot])
+      );
+
+      always_ff @(posedge entry_clk[slot]) begin
+        value <= hop_entry;
       end
+
+      assign entry[slot] = value;
+
+      entry_gate_hold: assert property (@(posedge clk) entry_enable[slot] || !hop_valid ||
+        write_index != INDEX_BITS'(slot) || entry[slot] == hop_entry);
     end
 
     always_ff @(posedge clk) begin

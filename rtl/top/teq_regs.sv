@@ -7,6 +7,7 @@
 module teq_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        request,
   input  logic        request_write,
@@ -44,6 +45,8 @@ module teq_regs (
   logic [15:0] passes_out;
   logic [15:0] read_value;
   logic [7:0]  revision;
+  logic        register_enable;
+  logic        register_clk;
 
   teq_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
@@ -84,7 +87,22 @@ module teq_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // Gated registers
+  // Read data, SCRATCH and the counters change only in reset, on a request,
+  // a frame start or a completed pass. STATUS stays on the free clock.
+  assign register_enable = ~rst_n | execute | frame_started | (passes_sent != 3'd0);
+
+  teq_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_enable),
+    .test_enable (test_mode),
+    .gated_clk   (register_clk)
+  );
+
+  register_gate_hold: assert property (@(posedge clk) register_enable ||
+    (rst_n && !execute && !frame_started && passes_sent == 3'd0));
+
+  always_ff @(posedge register_clk) begin
     if (!rst_n) begin
       acknowledge_data <= '0;
     end else if (execute) begin
@@ -92,19 +110,29 @@ module teq_regs (
     end
   end
 
-  // Registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (!rst_n) begin
-      scratch            <= '0;
-      status_framing     <= 1'b0;
-      status_apr_framing <= 1'b0;
-      frames_in          <= '0;
-      passes_out         <= '0;
+      scratch    <= '0;
+      frames_in  <= '0;
+      passes_out <= '0;
     end else begin
       if (write_now && request_addr == ADDR_SCRATCH) begin
         scratch <= request_data;
       end
 
+      if (frame_started) begin
+        frames_in <= frames_in + 16'd1;
+      end
+      passes_out <= passes_out + {13'd0, passes_sent};
+    end
+  end
+
+  // Status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_framing     <= 1'b0;
+      status_apr_framing <= 1'b0;
+    end else begin
       // A new framing error wins over a clear in the same cycle
       if (framing_error) begin
         status_framing <= 1'b1;
@@ -117,11 +145,6 @@ module teq_regs (
       end else if (write_now && request_addr == ADDR_STATUS && request_data[1]) begin
         status_apr_framing <= 1'b0;
       end
-
-      if (frame_started) begin
-        frames_in <= frames_in + 16'd1;
-      end
-      passes_out <= passes_out + {13'd0, passes_sent};
     end
   end
 

@@ -3,6 +3,7 @@
 module teq_seg_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        bus_valid,
   input  logic [63:0] bus_data,
@@ -19,6 +20,9 @@ module teq_seg_slice (
   input  logic        seg_slot
 );
 
+  logic data_enable;
+  logic data_clk;
+
   // Toward the lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,11 +38,21 @@ module teq_seg_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_valid) begin
-      seg_data <= bus_data;
-    end
+  // Sample data loads only with a beat for this lane
+  assign data_enable = bus_valid;
+
+  teq_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    seg_data <= bus_data;
   end
+
+  data_gate_hold: assert property (@(posedge clk) data_enable || !bus_valid || seg_data == bus_data);
 
   // Back to the distributor
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module teq_sram_64x256 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         ce,
   input  logic         we,
@@ -26,6 +27,8 @@ module teq_sram_64x256 (
   logic [255:0] macro_wdata;
   logic [255:0] macro_rdata;
   logic         read_issued;
+  logic         read_enable;
+  logic         read_clk;
   logic [255:0] read_q;
   logic         check_issued;
   logic         check_now;
@@ -60,11 +63,21 @@ module teq_sram_64x256 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      read_q <= macro_rdata;
-    end
+  // The read register loads only in the cycle after a macro read
+  assign read_enable = read_issued;
+
+  teq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_q <= macro_rdata;
   end
+
+  read_gate_hold: assert property (@(posedge clk) read_enable || !read_issued || read_q == macro_rdata);
 
   assign rdata = read_q;
 

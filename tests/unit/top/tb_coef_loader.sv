@@ -18,7 +18,7 @@ module tb_coef_loader;
   always #1 clk = ~clk;
 
   teq_coef_loader u_loader (
-    .clk, .rst_n, .coef_valid, .coef_ready, .coef_addr, .coef_data,
+    .clk, .rst_n, .test_mode (1'b0), .coef_valid, .coef_ready, .coef_addr, .coef_data,
     .read_request, .read_carrier, .read_valid, .read_filter, .read_demap,
     .bist_en (1'b0), .bist_write (1'b0), .bist_read (1'b0), .bist_data (1'b0),
     .bist_addr (8'd0), .bist_clear (1'b0), .bist_fail

@@ -40,7 +40,7 @@ module tb_distributor;
   always #1 clk = ~clk;
 
   teq_distributor u_distributor (
-    .clk, .rst_n, .smp_tdata, .smp_tvalid, .smp_tready, .smp_tlast, .smp_tuser,
+    .clk, .rst_n, .test_mode (1'b0), .smp_tdata, .smp_tvalid, .smp_tready, .smp_tlast, .smp_tuser,
     .read_request, .read_carrier, .read_valid, .read_filter, .read_demap,
     .seg_valid (spine_valid), .seg_data (spine_data), .seg_header (spine_header),
     .seg_last (spine_last), .seg_room (spine_room), .seg_slot (spine_slot),
@@ -49,7 +49,7 @@ module tb_distributor;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_slice
     teq_seg_slice u_slice (
-      .clk, .rst_n,
+      .clk, .rst_n, .test_mode (1'b0),
       .bus_valid (spine_valid[lane]), .bus_data (spine_data[lane]), .bus_header (spine_header[lane]),
       .bus_last (spine_last[lane]), .bus_room (spine_room[lane]), .bus_slot (spine_slot[lane]),
       .seg_valid (seg_valid[lane]), .seg_data (seg_data[lane]), .seg_header (seg_header[lane]),
@@ -58,7 +58,7 @@ module tb_distributor;
   end
 
   teq_coef_loader u_loader (
-    .clk, .rst_n, .coef_valid, .coef_ready, .coef_addr, .coef_data,
+    .clk, .rst_n, .test_mode (1'b0), .coef_valid, .coef_ready, .coef_addr, .coef_data,
     .read_request, .read_carrier, .read_valid, .read_filter, .read_demap,
     .bist_en (1'b0), .bist_write (1'b0), .bist_read (1'b0), .bist_data (1'b0),
     .bist_addr (8'd0), .bist_clear (1'b0), .bist_fail

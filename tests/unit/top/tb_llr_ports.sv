@@ -31,14 +31,14 @@ module tb_llr_ports;
   always #1 clk = ~clk;
 
   teq_llr_merger u_merger (
-    .clk, .rst_n, .lane_rst_n ({4{rst_n}}), .lane_valid (lane_llr_valid), .lane_ready (lane_llr_ready),
+    .clk, .rst_n, .test_mode (1'b0), .lane_rst_n ({4{rst_n}}), .lane_valid (lane_llr_valid), .lane_ready (lane_llr_ready),
     .lane_data (lane_llr_data), .lane_pass (lane_llr_pass), .lane_last (lane_llr_last),
     .llr_data, .llr_valid, .llr_ready, .llr_lane_valid, .llr_pass, .llr_last, .llr_restart,
     .restart_sent, .passes_sent
   );
 
   teq_apr_splitter u_splitter (
-    .clk, .rst_n, .lane_rst_n ({4{rst_n}}), .apr_data, .apr_valid, .apr_ready, .apr_restart, .restart_sent,
+    .clk, .rst_n, .test_mode (1'b0), .lane_rst_n ({4{rst_n}}), .apr_data, .apr_valid, .apr_ready, .apr_restart, .restart_sent,
     .lane_valid (lane_apr_valid), .lane_data (lane_apr_data),
     .lane_room (lane_apr_room)
   );

@@ -39,7 +39,7 @@ module tb_mbist;
   );
 
   teq_coef_loader u_loader (
-    .clk, .rst_n, .coef_valid (1'b0), .coef_ready (), .coef_addr (9'd0), .coef_data (64'd0),
+    .clk, .rst_n, .test_mode (1'b0), .coef_valid (1'b0), .coef_ready (), .coef_addr (9'd0), .coef_data (64'd0),
     .read_request (1'b0), .read_carrier (6'd0), .read_valid, .read_filter, .read_demap,
     .bist_en (top_bist_en), .bist_write (top_bist_write), .bist_read (top_bist_read),
     .bist_data (top_bist_data), .bist_addr (top_bist_addr), .bist_clear (top_bist_clear),

@@ -33,7 +33,7 @@ module tb_ring_node;
   );
 
   teq_regs u_regs (
-    .clk, .rst_n (core_rst_n), .request, .request_write, .request_addr, .request_data,
+    .clk, .rst_n (core_rst_n), .test_mode (1'b0), .request, .request_write, .request_addr, .request_data,
     .acknowledge, .acknowledge_data, .frame_started (1'b0), .framing_error (1'b0),
     .passes_sent (3'd0), .bist_done (1'b0), .bist_busy (1'b0), .bist_fail (14'd0)
   );

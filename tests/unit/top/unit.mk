@@ -9,13 +9,15 @@ TU_VFLAGS    := --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style 
 TU_BENCHES   := distributor coef_loader ring_node tap llr_ports mbist top_bist
 TU_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-TU_SRAM      := rtl/top/teq_sram_64x256.sv tb/models/fakeram7_64x256.sv tb/models/teq_sram_model.sv
+TU_SRAM      := rtl/top/teq_sram_64x256.sv rtl/common/teq_clock_gate.sv tb/models/fakeram7_64x256.sv \
+                tb/models/teq_sram_model.sv
 TU_RTL_distributor := rtl/top/teq_distributor.sv rtl/top/teq_seg_slice.sv rtl/top/teq_coef_loader.sv $(TU_SRAM)
 TU_RTL_coef_loader := rtl/top/teq_coef_loader.sv $(TU_SRAM)
 TU_RTL_ring_node   := rtl/top/teq_ring_node.sv rtl/top/teq_regs.sv rtl/common/teq_revision.sv rtl/common/teq_sync.sv \
-                      rtl/common/teq_reset_sync.sv tb/kit_cells.sv
+                      rtl/common/teq_reset_sync.sv rtl/common/teq_clock_gate.sv tb/kit_cells.sv
 TU_RTL_tap         := rtl/top/teq_tap.sv rtl/common/teq_sync.sv
-TU_RTL_llr_ports   := rtl/top/teq_llr_merger.sv rtl/top/teq_llr_slice.sv rtl/top/teq_apr_splitter.sv
+TU_RTL_llr_ports   := rtl/top/teq_llr_merger.sv rtl/top/teq_llr_slice.sv rtl/top/teq_apr_splitter.sv \
+                      rtl/common/teq_clock_gate.sv
 TU_RTL_mbist       := rtl/top/teq_mbist.sv rtl/top/teq_coef_loader.sv rtl/common/teq_sync.sv $(TU_SRAM)
 TU_RTL_top_bist    := rtl/lane/teq_lane_pkg.sv $(filter-out rtl/lane/teq_lane_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))) \
                       $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv)) tb/models/fakeram_256x128.sv \
