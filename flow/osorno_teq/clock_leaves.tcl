@@ -34,12 +34,41 @@ proc clock_pin { cell } {
   return [list $pin [sta::sta_to_db_pin $pin]]
 }
 
-# Mean clock arrival of each leaf driver's registers, and each lane's pin
-# arrival plus its insertion
+# Clock gate above a clock net, through the tree's buffers, or "" on the
+# ungated tree
+proc clock_gate_of { net } {
+  while { $net != "NULL" } {
+    set driver [driver_of $net]
+    if { $driver == "" } {
+      return ""
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Clock net that a tree buffer belongs to, from the builder's names
+# (clkbuf_3_12_clk_regs, clkbuf_leaf_40_u_coef_loader.gated_clk)
+proc tree_of { name } {
+  regsub {^clkbuf_(leaf_)?[0-9]+_} $name {} tree
+  return $tree
+}
+
+# Mean clock arrival of each ungated leaf driver's registers, each lane's
+# pin arrival plus its insertion, and the mean arrival of each clock
+# gate's registers
 proc leaf_arrivals { } {
   global insertion
   set leaves [dict create]
   set lanes [dict create]
+  set gated [dict create]
   foreach cell [all_registers -clock clk -edge_triggered -cells] {
     lassign [clock_pin $cell] pin iterm
     set arrival [get_property $pin arrival_max_rise]
@@ -47,15 +76,22 @@ proc leaf_arrivals { } {
       dict set lanes [[$iterm getInst] getName] [list $iterm [expr { $arrival + $insertion }]]
       continue
     }
+    set gate [clock_gate_of [$iterm getNet]]
+    if { $gate != "" } {
+      dict lappend gated [$gate getName] $arrival
+      continue
+    }
     set driver [driver_of [$iterm getNet]]
     if { $driver != "" } {
       dict lappend leaves [$driver getName] $arrival
     }
   }
-  dict for {driver arrivals} $leaves {
-    dict set leaves $driver [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  foreach group {leaves gated} {
+    dict for {driver arrivals} [set $group] {
+      dict set $group $driver [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    }
   }
-  return [list $leaves $lanes]
+  return [list $leaves $lanes $gated]
 }
 
 # A chain of count buffers ahead of a clock input pin, at the pin. A lane's

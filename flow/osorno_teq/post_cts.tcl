@@ -63,12 +63,14 @@ proc clock_input { inst } {
   return $iterm
 }
 
-proc nearest { inst pattern } {
+# Nearest buffer of a level on the same clock net, so that a register never
+# changes between a gated and the ungated tree
+proc nearest { inst pattern tree } {
   global block
   lassign [$inst getLocation] x y
   set best ""
   foreach candidate [$block getInsts] {
-    if { [string match $pattern [$candidate getName]] } {
+    if { [string match $pattern [$candidate getName]] && [tree_of [$candidate getName]] == $tree } {
       lassign [$candidate getLocation] candidate_x candidate_y
       set distance [expr { abs($x - $candidate_x) + abs($y - $candidate_y) }]
       if { $best == "" || $distance < $best_distance } {
@@ -102,7 +104,7 @@ foreach name $tree_leaves {
   lassign [chain_length $inst] length parent
   if { $length > $stray_limit && $parent != "" } {
     regsub {^(clkbuf_[0-9]+_)[0-9]+(.*)$} [$parent getName] {\1*\2} level
-    set target [nearest $inst $level]
+    set target [nearest $inst $level [tree_of [$inst getName]]]
     set old [[$inst findITerm A] getNet]
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect [[$target findITerm Y] getNet]
@@ -124,7 +126,7 @@ foreach cell [all_registers -clock clk -edge_triggered -cells] {
   }
   lassign [chain_length $register] length parent
   if { $length > $stray_limit } {
-    set target [nearest $register clkbuf_leaf_*]
+    set target [nearest $register clkbuf_leaf_* [tree_of [$parent getName]]]
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect [[$target findITerm Y] getNet]
@@ -147,7 +149,7 @@ if { $moved > 0 } {
 # against 60 ps, and a leaf that reached two lane-2 flops 95 um east of its
 # 17 read 73.2 ps, while every leaf that reaches 50 um or less read 37 ps
 # or less. A flop (or clock gate) more than CLOCK_LEAF_REACH from its leaf's
-# driver goes onto the nearest leaf driver, which the leaf balancing below
+# driver goes onto the nearest leaf driver of its own clock net, which the leaf balancing below
 # then times with its new load. Buffers on a leaf net stay: the first
 # version moved a BUFx16f repair buffer with its loads.
 set leaf_reach [expr { $::env(CLOCK_LEAF_REACH) * $dbu }]
@@ -173,6 +175,9 @@ foreach {leaf driver_x driver_y} [concat {*}$leaf_drivers] {
     set best $leaf
     set best_distance $distance
     foreach {candidate candidate_x candidate_y} [concat {*}$leaf_drivers] {
+      if { [tree_of [$candidate getName]] != [tree_of [$leaf getName]] } {
+        continue
+      }
       set d [expr { abs($x - $candidate_x) + abs($y - $candidate_y) }]
       if { $d < $best_distance } {
         set best $candidate
@@ -300,6 +305,10 @@ if { $branch_buffers > 0 } {
 # and every lane's own registers (pin plus its view's insertion) are
 # clocked with the latest leaf.
 #
+# Registers behind a clock gate are left out of the target, because the
+# gate's own delay would otherwise set it for the whole top. A gate whose
+# registers are early gets its pads ahead of its clock pin instead.
+#
 # A pad's delay depends on how far legalization spreads its chain, so each
 # driver's own chain is timed once it has pads, and every round pads the
 # whole stages that still fit below the target, and the last one rounds to
@@ -318,7 +327,7 @@ proc chain_stage { iterm } {
 
 set default_stage $::env(CLOCK_PAD_STEP)
 for { set round 0 } { $round < 5 } { incr round } {
-  lassign [leaf_arrivals] leaves lanes
+  lassign [leaf_arrivals] leaves lanes gated
   set means [dict create]
   dict for {driver mean} $leaves {
     dict set means $driver [list [[$block findInst $driver] findITerm A] $mean]
@@ -329,6 +338,9 @@ for { set round 0 } { $round < 5 } { incr round } {
   set values [lmap {name entry} $means { lindex $entry 1 }]
   if { $round == 0 } {
     set target [tcl::mathfunc::max {*}$values]
+  }
+  dict for {gate mean} $gated {
+    dict set means $gate [list [[$block findInst $gate] findITerm CLK] $mean]
   }
 
   set stages [dict create]
@@ -351,7 +363,12 @@ for { set round 0 } { $round < 5 } { incr round } {
     set stage [expr { [dict exists $stages $name] ? [dict get $stages $name] : $default_stage }]
     set count [expr { $round < 4 ? int(($target - $mean) / $stage) : round(($target - $mean) / $stage) }]
     if { $count > 0 } {
-      set prefix [expr { [dict exists $lanes $name] ? "clock_pad_lane" : "clock_pad_leaf" }]
+      set prefix clock_pad_leaf
+      if { [dict exists $lanes $name] } {
+        set prefix clock_pad_lane
+      } elseif { [dict exists $gated $name] } {
+        set prefix clock_pad_gate
+      }
       pad_before $iterm $count $prefix
       puts [format "  %s at %.1f ps, stage %.1f ps: %d pads" $name $mean $stage $count]
       incr added $count
@@ -364,6 +381,9 @@ for { set round 0 } { $round < 5 } { incr round } {
   estimate_parasitics -placement
 }
 puts "Leaf balancing: $padding buffers"
+dict for {gate mean} [lindex [leaf_arrivals] 2] {
+  puts [format "Clock gate %s: registers at %.1f ps against %.1f" $gate $mean $target]
+}
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
