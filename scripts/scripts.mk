@@ -14,5 +14,18 @@ check-floorplan:
 	  CHECK_PLACED=$(abspath $(or $(CHECK_PLACED),$(CHECK_RESULTS)/3_place.odb)) CHECK_LEFS='$(CHECK_LEFS)' \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
+# Power breakdown of one level's sign-off run
+# DIR is a sign-off output folder, and the report is written beside it.
+power-breakdown: LEVEL ?= teq_lane
+power-breakdown: DIR ?= $(BUILD)/signoff/$(LEVEL)
+power-breakdown: POWER_REPORT ?= $(DIR)/../power_breakdown_$(LEVEL).txt
+power-breakdown: POWER_CONFIG ?= signoff/$(LEVEL).toml
+
+.PHONY: power-breakdown
+power-breakdown:
+	POWER_LEVEL=$(LEVEL) POWER_DIR=$(abspath $(DIR)) POWER_REPORT=$(abspath $(POWER_REPORT)) \
+	  POWER_CONFIG=$(POWER_CONFIG) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/power_breakdown.tcl
+
 # Mutant proofs
 include scripts/formal/formal.mk
