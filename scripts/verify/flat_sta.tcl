@@ -45,6 +45,36 @@ proc read_parasitics {} {
 if { $parasitics } {
   read_parasitics
 }
+
+# Port budget reference
+# sdc.tcl averages the clock arrival over every register that it finds. Flat,
+# that takes in the lanes' registers and the SRAMs, which the top's sign-off
+# sees as macros and leaves out, so each time the SDC sources sdc.tcl its
+# register list is cut here to the top's own registers. On the release 2.2
+# base the mean over all registers was 564.0 ps at SS against 588.6 ps over
+# the top's own, and llr_data[6] read +3.8 ps where sign-off reads +27.6 ps.
+set arrival_procedures /opt/signoff/sdc.tcl
+proc top_registers_only {command code result operation} {
+  if { [file normalize [lindex $command end]] ne $::arrival_procedures } {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set top [sta::top_instance]
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        set instance [$pin instance]
+        if { [$instance parent] eq $top && ![get_property $instance is_memory] } {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
+
 set ::env(TEQ_MODE) func
 read_sdc $::env(STA_SDC)
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
@@ -110,6 +140,24 @@ if { $parasitics } {
   puts "no parasitics: every wire is taken as zero"
 }
 
+# Reference of each clock's budgets
+if { [info commands ::clock_arrival::every_latency] eq "" } {
+  puts "FLAT-STA FAIL: the SDC did not source $arrival_procedures, so the budgets' reference is unknown"
+  exit 1
+}
+foreach clock {clk ring_clk tck} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set references [array names ::clock_arrival::chosen $clock,*]
+  if { ![dict size $means] || [llength $references] != 1 } {
+    puts "$clock port budgets: no propagated reference"
+    continue
+  }
+  set pin $::clock_arrival::chosen([lindex $references 0])
+  puts [format "%s port budgets from %s at %.1f ps, mean of %d top registers %.1f ps" $clock \
+    [get_full_name $pin] [sta::time_sta_ui [lindex [dict get $pins $pin] 1]] [dict size $pins] \
+    [sta::time_sta_ui [lindex $means 1]]]
+}
+
 # Reports
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
@@ -123,6 +171,16 @@ set setup_ps [sta::time_sta_ui $setup_wns]
 set hold_ps [sta::time_sta_ui $hold_wns]
 puts [format "%s func: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
   $setup_ps [sta::time_sta_ui $setup_tns] $hold_ps [sta::time_sta_ui $hold_tns]]
+
+# Port paths, worst first
+foreach side {max min} {
+  foreach {direction ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
+    set path [lindex [find_timing_paths -path_delay $side -$direction $ports -sort_by_slack] 0]
+    puts [format "  %s %s port: %.1f ps, %s to %s" [dict get {max setup min hold} $side] \
+      [dict get {from input to output} $direction] [sta::time_sta_ui [$path slack]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
+  }
+}
 
 # Paths that cross a lane edge, worst first
 foreach lane $lanes {

@@ -186,7 +186,7 @@ verify-sta: $(VERIFY_NETLISTS)
 	  STA_TOP_SPEF=$(if $(filter 1,$(VERIFY_PARASITICS)),$(VERIFY_SPEF_DIR_TOP)/$$extraction.spef) \
 	    sta -no_init -no_splash -threads 2 -exit scripts/verify/flat_sta.tcl \
 	    > $(VERIFY_STA)/$$corner.log 2>&1; \
-	  grep 'func: setup\|lane edge\|FLAT-STA\|Error' $(VERIFY_STA)/$$corner.log; \
+	  grep 'func: setup\|port budgets\| port: \|lane edge\|FLAT-STA\|Error' $(VERIFY_STA)/$$corner.log; \
 	done
 	$(call verify_judge,FLAT-STA,$(VERIFY_STA)/slow.log)
 	$(call verify_judge,FLAT-STA,$(VERIFY_STA)/fast.log)
