@@ -92,7 +92,7 @@ signoff-lane:
 	  echo $$? > $(call SIGNOFF_STATUS,teq_lane)
 
 signoff-top-build:
-	$(MAKE) -j1 FLOW_CORES=$(THREADS) top-synth top-lane-views top-eco top-final
+	$(MAKE) -j1 FLOW_CORES=$(THREADS) top-synth top-lane-views top-cts top-eco top-final
 	$(MAKE) -j1 top-chains TOP_CHAIN_SOURCE=6_final
 
 clean:

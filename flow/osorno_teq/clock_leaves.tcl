@@ -72,6 +72,10 @@ proc leaf_arrivals { } {
   foreach cell [all_registers -clock clk -edge_triggered -cells] {
     lassign [clock_pin $cell] pin iterm
     set arrival [get_property $pin arrival_max_rise]
+    # A clock gate is a node of the tree, not a leaf
+    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
     if { [[[$iterm getInst] getMaster] getName] == "teq_lane" } {
       dict set lanes [[$iterm getInst] getName] [list $iterm [expr { $arrival + $insertion }]]
       continue

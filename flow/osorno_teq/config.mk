@@ -98,6 +98,13 @@ export SCAN_STRIP_WIDTH = 10
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_OUT_AND_CELL = AND2x2_ASAP7_75t_R
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# Repeaters on the scan_out returns of lanes 2 and 3, placed once the chains
+# are stitched and held through the repairs that follow
+export PRE_RESIZE_TCL = $(FLOW_DIR)/osorno_teq/scan_repeaters.tcl
+export SCAN_REPEATER_LANES = u_lane2 u_lane3
+export SCAN_REPEATER_CELL = BUFx12f_ASAP7_75t_L
+# Shortest and longest step between repeaters, in um
+export SCAN_REPEATER_SPACING = 100 130
 
 # Repair
 # Two points under the SLVT limit leave room for the clock tree and repairs
@@ -120,6 +127,9 @@ export CAP_MARGIN = 20
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export SRAM_MASTERS = fakeram7_64x256
+export CLOCK_GATE_MASTERS = ICGx*
+# The builder's name for the core clock's register tree
+export CLOCK_REGISTER_TREE = clk_regs
 export SRAM_CLOCK_PIN = clk
 export PRE_CTS_TCL = $(FLOW_DIR)/osorno_teq/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/osorno_teq/post_cts.tcl

@@ -20,3 +20,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock pins of [dict size $sram_clocks] SRAMs taken off the tree"
+
+# Clock gate pins off the tree
+# The builder counts a gate as a macro sink beside the lanes, and its
+# insertion balancing then delayed the whole register tree (116 delay
+# buffers, 228 ps, in the first gated top). Each gate goes back onto the
+# register tree afterwards, and the trees below the gates are built then.
+global gate_clocks
+set gate_clocks [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match $::env(CLOCK_GATE_MASTERS) [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if { $net != "NULL" } {
+    dict set gate_clocks [$inst getName] [$net getName]
+    $iterm disconnect
+  }
+}
+puts "Clock pins of [dict size $gate_clocks] clock gates taken off the tree"

@@ -22,9 +22,19 @@ top-stage-place:
 	$(ORFS_TOP_RUN) place
 	$(call publish,osorno_teq,$(TOP_STAGE_FILES))
 
+# The builder's step, then the trees below the clock gates, the tree's
+# finish and the first timing repair in a session of their own, which
+# writes 4_cts.odb over the builder's copy
 top-cts:
 	$(ORFS_TOP_RUN) cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_2_clock.done
 	$(call publish,osorno_teq,$(TOP_STAGE_FILES))
+
+$(TOP_RESULTS)/4_2_clock.done: $(TOP_RESULTS)/4_1_cts.odb $(abspath flow/osorno_teq)/clock_finish.tcl \
+  $(abspath flow/osorno_teq)/clock_leaves.tcl
+	rm -f $@
+	$(ORFS_TOP_RUN) run RUN_SCRIPT=$(abspath flow/osorno_teq)/clock_finish.tcl RUN_LOG_NAME_STEM=4_2_clock_finish
+	touch $@
 
 top-grt:
 	$(ORFS_TOP_RUN) grt
