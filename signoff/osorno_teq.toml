@@ -8,8 +8,8 @@ synth = "build/osorno_teq/1_2_yosys.v"
 odb = "build/osorno_teq/6_final.odb"
 gds = "build/osorno_teq/6_final.gds"
 
-# apr_last in revision 0
-[[allow]]
-what = "unread_input"
-names = ["apr_last"]
-reason = "the lanes count a-priori beats and never read apr_last, and revision 0 has no framing check; revision 1 reads it in spare cells beside the splitter"
+# Power of release 3.0: 5% below release 2.2's 219.2 mW at TT in pass 2,
+# the four lanes included
+[[goal]]
+figure = "power_mw"
+max = 208.2

@@ -106,3 +106,8 @@ reason = "each chain ends on a DLLx1 that is open while clk is low, so the next 
 workload = "test=power"
 from_ns = "pass2_start_ns"
 to_ns = "pass2_end_ns"
+
+# Power of release 3.0: 5% below release 2.2's 49.83 mW at TT in pass 2
+[[goal]]
+figure = "power_mw"
+max = 47.3
