@@ -12,7 +12,9 @@ review the plan of the metal-only change (spare cells and a revision number in
 a new base, then STATUS bit 1 as an ECO on it), rows F1 to F7 review the
 base's change itself, worked through its RTL and flow, and rows G1 to G7 come
 from the runs of the ECO script and its checks, on the first 2.1 top and on
-the release base. Severity is high where a case loses or corrupts data or
+the release base. Rows P1 to P5 review the plan of the full-layer revision
+(release 3.0: revision 1 in the base RTL and power recovery), rows H1 to H12
+its RTL change, and rows J1 to J3 come from its flow trials. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -510,3 +512,191 @@ configurations.
        routing session adds them to the held wiring and stops if one finds no
        held net.
      - ``eco/route.tcl`` (its stop), sign-off routing and DRC on the ECO
+   * - P1
+     - The locked bench sets REVISION to 1, so the bench patch of release 2.2
+       no longer applies: the ECO's copy of the sources stops, and with it the
+       ECO's part of CI, of ``make test`` (patch model, register block bench on
+       the patched copy) and of ``make signoff``.
+     - high
+     - The commit that copies the lock in retires revision 1's patches, the
+       ECO's design description and sign-off configuration, and every step
+       that reads them. The register block bench runs on the base RTL. The
+       ECO's general scripts keep a test each on a made case, each seen to
+       fail once.
+     - CI on that commit; ``make regs-unit``, ``make eco-patch-test``,
+       ``eco-route-test``, ``eco-splice-test``, ``eco-fingerprint-test``
+   * - P2
+     - ``make signoff`` compares with the rows in ``runs/signoff.csv`` (lane
+       49.94 mW, top 219.24 mW), and at the goals both figures are about 5%
+       off, outside record's 2% window, so a clean run fails on record.
+     - high
+     - The new rows are recorded by ``signoff run --record`` on a full build
+       of the candidate and committed before the clean-checkout run; the
+       release names that commit, and the fingerprint lands after it.
+     - the clean-checkout ``make signoff`` and its record check
+   * - P3
+     - The top has no clock gate, and its tree's balancing pads every leaf and
+       lane pin to the latest leaf. A gated bank's registers arrive later
+       than the leaf ahead of the gate, so one gate could raise the target
+       for the whole top.
+     - high
+     - The balancing takes its target from ungated leaves and lanes and pads
+       ahead of a gate whose registers are early; the gates come off the
+       builder's macro tree (row J1) and are hung a stage ahead of the
+       nearest leaf. Records give the pads and clock power beside the gates'
+       saving.
+     - run record *Power recovery*, sections Clock gates at the top; sign-off
+       clocks (slew, port skew)
+   * - P4
+     - The SRAM model charges its clock pin on every edge whatever chip
+       select does, and in the power window every lane has a valid symbol on
+       every cycle, so chip select and operand isolation save nothing in
+       sign-off's figure.
+     - medium
+     - The SRAMs count as fixed (12.5 mW a lane), and those two levers stay
+       off the table; the breakdown shows none elsewhere.
+     - run record *Power breakdown of the 2.2 base*
+   * - P5
+     - A power goal left in ``tb/pending`` makes that level and the top
+       SIGNOFF OPEN, and a release run allows nothing open.
+     - medium
+     - A goal missed after three well-founded attempts stays listed; release
+       3.0 then goes out from the best database without a release run, the
+       README says that it is not signed off, and release 2.2 stays the last
+       signed-off release.
+     - README release table, ``tb/pending``
+   * - H1
+     - A BIST read that does not open the coefficient SRAMs' read register
+       leaves stale data in the March compare, so a faulty set SRAM passes.
+     - high
+     - The read register's enable is the macro's registered read strobe,
+       which covers BIST and function alike.
+     - bist_fault runs (faults in both set SRAMs), assertion
+       ``read_gate_hold``
+   * - H2
+     - A write released from the coefficient loader's held buffer in the
+       cycle of the SRAM write must still load its quarter; an enable built
+       on the port capture alone loses it and writes a wrong set.
+     - high
+     - The stage's enable is ``take``, which covers the capture and the held
+       paths.
+     - ``tb_coef_loader``, carriers, assertion ``stage_gate_hold``
+   * - H3
+     - The padding beats of lanes 0 and 3 must carry zero; a bus data enable
+       limited to the header and sample states sends the last sample as
+       padding.
+     - high
+     - The bus data register loads on every send, whatever the state.
+     - workload, assertion ``bus_gate_used`` (seen to fail on that enable)
+   * - H4
+     - The beat marked ``apr_restart`` is used before ``paired`` is set, so
+       a splitter field enable of ``use_beat & paired`` loses symbol 0 after
+       every core reset.
+     - high
+     - The enable is ``use_beat`` itself.
+     - core_reset, assertion ``data_gate_hold`` (seen to fail on that
+       enable)
+   * - H5
+     - A core reset with the register block's gate closed would keep SCRATCH
+       and the counters.
+     - high
+     - ``~rst_n`` is part of the enable; STATUS stays on the free clock.
+     - resets runs, ``make regs-unit``, assertion ``register_gate_hold``
+   * - H6
+     - The enables of the slices, the splitter fields, the merger entries and
+       the register block (``bus_valid``, ``use_beat``, ``hop_valid``,
+       ``passes_sent``) run along the spine into a clock gate, whose clock
+       arrives ahead of the leaf flops.
+     - medium
+     - They are the register-to-register paths that fed the banks' hold
+       muxes before; the gates take their clock a stage ahead of the leaf,
+       and the flow times and repairs the gating checks like any other.
+     - sign-off slack (gating checks) at SS
+   * - H7
+     - Folding revision 1 into the RTL must keep its behaviour exactly: the
+       count runs whatever ``apr_last`` says, an error wins over a clear in
+       the same cycle, and a read shows an error from the edge after it.
+     - high
+     - The splitter and the register block take the patched RTL's logic as
+       ordinary registers; REVISION stays 1 on its ties.
+     - locked bench (core_reset, ring), ``make regs-unit`` with its four
+       planted errors
+   * - H8
+     - Lane top level. Gating the port data registers (``beat_data``,
+       ``apr_in_llr``) with ``seg_valid`` and ``apr_valid`` puts a lane
+       input straight on a clock gate's enable, 250 ps after the edge and at
+       a gate that is clocked ahead of the leaves. The lane unit bench, which
+       sets its inputs and raises ``clk`` in one evaluation, then lost every
+       beat, and 14 of its 21 runs failed. Separately, ``next_radii`` gated
+       on anything narrower than ``stage_load`` keeps the radii of a frame
+       before, and pass 2's means of the next frame use the wrong rings.
+     - medium
+     - The port registers stay on the free clock (about 0.13 mW of the
+       table's figure not recovered). ``next_radii`` is gated on
+       ``stage_load``, and ``radii_held`` fails when a staged word differs
+       from the one held with the gate closed.
+     - ``make unit-lane``; every bench run
+   * - H9
+     - Sample buffer. A queue entry clocked on the head pointer instead of
+       the tail loses the pushed word, and the SRAM receives a stale one. A
+       read register gated on the read request (``ce`` and not ``we``)
+       instead of ``read_done`` takes the macro's output a cycle early, which
+       is the previous access's word.
+     - high
+     - Each enable is the bank's own load condition (``push`` with the
+       tail, ``new_word``, ``read_done``). ``entry_held``, ``lower_held`` and
+       ``read_held`` fail on a lost load.
+     - every bench run, bist runs for BIST reads
+   * - H10
+     - Statistics FIFO. A packing slot gated with the wrong slot number
+       loses one pass-2 statistics entry in four, and the canceller and gain
+       then use a stale entry for that symbol.
+     - high
+     - One gate per slot, enabled by ``in_valid`` with the slot's own number.
+       ``slot_held`` fails on a lost entry.
+     - workload, power and carriers runs
+   * - H11
+     - Soft mapper. An enable that ends one valid bit short leaves
+       ``out_stat`` unloaded for the last symbol of each a-priori burst, so
+       the statistics FIFO stores the symbol before it twice.
+     - high
+     - The enable covers ``in_valid`` and every valid bit up to the last
+       stage's input. An assertion fails when a stage takes a symbol with
+       the gate closed.
+     - soft mapper unit bench, every bench run
+   * - H12
+     - Lane controller. Frame bases gated for one record only keep a stale
+       base in the other two, so a pass reads its samples from the previous
+       frame's address.
+     - high
+     - The gate opens at every frame start, and the record multiplexer
+       loads the tail's base. ``base_held`` fails on a lost base.
+     - every bench run
+   * - J1
+     - The tree builder counts a clock gate as a macro sink beside the lanes,
+       and its insertion balancing then delayed the whole register tree of
+       the gated top by 116 buffers (leaf target 895 ps against 667 ps); with
+       ``-no_insertion_delay`` the gated registers came 250 to 300 ps after
+       the leaves (target 966 ps, 1,536 pads) and an H-tree buffer landed on
+       a lane.
+     - high
+     - The gates' clock pins leave the tree before the builder runs and are
+       hung a stage ahead of the nearest register leaf after it; the trees
+       below the gates are built in a session of their own (a second
+       builder call in one session stops with CTS-0065). A gate still late
+       moves up one tree stage at a time.
+     - run record *Power recovery*, section Clock gates at the top
+   * - J2
+     - The tree's hooks moved far sinks and stray registers onto the nearest
+       leaf of any clock net, so a gated flop could land on the ungated tree
+       (and the SRAMs' clocks on a gated leaf), which changes function.
+     - high
+     - Moves stay on the register's own clock net, and the SRAM clocks go only
+       onto ungated leaves.
+     - sign-off equiv and rtl on the candidate
+   * - J3
+     - The lane's leaf clusters were driven by BUFx12f with CTS dummy loads,
+       which cost 0.9 mW of the lane's 6.6 mW of clock power.
+     - medium
+     - BUFx6f leaf buffers and no dummy loads.
+     - run record *Power recovery*, section Clock tree of the lane

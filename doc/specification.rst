@@ -556,6 +556,80 @@ each clk cycle of a ring request to the core           ring_core_sweep    resets
 each clk cycle of the BIST request from the TAP        tap_core_sweep     tap_bist
 =====================================================  =================  ==========
 
+Clock gating
+------------
+
+Register banks that only change on a load are clocked through a clock gate
+(``teq_clock_gate``, an ICGx1) whose enable is the bank's load condition.
+Nothing seen at a port changes with the gates, and every gate is open while
+``test_mode`` is 1, so scan shift and capture clock every flop. At the top:
+
+- The staged coefficient quarters are clocked only in a cycle in which the
+  stage takes a write, and the held write only when a write meets a complete
+  set. Each set SRAM's read register is clocked only in the cycle after a
+  read of its macro, BIST reads included.
+- The distributor's input buffer entries are clocked only in a cycle with a
+  push or a pop. The segment bus data register loads only when a beat leaves,
+  so between beats it holds the last beat's data. The spine register and the
+  slice under each lane load that data only with the lane's valid bit, and a
+  lane reads ``seg_data`` only with ``seg_valid``.
+- The splitter's field register under each lane, which drives the lane's
+  ``apr_data``, is clocked only with a used beat. Each of the merger's five
+  queue entries per lane is clocked only in the cycle that writes it.
+- SCRATCH, FRAMES_IN, PASSES_OUT and the ring's read data register are
+  clocked only in reset, in the cycle in which the core executes a request,
+  and in cycles with a frame start or completed passes. STATUS stays on the
+  free clock, so an error pulse is never lost to a closed gate.
+
+In the lane:
+
+The register banks below are clocked only in the cycles in which they can
+change. Each gate is a ``teq_clock_gate`` with ``test_mode`` on its test
+enable, so scan shift and capture clock every flop. A gated bank takes its
+input at every edge of its gated clock and needs no hold multiplexer, except
+that the frame bases keep one to pick the record. An
+assertion beside each gate fails when the bank's load condition meets a
+closed gate with a value that differs from the one held, or, for the soft
+mapper's stages, when a stage takes a symbol with its gate closed.
+
+=============================  =======================  =====  ==========================================
+bank                           unit                     flops  clocked when
+=============================  =======================  =====  ==========================================
+next radii                     ``teq_lane``             36     ``stage_load``
+frame bases                    ``teq_lane_ctrl``        27     ``frame_start``
+lower half and word address    ``teq_sample_buffer``    73     ``new_word``
+write queue entry e (4)        ``teq_sample_buffer``    140    ``push`` and ``queue_tail`` = e
+SRAM read register (3)         ``teq_sram_256x128``     128    ``read_done``
+packing slot s (4)             ``teq_stats_fifo``       32     ``in_valid`` and ``out_slot`` = s
+stage registers                ``teq_soft_mapper``      247    ``in_valid`` or any of ``valid_pipe[4:0]``
+=============================  =======================  =====  ==========================================
+
+The flop counts are those of the synthesized netlist.
+
+Lane top level. The staged radii of the next a-priori frame
+(``next_radii``) load only with ``stage_load``, as the read of the frame's
+word 2 returns, and hold until the next frame's radii are staged. The
+port registers are clocked every cycle, so that no lane input drives a clock
+gate's enable.
+
+Lane controller. The frame bases are clocked only at a frame start, where
+the record at ``tail`` takes the new base and the other two hold theirs. A
+base is held until its record is used again.
+
+Sample buffer. The lower half of a word and its address load only with a beat
+that opens a new word. A write queue entry loads only when a word is pushed
+into it, and holds it until the next push to that entry. The read register of
+each 256x128 SRAM loads only in the cycle after a read, BIST reads included,
+and holds its word through writes and idle cycles.
+
+Statistics FIFO. A 32-bit slot of the packing register loads only when the
+soft mapper delivers an entry for that slot.
+
+Soft mapper. The stage registers are clocked from the cycle in which an
+a-priori beat enters until its entry leaves the last stage, and are read only
+with their stage's valid bit. Their value between symbols, and ``out_stat``
+while ``out_valid`` is low, are undefined.
+
 Scan and test
 -------------
 

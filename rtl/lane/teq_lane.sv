@@ -145,6 +145,9 @@ module teq_lane
   logic [255:0] coef_demap;
   logic [255:0] header_pair;
   logic [35:0]  next_radii;
+  logic [35:0]  staged_radii;
+  logic         radii_enable;
+  logic         radii_clk;
   logic         filter_clk;
   logic         demap_clk;
 
@@ -200,6 +203,7 @@ module teq_lane
   teq_sample_buffer u_sample_buffer (
     .clk             (clk),
     .rst_n           (lane_rst_n),
+    .test_mode       (test_mode),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_header     (beat_header),
@@ -230,6 +234,7 @@ module teq_lane
   ) u_lane_ctrl (
     .clk              (clk),
     .rst_n            (lane_rst_n),
+    .test_mode        (test_mode),
     .frame_start      (frame_start),
     .frame_base       (frame_base),
     .frame_record     (frame_record),
@@ -423,10 +428,22 @@ module teq_lane
   // Radii of the next a-priori frame. The soft mapper loads them with that
   // frame's first beat, which still reaches its radius stage after the last
   // beat of the frame before.
-  always_ff @(posedge clk) begin
-    if (stage_load)
-      next_radii <= stage_bank ? bank1_rdata[35:0] : bank0_rdata[35:0];
+  assign staged_radii = stage_bank ? bank1_rdata[35:0] : bank0_rdata[35:0];
+  assign radii_enable = stage_load;
+
+  teq_clock_gate u_radii_gate (
+    .clk         (clk),
+    .enable      (radii_enable),
+    .test_enable (test_mode),
+    .gated_clk   (radii_clk)
+  );
+
+  always_ff @(posedge radii_clk) begin
+    next_radii <= staged_radii;
   end
+
+  radii_held: assert property (@(posedge clk) disable iff (!lane_rst_n)
+    radii_enable || !stage_load || staged_radii == next_radii);
 
   teq_soft_mapper u_soft_mapper (
     .clk       (clk),
@@ -443,6 +460,7 @@ module teq_lane
   teq_stats_fifo u_stats_fifo (
     .clk             (clk),
     .rst_n           (lane_rst_n),
+    .test_mode       (test_mode),
     .apr_valid       (apr_in_valid),
     .apr_final       (apr_final),
     .space           (apr_room),

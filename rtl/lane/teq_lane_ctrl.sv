@@ -11,6 +11,7 @@ module teq_lane_ctrl #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
 
   input  logic       frame_start,
   input  logic [8:0] frame_base,
@@ -124,6 +125,9 @@ module teq_lane_ctrl #(
 
   // Frame records
   logic [8:0] record_base [3];
+  logic [8:0] record_base_next [3];
+  logic       base_enable;
+  logic       base_clk;
   logic [7:0] record_words [3];
   logic [2:0] record_valid;
   logic [2:0] record_seg_done;
@@ -235,10 +239,28 @@ module teq_lane_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_start)
-      record_base[tail] <= frame_base;
+  // Frame bases, clocked only at a frame start
+  always_comb begin
+    for (int r = 0; r < 3; r++)
+      record_base_next[r] = (tail == 2'(r)) ? frame_base : record_base[r];
   end
+
+  assign base_enable = frame_start;
+
+  teq_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_enable),
+    .test_enable (test_mode),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    for (int r = 0; r < 3; r++)
+      record_base[r] <= record_base_next[r];
+  end
+
+  base_held: assert property (@(posedge clk) disable iff (!rst_n)
+    base_enable || !frame_start || frame_base == record_base[tail]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@
 module teq_sample_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         beat_valid,
   input  logic [63:0]  beat_data,
@@ -51,6 +52,8 @@ module teq_sample_buffer (
   logic         upper_half;
   logic [63:0]  lower_beat;
   logic [8:0]   word_address;
+  logic         lower_enable;
+  logic         lower_clk;
   logic [1:0]   fill_record;
   logic [9:0]   fill_pointer;
   logic [9:0]   free_pointer;
@@ -63,6 +66,8 @@ module teq_sample_buffer (
   queued_word_t push_entry;
 
   queued_word_t queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_enable;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
@@ -99,12 +104,23 @@ module teq_sample_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (new_word) begin
-      lower_beat   <= beat_data;
-      word_address <= fill_pointer[8:0];
-    end
+  // Lower half, clocked only for a new word
+  assign lower_enable = new_word;
+
+  teq_clock_gate u_lower_gate (
+    .clk         (clk),
+    .enable      (lower_enable),
+    .test_enable (test_mode),
+    .gated_clk   (lower_clk)
+  );
+
+  always_ff @(posedge lower_clk) begin
+    lower_beat   <= beat_data;
+    word_address <= fill_pointer[8:0];
   end
+
+  lower_held: assert property (@(posedge clk) disable iff (!rst_n)
+    lower_enable || !new_word || (beat_data == lower_beat && fill_pointer[8:0] == word_address));
 
   // A segment that ends on a lower half gets a zero upper half
   always_comb begin
@@ -155,9 +171,27 @@ module teq_sample_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      queue[queue_tail] <= push_entry;
+  // Queue entries, one clock gate each
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    queued_word_t value;
+
+    assign entry_enable[entry] = push & (queue_tail == 2'(entry));
+
+    teq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      value <= push_entry;
+    end
+
+    assign queue[entry] = value;
+
+    entry_held: assert property (@(posedge clk) disable iff (!rst_n)
+      entry_enable[entry] || !(push && queue_tail == 2'(entry)) || push_entry == value);
   end
 
   // The controller counts a word one cycle after its write, which keeps its
@@ -187,6 +221,7 @@ module teq_sample_buffer (
   teq_sram_256x128 u_bank0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .ce         (bank_ce[0]),
     .we         (bank_we[0]),
     .addr       (bank_addr[0]),
@@ -202,6 +237,7 @@ module teq_sample_buffer (
   teq_sram_256x128 u_bank1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .ce         (bank_ce[1]),
     .we         (bank_we[1]),
     .addr       (bank_addr[1]),

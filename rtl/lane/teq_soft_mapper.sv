@@ -31,6 +31,21 @@ module teq_soft_mapper
 
   assign out_valid = valid_pipe[SOFT_LATENCY-1];
 
+  // The stage registers are clocked only while a symbol is in flight, and a
+  // stage is read only with its valid bit, so what they hold between symbols
+  // is never used.
+  logic pipe_enable;
+  logic pipe_clk;
+
+  assign pipe_enable = in_valid | (|valid_pipe[SOFT_LATENCY-2:0]);
+
+  teq_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pipe_clk)
+  );
+
   // Ring radii of the set whose a-priori data is arriving
   logic radius_clk;
 
@@ -53,7 +68,7 @@ module teq_soft_mapper
   logic [4:0] label [3];
   logic [4:0] level [5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int s = 1; s < 5; s++) begin
       level[s] <= level[s-1];
     end
@@ -63,7 +78,7 @@ module teq_soft_mapper
   end
 
   // Stage 1: hard label and the smallest magnitude, all pairs compared at once
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     logic [5:0] magnitude [5];
     logic [4:0] smallest;
 
@@ -94,7 +109,7 @@ module teq_soft_mapper
   logic [14:0] lam_digits;
   logic [11:0] ring_radius;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     logic [23:0] recoded;
 
     recoded = booth_recode({8'd0, soft_magnitude(level[0])}, 10);
@@ -107,7 +122,7 @@ module teq_soft_mapper
 
   logic [19:0] radius_rows [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     rows_t rows;
 
     rows = product_rows(24'(ring_radius), 24'(lam_digits), 1'b0, 13, 5);
@@ -122,7 +137,7 @@ module teq_soft_mapper
   logic signed [11:0] point_i;
   logic signed [11:0] point_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     logic [19:0] product;
     logic [23:0] recoded;
 
@@ -139,7 +154,7 @@ module teq_soft_mapper
   logic [23:0] mean_rows_i [2];
   logic [23:0] mean_rows_q [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     rows_t rows_i;
     rows_t rows_q;
 
@@ -168,10 +183,19 @@ module teq_soft_mapper
     return scaled[9:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     out_stat[STAT_MEAN_I_LSB +: 10] <= mean(mean_rows_i[0] + mean_rows_i[1]);
     out_stat[STAT_MEAN_Q_LSB +: 10] <= mean(mean_rows_q[0] + mean_rows_q[1]);
     out_stat[STAT_VAR_LSB +: 12] <= soft_variance(level[4]);
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // every stage that takes a symbol at this edge is clocked
+      if (in_valid || valid_pipe[SOFT_LATENCY-2:0] != '0)
+        assert (pipe_enable);
+    end
   end
 
 endmodule

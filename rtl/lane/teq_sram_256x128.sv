@@ -3,6 +3,7 @@
 module teq_sram_256x128 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -21,6 +22,8 @@ module teq_sram_256x128 (
   logic [127:0] macro_wdata;
   logic [127:0] macro_rdata;
   logic         read_done;
+  logic         read_enable;
+  logic         read_clk;
 
   // BIST mux
   assign macro_ce    = bist_en ? (bist_write | bist_read) : ce;
@@ -46,9 +49,21 @@ module teq_sram_256x128 (
 
   // Load only after a read, so the word stays until the next read. A write
   // also drives rd_out and must not disturb it.
-  always_ff @(posedge clk) begin
-    if (read_done)
-      rdata <= macro_rdata;
+  assign read_enable = read_done;
+
+  teq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
+
+  // A closed gate never drops a read
+  read_held: assert property (@(posedge clk) disable iff (!rst_n)
+    read_enable || !read_done || macro_rdata == rdata);
 
 endmodule

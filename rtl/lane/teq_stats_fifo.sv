@@ -7,6 +7,7 @@
 module teq_stats_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         apr_valid,
   input  logic         apr_final,
@@ -41,6 +42,8 @@ module teq_stats_fifo (
   logic         write_later_last;
   logic         write;
   logic [127:0] pack;
+  logic [3:0]   slot_enable;
+  logic [3:0]   slot_clk;
   logic [127:0] merged;
   logic [127:0] wdata;
   logic [8:0]   write_pointer;
@@ -70,10 +73,27 @@ module teq_stats_fifo (
     write_later_last <= out_symbol == 10'(LAST_SYMBOL);
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++)
-      if (in_valid && out_slot == slot[1:0])
-        pack[32*slot +: 32] <= in_stat;
+  // Packing register, one clock gate per slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic [31:0] value;
+
+    assign slot_enable[slot] = in_valid & (out_slot == 2'(slot));
+
+    teq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable[slot]),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      value <= in_stat;
+    end
+
+    assign pack[32*slot +: 32] = value;
+
+    slot_held: assert property (@(posedge clk) disable iff (!rst_n)
+      slot_enable[slot] || !(in_valid && out_slot == 2'(slot)) || in_stat == value);
   end
 
   always_comb begin
@@ -111,6 +131,7 @@ module teq_stats_fifo (
   teq_sram_256x128 u_sram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .ce         (read | write),
     .we         (~read),
     .addr       (read ? read_pointer[7:0] : write_pointer[7:0]),

@@ -1,0 +1,96 @@
+Power recovery
+==============
+
+Release 3.0 must draw at least 5% less than release 2.2 at TT in pass 2:
+at most 47.3 mW a lane and 208.2 mW at the top, the four lanes included.
+The breakdown of the 2.2 base (run record *Power breakdown of the 2.2
+base*) put the recoverable power in three places: registers that hold their
+value through the window but are clocked every cycle (4.0 mW a lane, 6.1 mW
+at the top, clock pins and leaf buffers together), the clock tree's own
+buffers and dummy loads, and, much less, SLVT cells with slack. The SRAMs
+(12.5 mW a lane) are fixed. This record covers the trials that decided the
+flow's part; each build that followed has its own section.
+
+Clock tree of the lane
+----------------------
+
+The lane's tree drove its 322 leaf clusters of about 20 registers with
+BUFx12f and added 377 dummy loads. We ran the builder and the post-tree
+repair three times from release 2.2's placed lane (commit 5f481e2's clean
+run), four threads each, and read each tree at the placement estimate with
+``report_power`` (default activity, so only the Clock row compares).
+
+::
+
+   make -f $FLOW_HOME/Makefile ... WORK_HOME=TRIAL CTS_ARGS='...' do-4_1_cts
+
+================================  ======  =====  ========  ==========  =========  ========
+trial                             leaves  dummy  clock mW  setup skew  WNS (ps)   hold (ps)
+================================  ======  =====  ========  ==========  =========  ========
+release 2.2 (BUFx12f leaves)      333     377    7.05      192.4       +14.2      +19.8
+BUFx6f leaves                     536     546    6.79      190.2       +34.9      +18.0
+BUFx6f leaves, no dummy loads     536     0      5.96      186.2       +46.2      +19.2
+BUFx12f leaves, no dummy loads    333     0      6.18      187.3       +16.1      +19.7
+================================  ======  =====  ========  ==========  =========  ========
+
+The dummy loads alone cost about 0.85 mW: their own internal power and the
+switching of their input capacitance on every leaf net. A smaller leaf
+buffer saves a little more, because the builder then forms smaller clusters
+that need no more wire. The lane's flow now builds its tree with BUFx6f
+leaves and no dummy loads (``CTS_ARGS`` in the lane's configuration); a
+full build with this setting alone is in the section Lane build with the
+clock tree alone.
+
+We also ran ``repair_timing -recover_power 100`` on the third trial's tree.
+After 6,700 resizes in about eight minutes it had reduced cell area by 0.2%
+and was still running, so we stopped it; its power saving was not measured,
+and the lever is not used.
+
+Clock gates at the top
+----------------------
+
+The top had no clock gate, and its tree hook pads every early leaf and each
+lane's clock pin to the latest leaf (671 pads in release 2.2, target
+667.2 ps at SS). Thirty-nine gates went into the top's RTL. The first gated
+top was placed with release 2.2's lane views at commit 9f21839 and its tree
+built four ways:
+
+=============================================  ============  ======  ==============================
+tree                                           leaf target   pads    gated registers
+=============================================  ============  ======  ==============================
+builder's defaults                             895.0 ps      755     886 to 902 ps
+builder with ``-no_insertion_delay``           966.4 ps      1,536   1,134 to 1,296 ps
+gates off the builder's tree, hung after it    739.8 ps      559     728 to 749 ps, three at 804
+                                                                     to 824 ps
+=============================================  ============  ======  ==============================
+
+The builder counts a clock gate as a macro sink beside the four lanes:
+
+::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 43 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 975 sinks.
+   [INFO CTS-0036]  inserted 116 delay buffers
+
+Its insertion balancing then delays the whole register tree to the gates'
+own trees, which raised the target by 228 ps. Without that balancing the
+gates came last on the lanes' tree, and one of its buffers landed on lane 0,
+where legalisation found no site (``DPL-0036``). The gates therefore leave
+the tree before the builder runs (``pre_cts.tcl``), and after it each one
+takes its clock from the input of the nearest register leaf driver, a
+stage ahead of the leaves. A second ``clock_tree_synthesis`` for the gates'
+own nets stops in the same session with ``CTS-0065`` and crashes in its
+dummy-load step (``placeDummyCell``), so it runs in a session of its own
+(``clock_finish.tcl``, make step ``4_2_clock_finish``) with no dummy loads,
+followed by the tree's finish and the first repair as before. A gate whose
+registers still come more than half a pad stage late moves one tree stage
+up, at most three times.
+
+With the gates hung ahead of the leaves, the gated registers sat between
+527 and 793 ps and the ungated leaves between 474 and 697 ps before the
+balancing. The coefficient loader's stage and read registers (1,024 flops
+behind three gates at the west end) stayed 64 to 84 ps after the target,
+since the tree reaches the west end through a chain of repair buffers and
+moving up that chain gains little. After the first repair the trial read
+setup -7.5 ps and hold -26.2 ps (``u_distributor/capture_valid``, a port
+register), where release 2.2's tree step read +1.0 and +7.2 ps.
