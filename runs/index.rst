@@ -87,6 +87,14 @@ eco_release, clean     osorno_teq  sign-off   +9.2      0           +11.1      0
 full_clean             teq_lane    sign-off   +15.6     0           +7.0       0         0          8,934 cells only
 full_clean             osorno_teq  sign-off   +11.1     0           +11.1      0         0          3,494 cells only
 full_clean, ECO        osorno_teq  sign-off   +9.2      0           +11.1      0         0          3,494 cells only
+cts_trial, BUFx6f      teq_lane    cts        +34.9     0           +18.0      n/a       not run    clock 6.79 mW (est.)
+cts_trial, no loads    teq_lane    cts        +46.2     0           +19.2      n/a       not run    clock 5.96 mW (est.)
+cts_trial, x12 no ld.  teq_lane    cts        +16.1     0           +19.7      n/a       not run    clock 6.18 mW (est.)
+tree alone, 1671102    teq_lane    power      not run   not run     not run    0         not run    48.78 mW
+gated top, builder     osorno_teq  cts        n/a       n/a         n/a        n/a       not run    target 895 ps, 755 pads
+gated top, no ins.     osorno_teq  cts        stopped   n/a         n/a        n/a       not run    target 966 ps, DPL-0036
+gated top, hung gates  osorno_teq  cts        -7.5      -9.7        -26.2      n/a       not run    target 740 ps, 559 pads
+gated top, hung gates  osorno_teq  grt        +0.8      0           +10.0      0         not run    n/a
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -189,3 +197,11 @@ The ``full_clean`` rows are one ``make signoff`` from a clean checkout of
 then the ECO on it (run record *Metal-only ECO on the 2.1 release base,
 second netlist patch*, section Base and ECO in one clean run). Every
 figure equals the ``base_release, second`` and ``eco_release, clean`` runs.
+
+The ``cts_trial`` rows are the lane's tree built three ways from release
+2.2's placed lane, timing and clock power at the placement estimate; the
+``tree alone`` row is a full lane build with the chosen setting, on which
+only sign-off's power check ran. The ``gated top`` rows are the first top
+with clock gates, placed with release 2.2's lane views at 9f21839 and its
+tree built three ways; the last two rows carry the chosen one through the
+tree's finish and global route. All are in the run record *Power recovery*.

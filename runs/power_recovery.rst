@@ -46,6 +46,32 @@ After 6,700 resizes in about eight minutes it had reduced cell area by 0.2%
 and was still running, so we stopped it; its power saving was not measured,
 and the lever is not used.
 
+Lane build with the clock tree alone
+------------------------------------
+
+The lane was built from synthesis to GDS at commit 1671102, whose RTL is
+release 2.2's and whose only change is the tree setting above, with four
+threads (``make lane-synth lane-place lane-final``), and sign-off's power
+check alone was run on it (``signoff run signoff/teq_lane.toml --only
+power``), followed by ``make power-breakdown``. Timing and the other checks
+were not run on this build.
+
+======================================  ===========  ===================
+group (mW, TT, pass 2)                  release 2.2  tree setting alone
+======================================  ===========  ===================
+clock tree buffers, inverters, loads    6.544        5.486
+clock gates                             0.020        0.020
+register clock pins                     8.063        8.069
+register data                           4.559        4.559
+combinational                           18.141       18.143
+SRAMs, with ``power.macro_mw``          12.500       12.500
+total                                   49.828       48.777
+======================================  ===========  ===================
+
+The tree setting saves 1.05 mW, all of it in the clock tree (876 cells
+against 1,008 with the dummy loads), and no unit other than the tree moves
+by more than 0.01 mW.
+
 Clock gates at the top
 ----------------------
 
