@@ -86,8 +86,11 @@ export SCAN_BAND_HEIGHT = 5.4
 export SLVT_TARGET = 0.30
 export SLVT_SLACK_FLOOR = 20
 export TNS_END_PERCENT = 100
-# Extraction read some scan paths 19 ps worse than global route's estimate
-export HOLD_SLACK_MARGIN = 20
+# Extraction read some scan paths 19 ps worse than global route's estimate.
+# With the clock gates of release 3.0 the gated banks are clocked up to 50 ps
+# ahead of the ungated leaves, and sign-off read a scan path from a gated
+# to an ungated register at -7.4 ps at FF where global route gave +20.0.
+export HOLD_SLACK_MARGIN = 35
 # repair_design aims 20% under the slew limits: with the spare grid, a BUFx10
 # fed 89 FFE loads at 336.7 ps against 320 at FF in sign-off's extraction
 export SLEW_MARGIN = 20
