@@ -98,13 +98,15 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# Leaf clusters get BUFx6f, the rest of the tree BUFx12f, and the builder
-# adds no dummy loads. From release 2.2's placement this took the tree's
-# power from 7.05 to 5.96 mW at the placement estimate, with the same skew
-# and hold (run record Power recovery, section Clock tree). CTS_ARGS stands
-# in for every other CTS_* setting of the builder.
+# The builder adds no dummy loads, which took the tree's power from 7.05 to
+# 6.18 mW at the placement estimate of release 2.2's lane with the same skew
+# and hold (run record Power recovery, section Clock tree of the lane).
+# BUFx6f leaf buffers saved 0.22 mW more there, but on the first gated lane
+# two spare flops far from their leaf read 65.1 ps of clock slew at TT
+# against 60, so the leaves stay on BUFx12f. CTS_ARGS stands in for every
+# other CTS_* setting of the builder.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
 	-sink_clustering_buffer $(CTS_LEAF_BUFFER) -dont_use_dummy_load
 export CTS_WIRE_LAYER = M5
