@@ -86,11 +86,8 @@ export SCAN_BAND_HEIGHT = 5.4
 export SLVT_TARGET = 0.30
 export SLVT_SLACK_FLOOR = 20
 export TNS_END_PERCENT = 100
-# Extraction read some scan paths 19 ps worse than global route's estimate.
-# With the clock gates of release 3.0 the gated banks are clocked up to 50 ps
-# ahead of the ungated leaves, and sign-off read a scan path from a gated
-# to an ungated register at -7.4 ps at FF where global route gave +20.0.
-export HOLD_SLACK_MARGIN = 35
+# Extraction read some scan paths 19 ps worse than global route's estimate
+export HOLD_SLACK_MARGIN = 20
 # repair_design aims 20% under the slew limits: with the spare grid, a BUFx10
 # fed 89 FFE loads at 336.7 ps against 320 at FF in sign-off's extraction
 export SLEW_MARGIN = 20
@@ -103,12 +100,20 @@ export SKIP_REPORT_METRICS = 1
 # and hold (run record Power recovery, section Clock tree of the lane).
 # BUFx6f leaf buffers saved 0.22 mW more there, but on the first gated lane
 # two spare flops far from their leaf read 65.1 ps of clock slew at TT
-# against 60, so the leaves stay on BUFx12f. CTS_ARGS stands in for every
-# other CTS_* setting of the builder.
+# against 60, so the leaves stay on BUFx12f.
+#
+# The builder counts each clock gate as a macro sink, and its insertion
+# balancing then put 20 delay buffers ahead of the register tree, which
+# clocked the ungated leaves up to 50 ps after the gated banks: sign-off
+# read hold -7.4 ps at FF on a scan path from a gated to an ungated
+# register, and a hold margin of 35 ps ran repair out of buffers. Without
+# that balancing the tree takes 7,813 hold buffers where it took 10,139,
+# with setup +22.7 and hold +19.6 ps after the tree. CTS_ARGS stands in for
+# every other CTS_* setting of the builder.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-	-sink_clustering_buffer $(CTS_LEAF_BUFFER) -dont_use_dummy_load
+	-sink_clustering_buffer $(CTS_LEAF_BUFFER) -dont_use_dummy_load -no_insertion_delay
 export CTS_WIRE_LAYER = M5
 export SRAM_CLOCK_PIN = clk
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
