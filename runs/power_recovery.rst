@@ -120,3 +120,73 @@ since the tree reaches the west end through a chain of repair buffers and
 moving up that chain gains little. After the first repair the trial read
 setup -7.5 ps and hold -26.2 ps (``u_distributor/capture_valid``, a port
 register), where release 2.2's tree step read +1.0 and +7.2 ps.
+
+First gated lane
+----------------
+
+The lane with its 57 clock gates and the tree setting (BUFx6f leaves, no
+dummy loads) was built from a worktree of d8a5cce with eight threads
+(``make lane-synth lane-place lane-final lane-views lane-chains``, 54
+minutes) and signed off with ``--record`` (six threads, 18 minutes):
+
+::
+
+   SIGNOFF FAIL teq_lane (not signed off): 24 passed; failed: slack, clocks, goals, record
+   power_mw=46.051 setup_slack_ns=0.032855 hold_slack_ns=-0.007422 synth_cells=55706
+
+Goals and record failed only on their own rows of ``tb/pending``, under
+which nothing failed any more: the power goal passed (46.05 mW against
+47.3) and record wrote its figures. Two real misses remained:
+
+- Hold at TT (-1.5 ps) and FF (-7.4 ps) on one scan path, from a gated
+  statistics-FIFO slot to an ungated CORDIC register
+  (``u_stats_fifo/g_slot[3].value[23]`` QN to ``u_cordic/x[2][13]`` SI),
+  where the flow's global route had left +20.0 ps. The gated banks come off
+  the builder's macro tree and are clocked up to 50 ps ahead of the ungated
+  leaves, which sit behind 20 delay buffers of insertion balancing.
+- Clock slew at TT of 65.1 ps against 60 on two spare flops of group 10,
+  far from their BUFx6f leaf (release 2.2's worst was 42.3 ps with BUFx12f
+  leaves).
+
+The hold miss comes from the tree, not from repair. The builder counts
+each clock gate as a macro sink, and its insertion balancing put 20 delay
+buffers ahead of the register tree (9 in release 2.2), so the gated banks,
+reached through the macro tree, are clocked up to 50 ps ahead of the
+ungated leaves: the failing path launches at 136 ps and captures at 186 ps
+at FF. Two tree trials from the same placement at b1c761f's settings
+(BUFx12f leaves, no dummy loads), six threads:
+
+=========================================  ============  =========  ========
+tree step                                  hold buffers  WNS (ps)   hold (ps)
+=========================================  ============  =========  ========
+first gated lane (BUFx6f leaves)           10,139        +13.7      +15.4
+hold margin 35 ps                          11,381        stopped    -2.8
+no insertion balancing, margin 20 ps       7,813         +22.7      +19.6
+=========================================  ============  =========  ========
+
+With a margin of 35 ps, repair stopped on its buffer limit (``RSZ-0060 Max
+buffer count reached``) at a spare flop's SI. Without the insertion
+balancing the gated and ungated registers are clocked together, and the
+tree needs fewer hold buffers than release 2.2's. The lane's flow now
+builds its tree so (``-no_insertion_delay``), with BUFx12f leaves and no
+dummy loads, and keeps its 20 ps margin.
+
+==================================  ===========  ================
+group (mW, TT, pass 2)              release 2.2  first gated lane
+==================================  ===========  ================
+clock tree, gates and dummy loads   6.564        4.380
+register clock pins                 8.063        6.137
+register data                       4.559        4.614
+combinational                       18.141       18.421
+SRAMs, with ``power.macro_mw``      12.500       12.499
+total                               49.828       46.051
+==================================  ===========  ================
+
+By unit, the sample buffer fell from 9.81 to 8.53 mW, the statistics FIFO
+from 4.75 to 4.36 and the soft mapper from 0.37 to 0.03 mW; the clock tree
+from 6.17 to 4.35 mW. The FFE rose from 5.33 to 5.76 mW and the hold
+buffers from 0.70 to 0.68 mW are about level. Held registers not behind a
+gate fell from 1,846 (4.04 mW) to 755 (1.63 mW); 1,742 held registers are
+now behind a gate. SLVT cells rose from 14,834 to 15,166 (23.4% of the
+lane's logic cells, against the specification's 32%).
+
