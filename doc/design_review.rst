@@ -13,7 +13,7 @@ a new base, then STATUS bit 1 as an ECO on it), rows F1 to F7 review the
 base's change itself, worked through its RTL and flow, and rows G1 to G7 come
 from the runs of the ECO script and its checks, on the first 2.1 top and on
 the release base. Rows P1 to P5 review the plan of the full-layer revision
-(release 3.0: revision 1 in the base RTL and power recovery), rows H1 to H12
+(release 3.0: revision 1 in the base RTL and power recovery), rows H1 to H14
 its RTL change, and rows J1 to J3 come from its flow trials. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
@@ -571,7 +571,7 @@ configurations.
      - high
      - The read register's enable is the macro's registered read strobe,
        which covers BIST and function alike.
-     - bist_fault runs (faults in both set SRAMs), assertion
+     - bist_fault runs (faults in both set SRAMs), check
        ``read_gate_hold``
    * - H2
      - A write released from the coefficient loader's held buffer in the
@@ -580,28 +580,27 @@ configurations.
      - high
      - The stage's enable is ``take``, which covers the capture and the held
        paths.
-     - ``tb_coef_loader``, carriers, assertion ``stage_gate_hold``
+     - ``tb_coef_loader``, carriers, check ``stage_gate_hold``
    * - H3
      - The padding beats of lanes 0 and 3 must carry zero; a bus data enable
        limited to the header and sample states sends the last sample as
        padding.
      - high
      - The bus data register loads on every send, whatever the state.
-     - workload, assertion ``bus_gate_used`` (seen to fail on that enable)
+     - workload, check ``bus_gate_used``
    * - H4
      - The beat marked ``apr_restart`` is used before ``paired`` is set, so
        a splitter field enable of ``use_beat & paired`` loses symbol 0 after
        every core reset.
      - high
      - The enable is ``use_beat`` itself.
-     - core_reset, assertion ``data_gate_hold`` (seen to fail on that
-       enable)
+     - core_reset, check ``data_gate_hold``
    * - H5
      - A core reset with the register block's gate closed would keep SCRATCH
        and the counters.
      - high
      - ``~rst_n`` is part of the enable; STATUS stays on the free clock.
-     - resets runs, ``make regs-unit``, assertion ``register_gate_hold``
+     - resets runs, ``make regs-unit``, check ``register_gate_hold``
    * - H6
      - The enables of the slices, the splitter fields, the merger entries and
        the register block (``bus_valid``, ``use_beat``, ``hop_valid``,
@@ -661,8 +660,9 @@ configurations.
        the statistics FIFO stores the symbol before it twice.
      - high
      - The enable covers ``in_valid`` and every valid bit up to the last
-       stage's input. An assertion fails when a stage takes a symbol with
-       the gate closed.
+       stage's input. The checks ``stage_1_taken`` to ``stage_6_taken``
+       fail when a stage does not hold, one edge after it takes a symbol,
+       what it was given.
      - soft mapper unit bench, every bench run
    * - H12
      - Lane controller. Frame bases gated for one record only keep a stale
@@ -672,6 +672,35 @@ configurations.
      - The gate opens at every frame start, and the record multiplexer
        loads the tail's base. ``base_held`` fails on a lost base.
      - every bench run
+   * - H13
+     - Every check written with the gates restated its own enable
+       (``X_enable || !C || bank == input`` with ``X_enable`` assigned
+       ``C``), so none could fail in the design as written: a gate's ENA wired
+       to a neighbour's enable, a bank on the wrong gated clock or a dropped
+       gate passed them. With the merger's entry gates fed from the next
+       entry's enable, the workload run failed (151 errors) and the check
+       fired 0 times.
+     - medium
+     - Each check now records on the free clock what its bank must hold
+       after the next edge (its input after the load condition, written out,
+       its own value otherwise) and compares one edge later. Each was seen
+       to fail on such a planted fault (wrong ENA, wrong gated clock, gate
+       dropped), one for each unit.
+     - every bench run; the unit benches of the coefficient loader, the
+       distributor, the register block and the soft mapper
+   * - H14
+     - With ``test_mode`` on every gate's test enable, capture clocks every
+       flop, so the logic that now feeds only a gate's enable (the merger's
+       20 entry decoders, the sample buffer's and statistics FIFO's slot
+       decoders, the register block's enable) is not observed by scan; a
+       stuck-at-0 on lane 2's merger entry 3 enable would escape and make
+       every fifth LLR of lane 2 stale.
+     - medium
+     - Not fixed in release 3.0, which puts ``test_mode`` on the test enable
+       as release 2.x's lane gates do. Driving the test enable from
+       ``scan_en`` instead would let capture follow each enable; it is
+       listed as open.
+     - none yet (open)
    * - J1
      - The tree builder counts a clock gate as a macro sink beside the lanes,
        and its insertion balancing then delayed the whole register tree of

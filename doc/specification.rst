@@ -587,10 +587,11 @@ The register banks below are clocked only in the cycles in which they can
 change. Each gate is a ``teq_clock_gate`` with ``test_mode`` on its test
 enable, so scan shift and capture clock every flop. A gated bank takes its
 input at every edge of its gated clock and needs no hold multiplexer, except
-that the frame bases keep one to pick the record. An
-assertion beside each gate fails when the bank's load condition meets a
-closed gate with a value that differs from the one held, or, for the soft
-mapper's stages, when a stage takes a symbol with its gate closed.
+that the frame bases keep one to pick the record. Beside each gated bank,
+a check on the free clock records what the bank must hold after the next
+edge, its input after a load condition and its own value otherwise, and
+fails when the bank differs one edge later (for the soft mapper's stages,
+one edge after each stage takes a symbol).
 
 =============================  =======================  =====  ==========================================
 bank                           unit                     flops  clocked when

@@ -442,8 +442,21 @@ module teq_lane
     next_radii <= staged_radii;
   end
 
-  radii_held: assert property (@(posedge clk) disable iff (!lane_rst_n)
-    radii_enable || !stage_load || staged_radii == next_radii);
+  // Next radii check
+`ifndef SYNTHESIS
+  logic        radii_loaded;
+  logic [35:0] radii_expected;
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n)
+      radii_loaded <= 1'b0;
+    else if (stage_load)
+      radii_loaded <= 1'b1;
+    radii_expected <= stage_load ? staged_radii : next_radii;
+    if (radii_loaded)
+      radii_held: assert (next_radii == radii_expected);
+  end
+`endif
 
   teq_soft_mapper u_soft_mapper (
     .clk       (clk),

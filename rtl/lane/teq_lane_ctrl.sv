@@ -259,8 +259,23 @@ module teq_lane_ctrl #(
       record_base[r] <= record_base_next[r];
   end
 
-  base_held: assert property (@(posedge clk) disable iff (!rst_n)
-    base_enable || !frame_start || frame_base == record_base[tail]);
+  // Frame base check
+`ifndef SYNTHESIS
+  logic [2:0] base_loaded;
+  logic [8:0] base_expected [3];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (!rst_n)
+        base_loaded[r] <= 1'b0;
+      else if (frame_start && tail == 2'(r))
+        base_loaded[r] <= 1'b1;
+      base_expected[r] <= (frame_start && tail == 2'(r)) ? frame_base : record_base[r];
+      if (base_loaded[r])
+        base_held: assert (record_base[r] == base_expected[r]);
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -119,8 +119,23 @@ module teq_sample_buffer (
     word_address <= fill_pointer[8:0];
   end
 
-  lower_held: assert property (@(posedge clk) disable iff (!rst_n)
-    lower_enable || !new_word || (beat_data == lower_beat && fill_pointer[8:0] == word_address));
+  // Lower half check
+`ifndef SYNTHESIS
+  logic        lower_loaded;
+  logic [63:0] lower_expected;
+  logic [8:0]  address_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lower_loaded <= 1'b0;
+    else if (new_word)
+      lower_loaded <= 1'b1;
+    lower_expected   <= new_word ? beat_data : lower_beat;
+    address_expected <= new_word ? fill_pointer[8:0] : word_address;
+    if (lower_loaded)
+      lower_held: assert (lower_beat == lower_expected && word_address == address_expected);
+  end
+`endif
 
   // A segment that ends on a lower half gets a zero upper half
   always_comb begin
@@ -190,8 +205,21 @@ module teq_sample_buffer (
 
     assign queue[entry] = value;
 
-    entry_held: assert property (@(posedge clk) disable iff (!rst_n)
-      entry_enable[entry] || !(push && queue_tail == 2'(entry)) || push_entry == value);
+    // Entry check
+`ifndef SYNTHESIS
+    logic         entry_loaded;
+    queued_word_t entry_expected;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        entry_loaded <= 1'b0;
+      else if (push && queue_tail == 2'(entry))
+        entry_loaded <= 1'b1;
+      entry_expected <= (push && queue_tail == 2'(entry)) ? push_entry : value;
+      if (entry_loaded)
+        entry_held: assert (value == entry_expected);
+    end
+`endif
   end
 
   // The controller counts a word one cycle after its write, which keeps its

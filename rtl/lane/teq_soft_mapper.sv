@@ -190,12 +190,60 @@ module teq_soft_mapper
   end
 
   // Checks
+  // A stage that took a symbol at the last edge has its valid bit set, and
+  // must hold what its inputs gave then. Carry-save rows are checked by their
+  // sum against a plain product.
+`ifndef SYNTHESIS
+  logic [4:0]         label_expected [3];
+  logic [4:0]         level_expected [1:4];
+  logic [11:0]        ring_expected;
+  logic [19:0]        radius_expected;
+  logic [11:0]        scale_expected;
+  logic signed [11:0] point_i_expected;
+  logic signed [11:0] point_q_expected;
+  logic signed [23:0] mean_i_expected;
+  logic signed [23:0] mean_q_expected;
+  logic [11:0]        variance_expected;
+
   always_ff @(posedge clk) begin
+    for (int b = 0; b < 5; b++) begin
+      label_expected[0][b] <= in_llr[6*b + 5];
+    end
+    for (int s = 1; s < 3; s++) begin
+      label_expected[s] <= label[s-1];
+    end
+    for (int s = 1; s < 5; s++) begin
+      level_expected[s] <= level[s-1];
+    end
+    ring_expected     <= radius[label_ring(label[0]) - 2'd1];
+    radius_expected   <= 20'(ring_radius * soft_magnitude(level[1]));
+    scale_expected    <= 12'((radius_rows[0] + radius_rows[1]) >> 8);
+    point_i_expected  <= unit_point_i(label[2]);
+    point_q_expected  <= unit_point_q(label[2]);
+    mean_i_expected   <= point_i * $signed({1'b0, scale_expected});
+    mean_q_expected   <= point_q * $signed({1'b0, scale_expected});
+    variance_expected <= soft_variance(level[4]);
+
     if (rst_n) begin
-      // every stage that takes a symbol at this edge is clocked
-      if (in_valid || valid_pipe[SOFT_LATENCY-2:0] != '0)
-        assert (pipe_enable);
+      if (valid_pipe[0])
+        stage_1_taken: assert (label[0] == label_expected[0]);
+      if (valid_pipe[1])
+        stage_2_taken: assert (ring_radius == ring_expected && label[1] == label_expected[1] &&
+                               level[1] == level_expected[1]);
+      if (valid_pipe[2])
+        stage_3_taken: assert (radius_rows[0] + radius_rows[1] == radius_expected &&
+                               label[2] == label_expected[2] && level[2] == level_expected[2]);
+      if (valid_pipe[3])
+        stage_4_taken: assert (point_i == point_i_expected && point_q == point_q_expected &&
+                               level[3] == level_expected[3]);
+      if (valid_pipe[4])
+        stage_5_taken: assert (mean_rows_i[0] + mean_rows_i[1] == mean_i_expected &&
+                               mean_rows_q[0] + mean_rows_q[1] == mean_q_expected &&
+                               level[4] == level_expected[4]);
+      if (valid_pipe[5])
+        stage_6_taken: assert (out_stat[STAT_VAR_LSB +: 12] == variance_expected);
     end
   end
+`endif
 
 endmodule

@@ -62,8 +62,20 @@ module teq_sram_256x128 (
     rdata <= macro_rdata;
   end
 
-  // A closed gate never drops a read
-  read_held: assert property (@(posedge clk) disable iff (!rst_n)
-    read_enable || !read_done || macro_rdata == rdata);
+  // Read register check
+`ifndef SYNTHESIS
+  logic         read_loaded;
+  logic [127:0] read_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_loaded <= 1'b0;
+    else if (read_done)
+      read_loaded <= 1'b1;
+    read_expected <= read_done ? macro_rdata : rdata;
+    if (read_loaded)
+      read_held: assert (rdata == read_expected);
+  end
+`endif
 
 endmodule

@@ -92,8 +92,21 @@ module teq_stats_fifo (
 
     assign pack[32*slot +: 32] = value;
 
-    slot_held: assert property (@(posedge clk) disable iff (!rst_n)
-      slot_enable[slot] || !(in_valid && out_slot == 2'(slot)) || in_stat == value);
+    // Slot check
+`ifndef SYNTHESIS
+    logic        slot_loaded;
+    logic [31:0] slot_expected;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        slot_loaded <= 1'b0;
+      else if (in_valid && out_slot == 2'(slot))
+        slot_loaded <= 1'b1;
+      slot_expected <= (in_valid && out_slot == 2'(slot)) ? in_stat : value;
+      if (slot_loaded)
+        slot_held: assert (value == slot_expected);
+    end
+`endif
   end
 
   always_comb begin

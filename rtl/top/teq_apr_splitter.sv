@@ -146,7 +146,23 @@ module teq_apr_splitter (
       lane_data[lane] <= field;
     end
 
-    data_gate_hold: assert property (@(posedge clk) data_enable || !use_beat || lane_data[lane] == field);
+    // Lane register check
+`ifndef SYNTHESIS
+    logic        data_loaded;
+    logic [29:0] data_expected;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_loaded <= 1'b0;
+      end else if (use_beat) begin
+        data_loaded <= 1'b1;
+      end
+      data_expected <= use_beat ? field : lane_data[lane];
+      if (data_loaded) begin
+        data_gate_hold: assert (lane_data[lane] == data_expected);
+      end
+    end
+`endif
   end
 
 endmodule

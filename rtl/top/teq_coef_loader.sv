@@ -111,8 +111,23 @@ module teq_coef_loader (
     held_data <= capture_data;
   end
 
-  held_gate_hold: assert property (@(posedge clk) held_enable || !capture_valid || take ||
-    {held_addr, held_data} == {capture_addr, capture_data});
+  // Held write check
+`ifndef SYNTHESIS
+  logic        held_loaded;
+  logic [72:0] held_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_loaded <= 1'b0;
+    end else if (capture_valid && !take) begin
+      held_loaded <= 1'b1;
+    end
+    held_expected <= (capture_valid && !take) ? {capture_addr, capture_data} : {held_addr, held_data};
+    if (held_loaded) begin
+      held_gate_hold: assert ({held_addr, held_data} == held_expected);
+    end
+  end
+`endif
 
   // Staged set
   // A set written to the SRAMs in this cycle no longer counts, so a write
@@ -152,8 +167,25 @@ module teq_coef_loader (
     stage_data[quarter_index] <= apply_data;
   end
 
-  stage_gate_hold: assert property (@(posedge clk) stage_enable || !take ||
-    stage_data[quarter_index] == apply_data);
+  // Staged quarter check
+`ifndef SYNTHESIS
+  logic [7:0]  stage_loaded;
+  logic [63:0] stage_expected [8];
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 8; quarter++) begin
+      if (!rst_n) begin
+        stage_loaded[quarter] <= 1'b0;
+      end else if (take && quarter_index == 3'(quarter)) begin
+        stage_loaded[quarter] <= 1'b1;
+      end
+      stage_expected[quarter] <= (take && quarter_index == 3'(quarter)) ? apply_data : stage_data[quarter];
+      if (stage_loaded[quarter]) begin
+        stage_gate_hold: assert (stage_data[quarter] == stage_expected[quarter]);
+      end
+    end
+  end
+`endif
 
   assign filter_word = {stage_data[3], stage_data[2], stage_data[1], stage_data[0]};
   assign demap_word  = {stage_data[7], stage_data[6], stage_data[5], stage_data[4]};

@@ -160,7 +160,29 @@ module teq_distributor (
       end
     end
 
-    fifo_gate_hold: assert property (@(posedge clk) fifo_enable || !(from_next || from_capture));
+    // Entry check
+`ifndef SYNTHESIS
+    logic        entry_loaded;
+    logic [71:0] entry_expected;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_loaded <= 1'b0;
+      end else if (from_next || from_capture) begin
+        entry_loaded <= 1'b1;
+      end
+      if (from_next) begin
+        entry_expected <= fifo_entry[(index + 1) % FIFO_DEPTH];
+      end else if (from_capture) begin
+        entry_expected <= capture_entry;
+      end else begin
+        entry_expected <= fifo_entry[index];
+      end
+      if (entry_loaded) begin
+        fifo_gate_hold: assert (fifo_entry[index] == entry_expected);
+      end
+    end
+`endif
   end
 
   // Room and slot seen from the lanes
@@ -386,8 +408,31 @@ module teq_distributor (
     endcase
   end
 
-  bus_gate_used: assert property (@(posedge clk) disable iff (!rst_n)
-    bus_valid == 4'b0000 || $past(bus_enable));
+  // Bus data check
+`ifndef SYNTHESIS
+  logic        bus_loaded;
+  logic [63:0] bus_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_loaded <= 1'b0;
+    end else if (send) begin
+      bus_loaded <= 1'b1;
+    end
+    if (!send) begin
+      bus_expected <= bus_data;
+    end else if (state == HEADER) begin
+      bus_expected <= header_quarter;
+    end else if (state == SAMPLE) begin
+      bus_expected <= head_data;
+    end else begin
+      bus_expected <= '0;
+    end
+    if (bus_loaded) begin
+      bus_gate_used: assert (bus_data == bus_expected);
+    end
+  end
+`endif
 
   // Register per lane on the spine, ahead of the slice under the lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_slice
@@ -421,8 +466,23 @@ module teq_distributor (
       seg_data[lane] <= bus_data;
     end
 
-    data_gate_hold: assert property (@(posedge clk) data_enable || !bus_valid[lane] ||
-      seg_data[lane] == bus_data);
+    // Spine data check
+`ifndef SYNTHESIS
+    logic        data_loaded;
+    logic [63:0] data_expected;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_loaded <= 1'b0;
+      end else if (bus_valid[lane]) begin
+        data_loaded <= 1'b1;
+      end
+      data_expected <= bus_valid[lane] ? bus_data : seg_data[lane];
+      if (data_loaded) begin
+        data_gate_hold: assert (seg_data[lane] == data_expected);
+      end
+    end
+`endif
   end
 
 endmodule

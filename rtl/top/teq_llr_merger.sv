@@ -107,8 +107,21 @@ module teq_llr_merger (
 
       assign entry[slot] = value;
 
-      entry_gate_hold: assert property (@(posedge clk) entry_enable[slot] || !hop_valid ||
-        write_index != INDEX_BITS'(slot) || entry[slot] == hop_entry);
+      // Entry check
+`ifndef SYNTHESIS
+      logic        entry_loaded;
+      logic [31:0] entry_expected;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          entry_loaded <= 1'b0;
+        else if (hop_valid && write_index == INDEX_BITS'(slot))
+          entry_loaded <= 1'b1;
+        entry_expected <= (hop_valid && write_index == INDEX_BITS'(slot)) ? hop_entry : value;
+        if (entry_loaded)
+          entry_gate_hold: assert (value == entry_expected);
+      end
+`endif
     end
 
     always_ff @(posedge clk) begin

@@ -99,9 +99,6 @@ module teq_regs (
     .gated_clk   (register_clk)
   );
 
-  register_gate_hold: assert property (@(posedge clk) register_enable ||
-    (rst_n && !execute && !frame_started && passes_sent == 3'd0));
-
   always_ff @(posedge register_clk) begin
     if (!rst_n) begin
       acknowledge_data <= '0;
@@ -126,6 +123,39 @@ module teq_regs (
       passes_out <= passes_out + {13'd0, passes_sent};
     end
   end
+
+  // Gated register check
+  // From the first reset on, each register is compared with what it should
+  // have taken at the edge before. An edge at which rst_n changed is left out,
+  // because a unit bench drives rst_n in the time step of a clock edge.
+`ifndef SYNTHESIS
+  logic        reset_seen;
+  logic [1:0]  reset_samples;
+  logic [15:0] acknowledge_expected;
+  logic [15:0] scratch_expected;
+  logic [15:0] frames_expected;
+  logic [15:0] passes_expected;
+
+  always_ff @(posedge clk) begin
+    reset_samples <= {reset_samples[0], rst_n};
+    if (!rst_n) begin
+      reset_seen           <= 1'b1;
+      acknowledge_expected <= '0;
+      scratch_expected     <= '0;
+      frames_expected      <= '0;
+      passes_expected      <= '0;
+    end else begin
+      acknowledge_expected <= execute ? (request_write ? 16'd0 : read_value) : acknowledge_data;
+      scratch_expected     <= (write_now && request_addr == ADDR_SCRATCH) ? request_data : scratch;
+      frames_expected      <= frames_in + {15'd0, frame_started};
+      passes_expected      <= passes_out + {13'd0, passes_sent};
+    end
+    if (reset_seen && reset_samples[0] == reset_samples[1]) begin
+      register_gate_hold: assert (acknowledge_data == acknowledge_expected && scratch == scratch_expected &&
+                                  frames_in == frames_expected && passes_out == passes_expected);
+    end
+  end
+`endif
 
   // Status
   always_ff @(posedge clk) begin

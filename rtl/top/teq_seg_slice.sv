@@ -52,7 +52,23 @@ module teq_seg_slice (
     seg_data <= bus_data;
   end
 
-  data_gate_hold: assert property (@(posedge clk) data_enable || !bus_valid || seg_data == bus_data);
+  // Sample data check
+`ifndef SYNTHESIS
+  logic        data_loaded;
+  logic [63:0] data_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_loaded <= 1'b0;
+    end else if (bus_valid) begin
+      data_loaded <= 1'b1;
+    end
+    data_expected <= bus_valid ? bus_data : seg_data;
+    if (data_loaded) begin
+      data_gate_hold: assert (seg_data == data_expected);
+    end
+  end
+`endif
 
   // Back to the distributor
   always_ff @(posedge clk) begin

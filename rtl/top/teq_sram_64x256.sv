@@ -77,7 +77,23 @@ module teq_sram_64x256 (
     read_q <= macro_rdata;
   end
 
-  read_gate_hold: assert property (@(posedge clk) read_enable || !read_issued || read_q == macro_rdata);
+  // Read register check
+`ifndef SYNTHESIS
+  logic         read_loaded;
+  logic [255:0] read_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_loaded <= 1'b0;
+    end else if (read_issued) begin
+      read_loaded <= 1'b1;
+    end
+    read_expected <= read_issued ? macro_rdata : read_q;
+    if (read_loaded) begin
+      read_gate_hold: assert (read_q == read_expected);
+    end
+  end
+`endif
 
   assign rdata = read_q;
 
