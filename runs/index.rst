@@ -95,6 +95,12 @@ gated top, builder     osorno_teq  cts        n/a       n/a         n/a        n
 gated top, no ins.     osorno_teq  cts        stopped   n/a         n/a        n/a       not run    target 966 ps, DPL-0036
 gated top, hung gates  osorno_teq  cts        -7.5      -9.7        -26.2      n/a       not run    target 740 ps, 559 pads
 gated top, hung gates  osorno_teq  grt        +0.8      0           +10.0      0         not run    n/a
+gated top, hung gates  osorno_teq  ECO        -139.8    n/a         -92.0      0         not run    stopped, GRT-0703
+first gated lane       teq_lane    sign-off   +32.9     0           -7.4       0         0          46.05 mW
+lane, margin 35        teq_lane    cts        stopped   n/a         -2.8       n/a       not run    RSZ-0060
+lane, no ins. balance  teq_lane    cts        +22.7     0           +19.6      n/a       not run    7,813 hold buffers
+lane, no ins. balance  teq_lane    route      stopped   n/a         n/a        n/a       n/a        killed (memory)
+cand. top, d8a5cce     osorno_teq  ECO        -28.0     n/a         -6.6       0         not run    stopped
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -205,3 +211,13 @@ only sign-off's power check ran. The ``gated top`` rows are the first top
 with clock gates, placed with release 2.2's lane views at 9f21839 and its
 tree built three ways; the last two rows carry the chosen one through the
 tree's finish and global route. All are in the run record *Power recovery*.
+
+The gated top's ECO row is its first post-route ECO on release 2.2's lane
+views, whose balancing removed 271 pads from the ungated leaves and left the
+gated registers late; its repair then stopped with ``GRT-0703``. The
+``first gated lane`` row is the lane's sign-off at d8a5cce; the next three
+are its tree trials and the rebuild whose detailed route the kernel ended
+when a second route and a top ECO ran beside it (47 GB). The candidate top
+row is the gated top on the first gated lane's views, stopped in its ECO
+once the trial showed the ECO's fault. All are in the run record *Power
+recovery*.

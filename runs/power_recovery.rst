@@ -190,3 +190,41 @@ gate fell from 1,846 (4.04 mW) to 755 (1.63 mW); 1,742 held registers are
 now behind a gate. SLVT cells rose from 14,834 to 15,166 (23.4% of the
 lane's logic cells, against the specification's 32%).
 
+Gated top after routing
+-----------------------
+
+The gated top of the tree trials (release 2.2's lane views, commit
+9f21839's RTL with the hung gates) was taken on through detailed route and
+the top's post-route ECO with four threads (``make top-grt top-eco``).
+Global route closed in the flow's view (setup +0.8 ps, hold +10.0 ps, no
+overflow). The ECO's first step balances the leaves again on the routed
+wires, from the natural arrival of the leaves without pads and of the
+lanes; gated registers did not count, as in the tree step:
+
+::
+
+   worst slack max -62.8
+   worst slack min -18.2
+   Leaf balancing on routed wires: stage 19.4 ps, target 602.2 ps
+   Leaf balancing: 0 pads added, 271 removed
+   ...
+   worst slack max -139.8
+   worst slack min -92.0
+    724.1 source latency u_apr_splitter/lane_data[44]$_DFF_P_/CLK ^
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+On the routed wires the ungated leaves came 138 ps earlier than the tree
+step's estimate (602 against 740 ps), while the gated registers stayed near
+724 ps, so removing the leaves' pads left them up to 120 ps late, and the
+ECO's setup repair then stopped with ``GRT-0703``. The ECO now counts each
+gate's registers towards its target with the pads ahead of the gate taken
+off, as it counts a lane, and pads or unpads the gate like a leaf. On the
+same routed trial that set the target to 791.8 ps and added 444 pads.
+
+The candidate top at d8a5cce (the first gated lane's views, eight threads)
+reached the ECO at -28.0 ps of setup and -6.6 ps of hold before it, removed
+226 pads against a target of 672.6 ps in the same way, and was stopped
+there. A rebuild of the lane ran beside it and the trial's ECO; its
+detailed route (19 GB) was ended by the kernel when the three together
+passed the machine's 47 GB, and it was started again alone with the trial.
+

@@ -200,8 +200,13 @@ eco_snapshot
 # view's insertion, is measured on the routed wires: early ones get pad
 # buffers ahead of their driver, and late ones lose pads from the head of
 # their chain, towards the latest branch that has no pads.
+#
+# Registers behind a clock gate cannot be clocked earlier than the gate's
+# own tree takes them, so on the routed wires each gate's registers count
+# towards the target with the pads ahead of the gate taken off, as a lane
+# does, and the gate gains or loses pads like a leaf.
 set stage [pad_stage_delay]
-lassign [leaf_arrivals] leaves lanes
+lassign [leaf_arrivals] leaves lanes gated
 set natural {}
 dict for {driver mean} $leaves {
   if { [llength [pad_chain [[$block findInst $driver] findITerm A]]] == 0 } {
@@ -211,6 +216,10 @@ dict for {driver mean} $leaves {
 dict for {lane entry} $lanes {
   lassign $entry lane_pin arrival
   lappend natural [expr { $arrival - [llength [pad_chain $lane_pin]] * $stage }]
+}
+dict for {gate mean} $gated {
+  set gate_pin [[$block findInst $gate] findITerm CLK]
+  lappend natural [expr { $mean - [llength [pad_chain $gate_pin]] * $stage }]
 }
 set target [tcl::mathfunc::max {*}$natural]
 puts [format "Leaf balancing on routed wires: stage %.1f ps, target %.1f ps" $stage $target]
@@ -241,6 +250,9 @@ dict for {driver mean} $leaves {
 dict for {lane entry} $lanes {
   lassign $entry lane_pin arrival
   balance $lane_pin $arrival lane
+}
+dict for {gate mean} $gated {
+  balance [[$block findInst $gate] findITerm CLK] $mean gate
 }
 puts "Leaf balancing: $added pads added, $removed removed"
 
