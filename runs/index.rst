@@ -101,6 +101,7 @@ lane, margin 35        teq_lane    cts        stopped   n/a         -2.8       n
 lane, no ins. balance  teq_lane    cts        +22.7     0           +19.6      n/a       not run    7,813 hold buffers
 lane, no ins. balance  teq_lane    route      stopped   n/a         n/a        n/a       n/a        killed (memory)
 cand. top, d8a5cce     osorno_teq  ECO        -28.0     n/a         -6.6       0         not run    stopped
+gated top, ECO fix     osorno_teq  ECO        -30.6     n/a         -24.2      0         not run    stopped, GRT-0703
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -219,5 +220,7 @@ gated registers late; its repair then stopped with ``GRT-0703``. The
 are its tree trials and the rebuild whose detailed route the kernel ended
 when a second route and a top ECO ran beside it (47 GB). The candidate top
 row is the gated top on the first gated lane's views, stopped in its ECO
-once the trial showed the ECO's fault. All are in the run record *Power
-recovery*.
+once the trial showed the ECO's fault. The last row is the trial's ECO
+again with gated registers in its balancing, after its clock pass, stopped
+by the same ``GRT-0703`` in its setup repair. All are in the run record
+*Power recovery*.

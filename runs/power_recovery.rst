@@ -219,7 +219,16 @@ step's estimate (602 against 740 ps), while the gated registers stayed near
 ECO's setup repair then stopped with ``GRT-0703``. The ECO now counts each
 gate's registers towards its target with the pads ahead of the gate taken
 off, as it counts a lane, and pads or unpads the gate like a leaf. On the
-same routed trial that set the target to 791.8 ps and added 444 pads.
+same routed trial that set the target to 791.8 ps and added 444 pads, and
+after the ECO's clock pass the trial read setup -30.6 ps and hold -24.2 ps,
+where release 2.2's ECO read -30.6 and -22.0 ps at the same point. Its
+setup repair then stopped again with ``GRT-0703`` (worst endpoint
+``scan_out[49]``, -30.6 ps), as the first try had at ``llr_last[2]``;
+release 2.2's ECO ran the same repair without it. The cause was not found
+in this session: the nets that the gates' own tree session made and the
+clock pads added ahead of the gates are the first suspects, since they are
+what the gated top adds to the ECO's input. The gated top is therefore not
+yet built to sign-off.
 
 The candidate top at d8a5cce (the first gated lane's views, eight threads)
 reached the ECO at -28.0 ps of setup and -6.6 ps of hold before it, removed

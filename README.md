@@ -35,8 +35,10 @@ signed-off release.** What stands, from the runs of this revision (run record
 - The gated top's flow closes through global route (setup +0.8 ps, hold
   +10.0 ps) with its gates hung on the register tree, but its post-route ECO
   left the gated registers up to 120 ps late once it removed the leaves'
-  pads; the ECO's balancing now counts them, and the top has not yet been
-  built to sign-off with it.
+  pads. The ECO's balancing now counts them, which brought the trial's
+  timing after the clock pass to release 2.2's (setup -30.6 ps, hold
+  -24.2 ps), but its setup repair then stopped with `GRT-0703`, whose cause
+  is not yet found. The top has not been built to sign-off.
 - `runs/signoff.csv` still holds release 2.2's rows, and `tb/pending` lists
   the record and power goal rows that wait for the candidate.
 
@@ -88,8 +90,8 @@ The runs of releases 2.0 to 2.2 are in the run record *Releases 2.0 to 2.2*.
 
 - The lane's build with its changed tree (commit b1c761f's settings) and its
   sign-off with `--record`.
-- The gated top's post-route ECO with gated registers in its balancing, then
-  the top's sign-off with `--record`; then one `make signoff` from a clean
+- The gated top's post-route ECO, whose setup repair stops with `GRT-0703`
+  on the gated design, then the top's sign-off with `--record`; then one `make signoff` from a clean
   checkout with an empty build folder and `signoff run --release` at both
   levels, and release 3.0's base fingerprint.
 - The enable logic of the clock gates is not observed by scan, since
