@@ -100,6 +100,7 @@ first gated lane       teq_lane    sign-off   +32.9     0           -7.4       0
 lane, margin 35        teq_lane    cts        stopped   n/a         -2.8       n/a       not run    RSZ-0060
 lane, no ins. balance  teq_lane    cts        +22.7     0           +19.6      n/a       not run    7,813 hold buffers
 lane, no ins. balance  teq_lane    route      stopped   n/a         n/a        n/a       n/a        killed (memory)
+lane, no ins. balance  teq_lane    sign-off   -103.3    see record  +4.8       0         0          46.22 mW
 cand. top, d8a5cce     osorno_teq  ECO        -28.0     n/a         -6.6       0         not run    stopped
 gated top, ECO fix     osorno_teq  ECO        -30.6     n/a         -24.2      0         not run    stopped, GRT-0703
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
@@ -218,7 +219,9 @@ views, whose balancing removed 271 pads from the ungated leaves and left the
 gated registers late; its repair then stopped with ``GRT-0703``. The
 ``first gated lane`` row is the lane's sign-off at d8a5cce; the next three
 are its tree trials and the rebuild whose detailed route the kernel ended
-when a second route and a top ECO ran beside it (47 GB). The candidate top
+when a second route and a top ECO ran beside it (47 GB); that rebuild, run
+again alone, missed its shift output and port skew (setup column: shift
+output at SS). The candidate top
 row is the gated top on the first gated lane's views, stopped in its ECO
 once the trial showed the ECO's fault. The last row is the trial's ECO
 again with gated registers in its balancing, after its clock pass, stopped

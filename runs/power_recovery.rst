@@ -190,6 +190,35 @@ gate fell from 1,846 (4.04 mW) to 755 (1.63 mW); 1,742 held registers are
 now behind a gate. SLVT cells rose from 14,834 to 15,166 (23.4% of the
 lane's logic cells, against the specification's 32%).
 
+Lane without insertion balancing
+--------------------------------
+
+The lane was rebuilt at b1c761f (BUFx12f leaves, no dummy loads, no
+insertion balancing, hold margin 20 ps) from its placement, six threads,
+and signed off with ``--record`` on twelve threads:
+
+::
+
+   SIGNOFF FAIL teq_lane (not signed off): 24 passed; failed: slack, clocks, goals, record
+   power_mw=46.216 setup_slack_ns=-0.10328 hold_slack_ns=0.004836
+   output_setup/shift/SS -0.10328 ns, scan_lockup_14/Q to scan_out[14]; 3 of 55 endpoints miss
+   port_skew/func/SS/clk 0.052329 ns (at most 0.04445), u_lane_ctrl/credits[6]$_SDFF_PN0_/CLK
+     at 0.1803, mean 0.2326; 31 of 173 port registers over
+
+Hold (+4.8 ps) and clock slew (45.1 ps at TT) now pass, and power stays
+under the goal (46.22 mW: clock tree 4.43, register clock pins 6.14,
+combinational 18.51 mW with 7,942 hold buffers). Without the insertion
+balancing, though, the registers reached through the macro tree (the gated
+banks and the lockup latches' leaves) and the ungated leaves spread by
+52 ps at SS around their mean, past the 44.45 ps that the port registers
+must keep, and the shift output through lane chain 14's lockup latch misses
+its budget by 103 ps. So neither of the builder's two balancing choices
+serves a lane with gates: with it, the gated banks are early; without it,
+the ungated port registers scatter. The lane needs its gates off the
+builder's macro tree and hung on the register tree, as the top's are, which
+this session did not reach. ``runs/signoff.csv`` keeps release 2.2's rows,
+since neither gated lane passed.
+
 Gated top after routing
 -----------------------
 

@@ -8,11 +8,12 @@ interference cancellation. The top level distributes samples, merges LLRs,
 loads coefficient sets, and holds a register ring node, the memory BIST
 controller and an IEEE 1149.1 TAP.
 
-![Routed lane of the first gated build](runs/teq_lane_final.png)
+![Routed lane of the gated build at b1c761f](runs/teq_lane_final.png)
 
-The routed lane of the first gated build (commit d8a5cce, run record *Power
-recovery*, section First gated lane), drawn by `make lane-final-picture`:
-units in colour, the three SRAMs, and the 26 spare groups on their grid.
+The routed lane of the gated build at b1c761f (run record *Power recovery*,
+section Lane without insertion balancing), drawn by `make
+lane-final-picture`: units in colour, the three SRAMs, and the 26 spare
+groups on their grid.
 
 ## Status
 
@@ -27,11 +28,15 @@ signed-off release.** What stands, from the runs of this revision (run record
 - 54 clock gates (15 in each lane beside its 42 older ones, 39 at the top)
   hold 1,455 more flops in each lane and 2,713 at the top. Each gated bank
   has a check that fails on a wrong enable, clock or dropped gate.
-- The first gated lane drew 46.05 mW at TT in pass 2 (goal 47.3, release 2.2
-  49.83). It missed hold by 7.4 ps at FF on one scan path and the clock slew
-  limit on two spare flops, both from its clock tree; the tree was changed for
-  the next build (no insertion balancing, BUFx12f leaves), whose sign-off is
-  the lane's open item.
+- Both gated lanes meet the power goal: 46.05 mW (d8a5cce) and 46.22 mW
+  (b1c761f) at TT in pass 2, against 47.3 and release 2.2's 49.83. Neither
+  passes sign-off, both because of the clock tree: the builder counts a
+  clock gate as a macro sink. With its insertion balancing the gated banks
+  came early and one scan path missed hold by 7.4 ps at FF (and two spare
+  flops the clock slew limit, with BUFx6f leaves); without it the port
+  registers spread 52.3 ps around their mean (limit 44.45) and the shift
+  output missed by 103 ps. The lane's gates are to come off the builder's
+  tree as the top's do.
 - The gated top's flow closes through global route (setup +0.8 ps, hold
   +10.0 ps) with its gates hung on the register tree, but its post-route ECO
   left the gated registers up to 120 ps late once it removed the leaves'
@@ -46,27 +51,27 @@ Open items stand in `tb/pending` and under Open work below.
 
 ## Targets
 
-Release 3.0's column gives the first gated lane's sign-off (commit d8a5cce)
-where it ran; the top's figures are release 2.2's until the gated top is
-built to sign-off.
+Release 3.0's column gives the sign-off of the gated lane built at b1c761f,
+and of the first gated lane (d8a5cce) where the two differ; the top has no
+release 3.0 figures until it is built to sign-off.
 
 | target | limit | release 2.2 | release 3.0 | run |
 |---|---|---|---|---|
-| power, lane, pass 2 at TT | 47.3 mW (this revision) | 49.83 mW | 46.05 mW | first gated lane |
+| power, lane, pass 2 at TT | 47.3 mW (this revision) | 49.83 mW | 46.22 mW (d8a5cce: 46.05) | lane sign-off, b1c761f |
 | power, top with lanes | 208.2 mW (this revision) | 219.2 mW | not yet built | |
 | throughput, steady state | 1,700 cycles a frame | 1,700 | 1,700 (`bench_frame_cycles`) | bench, test=workload |
 | a-priori path, read to scaled estimate | 11 cycles | 9 | 9 | RTL latencies |
 | memory BIST, March C- on 14 SRAMs | 20,000 cycles, failing SRAM named | 2,654 on the netlists, 3,105 through the TAP | 3,105 through the TAP on the RTL (bench) | bench tap_bist, bist_fault |
-| lane setup, every mode and corner | 0 ps | +15.6 ps | +32.9 ps (func at SS) | first gated lane |
-| lane hold, every mode and corner | 0 ps | +7.0 ps (FF) | -7.4 ps (FF), -1.5 ps (TT), one scan path | first gated lane |
-| lane clock slew at TT | 60 ps | 42.3 ps | 65.1 ps on two spare flops | first gated lane |
-| lane port skew | 44.45 ps | 36.7 ps | 18.2 ps | first gated lane |
+| lane setup, every mode and corner | 0 ps | +15.6 ps | +43.9 ps in func at SS; shift output -103.3 ps (d8a5cce: +32.9, +49.7) | lane sign-off, b1c761f |
+| lane hold, every mode and corner | 0 ps | +7.0 ps (FF) | +4.8 ps (d8a5cce: -7.4 ps at FF on one scan path) | lane sign-off, b1c761f |
+| lane clock slew at TT | 60 ps | 42.3 ps | 45.1 ps (d8a5cce, BUFx6f leaves: 65.1 ps) | lane sign-off, b1c761f |
+| lane port skew | 44.45 ps | 36.7 ps | 52.3 ps at SS (d8a5cce: 18.2 ps) | lane sign-off, b1c761f |
 | top setup and hold | 0 ps | +12.9 ps, hold +11.1 ps (FF) | global route +0.8 ps, hold +10.0 ps (trial on 2.2's lane views) | run record, gated top |
 | top port skew, clock slew | 44.45 ps, 60 ps | 13.9 ps, 37.4 ps | not yet built | |
 | flat timing, both levels | 0 ps | SS +12.9 ps, FF hold +5.6 ps (realigned check on 2.2's build) | not yet built | `make verify-sta` |
-| static IR drop | lane 0.8%, top 1.6% | lane 0.33%, top 1.48% | lane passes | first gated lane |
-| SLVT share | at most 32% a level | lane 24.8%, top 15.1% | lane 23.4% | first gated lane |
-| lane outline | 2:1 at 53%, die 24,000 to 24,400 um2 | 24,390 um2 | 24,390 um2 | first gated lane |
+| static IR drop | lane 0.8%, top 1.6% | lane 0.33%, top 1.48% | lane passes | lane sign-off, b1c761f |
+| SLVT share | at most 32% a level | lane 24.8%, top 15.1% | lane 23.4% (d8a5cce) | power breakdown |
+| lane outline | 2:1 at 53%, die 24,000 to 24,400 um2 | 24,390 um2 | 24,390 um2 | lane sign-off, b1c761f |
 | scan chains | 16 a lane, 8 at the top, within 5% | 16 of 474, 8 of 475 to 476 | lane 16 of 480 | `make lane-chains` |
 | spare groups and REVISION ties | release 2.1's grid and count | 26 a lane, 20 at the top, 16 ties | 26 a lane (650 cells) | lane picture |
 | coverage | 90% lines and branches | top 98.4/98.1%, lane 97.8/97.7% | top 98.55/98.41%, lane 97.90/97.95% | sign-off coverage |
@@ -88,8 +93,8 @@ The runs of releases 2.0 to 2.2 are in the run record *Releases 2.0 to 2.2*.
 
 ## Open work
 
-- The lane's build with its changed tree (commit b1c761f's settings) and its
-  sign-off with `--record`.
+- The lane's clock gates off the builder's macro tree and on the register
+  tree, as at the top; then the lane's sign-off with `--record`.
 - The gated top's post-route ECO, whose setup repair stops with `GRT-0703`
   on the gated design, then the top's sign-off with `--record`; then one `make signoff` from a clean
   checkout with an empty build folder and `signoff run --release` at both
