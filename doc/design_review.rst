@@ -14,7 +14,7 @@ base's change itself, worked through its RTL and flow, and rows G1 to G7 come
 from the runs of the ECO script and its checks, on the first 2.1 top and on
 the release base. Rows P1 to P5 review the plan of the full-layer revision
 (release 3.0: revision 1 in the base RTL and power recovery), rows H1 to H14
-its RTL change, and rows J1 to J3 come from its flow trials. Severity is high where a case loses or corrupts data or
+its RTL change, and rows J1 to J4 come from its flow trials. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -724,8 +724,21 @@ configurations.
        onto ungated leaves.
      - sign-off equiv and rtl on the candidate
    * - J3
-     - The lane's leaf clusters were driven by BUFx12f with CTS dummy loads,
-       which cost 0.9 mW of the lane's 6.6 mW of clock power.
+     - The lane's tree carried 377 dummy loads, which cost about 0.9 mW of
+       the lane's 6.6 mW of clock power; BUFx6f leaves saved 0.2 mW more but
+       left two spare flops at 65.1 ps of clock slew at TT against 60.
      - medium
-     - BUFx6f leaf buffers and no dummy loads.
-     - run record *Power recovery*, section Clock tree of the lane
+     - No dummy loads; the leaves stay on BUFx12f.
+     - run record *Power recovery*, sections Clock tree of the lane and First
+       gated lane; sign-off clocks
+   * - J4
+     - The tree builder counts each of the lane's 57 clock gates as a macro
+       sink. With its insertion balancing the gated banks are clocked up to
+       50 ps ahead of the ungated leaves (hold -7.4 ps at FF on a scan path);
+       without it the port registers spread 52.3 ps around their mean
+       against 44.45 and the shift output misses by 103.3 ps.
+     - high
+     - Not fixed in this session: the lane's gates are to come off the
+       builder's tree and hang on the register tree, as the top's do
+       (rows P3 and J1).
+     - lane sign-off slack and clocks (open in ``tb/pending``)

@@ -44,8 +44,8 @@ signed-off release.** What stands, from the runs of this revision (run record
   timing after the clock pass to release 2.2's (setup -30.6 ps, hold
   -24.2 ps), but its setup repair then stopped with `GRT-0703`, whose cause
   is not yet found. The top has not been built to sign-off.
-- `runs/signoff.csv` still holds release 2.2's rows, and `tb/pending` lists
-  the record and power goal rows that wait for the candidate.
+- `runs/signoff.csv` still holds release 2.2's rows. `tb/pending` lists the
+  lane's two tree misses, record at both levels and the top's power goal.
 
 Open items stand in `tb/pending` and under Open work below.
 
