@@ -103,6 +103,7 @@ lane, no ins. balance  teq_lane    route      stopped   n/a         n/a        n
 lane, no ins. balance  teq_lane    sign-off   -103.3    see record  +4.8       0         0          46.22 mW
 cand. top, d8a5cce     osorno_teq  ECO        -28.0     n/a         -6.6       0         not run    stopped
 gated top, ECO fix     osorno_teq  ECO        -30.6     n/a         -24.2      0         not run    stopped, GRT-0703
+cand. top, ECO fix     osorno_teq  ECO        +21.3     0           +13.7      0         not run    stopped at the stop
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -225,5 +226,7 @@ output at SS). The candidate top
 row is the gated top on the first gated lane's views, stopped in its ECO
 once the trial showed the ECO's fault. The last row is the trial's ECO
 again with gated registers in its balancing, after its clock pass, stopped
-by the same ``GRT-0703`` in its setup repair. All are in the run record
-*Power recovery*.
+by the same ``GRT-0703`` in its setup repair; the candidate top's ECO with
+the same fix passed that repair, and its row gives the flow's view after
+its second pass, where the session ended. All are in the run record *Power
+recovery*.

@@ -262,7 +262,15 @@ yet built to sign-off.
 The candidate top at d8a5cce (the first gated lane's views, eight threads)
 reached the ECO at -28.0 ps of setup and -6.6 ps of hold before it, removed
 226 pads against a target of 672.6 ps in the same way, and was stopped
-there. A rebuild of the lane ran beside it and the trial's ECO; its
+there. Its ECO was then run again from the same routed database with the
+corrected balancing (twelve threads): target 828.8 ps, 359 pads added,
+setup +18.7 ps and hold -47.0 ps after the clock pass, and after the second
+pass's repairs setup +21.3 ps and hold +13.7 ps in the flow's view (23 hold
+buffers; ``RSZ-0064`` for the 15 ps margin), with no ``GRT-0703``. The
+session ended during that pass's detailed route, so the candidate top has
+no final database and no sign-off; its pads put the top's clock latency
+about 200 ps above release 2.2's (target 828.8 against 624.3 ps on the
+routed wires). A rebuild of the lane ran beside it and the trial's ECO; its
 detailed route (19 GB) was ended by the kernel when the three together
 passed the machine's 47 GB, and it was started again alone with the trial.
 

@@ -43,7 +43,11 @@ signed-off release.** What stands, from the runs of this revision (run record
   pads. The ECO's balancing now counts them, which brought the trial's
   timing after the clock pass to release 2.2's (setup -30.6 ps, hold
   -24.2 ps), but its setup repair then stopped with `GRT-0703`, whose cause
-  is not yet found. The top has not been built to sign-off.
+  is not yet found. The candidate top (on the first gated lane's views) ran
+  the same ECO without it, to setup +21.3 ps and hold +13.7 ps in the flow's
+  view after its second pass, with its clock latency about 200 ps above
+  release 2.2's; the session ended there, so the top has no final database
+  and no sign-off.
 - `runs/signoff.csv` still holds release 2.2's rows. `tb/pending` lists the
   lane's two tree misses, record at both levels and the top's power goal.
 
@@ -95,8 +99,9 @@ The runs of releases 2.0 to 2.2 are in the run record *Releases 2.0 to 2.2*.
 
 - The lane's clock gates off the builder's macro tree and on the register
   tree, as at the top; then the lane's sign-off with `--record`.
-- The gated top's post-route ECO, whose setup repair stops with `GRT-0703`
-  on the gated design, then the top's sign-off with `--record`; then one `make signoff` from a clean
+- The gated top's post-route ECO to its end (`GRT-0703` stopped it on the
+  trial without scan repeaters, not on the candidate), the top's latency,
+  then its sign-off with `--record`; then one `make signoff` from a clean
   checkout with an empty build folder and `signoff run --release` at both
   levels, and release 3.0's base fingerprint.
 - The enable logic of the clock gates is not observed by scan, since
