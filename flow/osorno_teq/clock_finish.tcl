@@ -65,7 +65,7 @@ proc chain_length { sink_inst } {
   while { 1 } {
     set iterm [clock_input $inst]
     set driver [driver_of [$iterm getNet]]
-    if { $driver == "" || [string match ICG* [[$driver getMaster] getName]] } {
+    if { $driver == "" || [string match $::env(CLOCK_GATE_MASTERS) [[$driver getMaster] getName]] } {
       return [list $length ""]
     }
     lassign [$inst getLocation] x y

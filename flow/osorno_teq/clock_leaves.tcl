@@ -42,7 +42,7 @@ proc clock_gate_of { net } {
     if { $driver == "" } {
       return ""
     }
-    if { [string match ICG* [[$driver getMaster] getName]] } {
+    if { [string match $::env(CLOCK_GATE_MASTERS) [[$driver getMaster] getName]] } {
       return $driver
     }
     set input [$driver findITerm A]
@@ -73,7 +73,7 @@ proc leaf_arrivals { } {
     lassign [clock_pin $cell] pin iterm
     set arrival [get_property $pin arrival_max_rise]
     # A clock gate is a node of the tree, not a leaf
-    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    if { [string match $::env(CLOCK_GATE_MASTERS) [[[$iterm getInst] getMaster] getName]] } {
       continue
     }
     if { [[[$iterm getInst] getMaster] getName] == "teq_lane" } {

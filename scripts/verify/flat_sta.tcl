@@ -58,6 +58,10 @@ proc top_registers_only {command code result operation} {
   if { [file normalize [lindex $command end]] ne $::arrival_procedures } {
     return
   }
+  # A second source of sdc.tcl brings its own procedure back, which is cut again
+  if { [info commands ::clock_arrival::every_latency] ne "" } {
+    rename ::clock_arrival::every_latency {}
+  }
   rename ::clock_arrival::latencies ::clock_arrival::every_latency
   proc ::clock_arrival::latencies {{skip {}}} {
     set top [sta::top_instance]
