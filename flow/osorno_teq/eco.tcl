@@ -2,11 +2,11 @@
 #
 # Two passes, each routed and extracted: the clock leaves first, then slew,
 # setup and hold on the wires that the first pass leaves; and a third, setup
-# alone, where the second leaves setup short of its margin. Nets that an edit
-# changes have no parasitics in the extraction that came before it, and the
-# timer takes wire-load models for them; in one pass, the coefficient port's
-# capture clock read 326 ps at FF to the repairs and 398 ps once routed, and
-# its hold, repaired to +15 ps, came out at -30 ps.
+# and then hold, where the second leaves either short of its margin. Nets
+# that an edit changes have no parasitics in the extraction that came before
+# it, and the timer takes wire-load models for them; in one pass, the
+# coefficient port's capture clock read 326 ps at FF to the repairs and
+# 398 ps once routed, and its hold, repaired to +15 ps, came out at -30 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
@@ -354,27 +354,38 @@ proc eco_route_and_extract { route_tag extraction_tag } {
 }
 eco_route_and_extract data after
 
-# Pass 3: setup alone on the wires of the second pass
+# Pass 3: setup, then hold, on the wires of the second pass
 # The second pass's hold buffers and its route take back some of what its
 # setup repair gained. In the clean run at 343fdbe and in a scratch ECO on
 # its detailed route with commit a1da65d's SDC, the second pass ended at
 # -32.7 and -6.6 ps in the flow's view, and sign-off missed setup by 5.7 and
 # 4.4 ps (llr_ready into the LLR merger) and shift output by 4.3 and 6.2 ps
 # (lane 3's latch to scan_out[60]). A setup repair alone on that scratch
-# database's extraction, at ECO_FINAL_SETUP_MARGIN, resized 17 cells (11 up,
-# 6 to a faster threshold) and added none; after its route the flow read
-# +10.0 ps, and sign-off +9.9 ps of setup, +12.6 ps on the shift output and
-# hold unchanged at +10.5 ps. The pass runs only where setup is short of
-# that margin, since its route takes about 25 minutes.
-if { [worst_slack -max] < $::env(ECO_FINAL_SETUP_MARGIN) } {
+# database's extraction, at a 10 ps margin, resized 17 cells (11 up, 6 to a
+# faster threshold) and added none; after its route the flow read +10.0 ps,
+# and sign-off +9.9 ps of setup, +12.6 ps on the shift output and hold
+# unchanged at +10.5 ps.
+# On the top of 818c10c's flow (a scratch ECO with the second pass of
+# 6cceb6b), the same repair reached +10.5 ps, but removed six of the second
+# pass's hold buffers and swapped 16 cells to a faster threshold: hold read
+# -19.1 ps before the route and -21.0 ps after it, and setup -6.2 ps once
+# routed, 16.7 ps under what the repair left. So the setup repair keeps the
+# hold buffers, its margin allows for that loss, and a hold repair follows
+# it. The pass runs only where setup or hold is short of its margin, since
+# its route takes about 25 minutes.
+if { [worst_slack -max] < $::env(ECO_FINAL_SETUP_MARGIN) || [worst_slack -min] < $::env(ECO_FINAL_HOLD_MARGIN) } {
   eco_snapshot
   source $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -max_buffer_percent 1 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal \
+    -max_buffer_percent 1 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   eco_legalize
   puts "ECO final: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added in all"
   eco_route_and_extract final final
 } else {
-  puts "ECO final: setup meets $::env(ECO_FINAL_SETUP_MARGIN) ps, no third pass"
+  puts "ECO final: setup meets $::env(ECO_FINAL_SETUP_MARGIN) ps and hold $::env(ECO_FINAL_HOLD_MARGIN) ps, no third pass"
 }
