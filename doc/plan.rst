@@ -580,10 +580,12 @@ this 980 x 137 um strip poorly:
    exists and padded from below, so no leaf passes the target.
 3. After detailed routing, an ECO measures the same arrivals on extracted
    wires, adds or removes pads, and routes again; only then, on the wires of
-   that route, does it repair slew, setup and hold, and route once more. Where
-   setup is then less than 10 ps (``ECO_FINAL_SETUP_MARGIN``), a third pass
-   repairs setup alone on those wires and routes once more. Every route keeps
-   the guides of every net that the edits leave alone. The
+   that route, does it repair slew, setup and hold, and route once more.
+   Where setup is then under 25 ps (``ECO_FINAL_SETUP_MARGIN``) or hold
+   under 15 ps (``ECO_FINAL_HOLD_MARGIN``), a third pass repairs setup
+   without removing buffers, then hold, on those wires and routes once more.
+   The first and third routes keep the guides of every net that the edits
+   leave alone, and the second starts from a new global route. The
    placement estimate reads long clock wires up to 100 ps late, which is more
    than the skew that the port budgets allow (5% of the period, 44.5 ps), and
    repairs made before the padded leaves are routed misjudge them: in one
