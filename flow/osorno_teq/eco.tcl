@@ -1,40 +1,19 @@
 # Post-route ECO at the top: clock leaves and hold on extracted parasitics
 #
 # Two passes, each routed and extracted: the clock leaves first, then slew,
-# setup and hold on the wires that the first pass leaves; and a third, setup
-# and then hold, where the second leaves either short of its margin. Nets
-# that an edit changes have no parasitics in the extraction that came before
-# it, and the timer takes wire-load models for them; in one pass, the
+# setup and hold on the wires that the first pass leaves. A third pass, setup
+# and then hold, follows in a session of its own (eco_final.tcl). Nets that
+# an edit changes have no parasitics in the extraction that came before it,
+# and the timer takes wire-load models for them; in one pass, the
 # coefficient port's capture clock read 326 ps at FF to the repairs and
 # 398 ps once routed, and its hold, repaired to +15 ps, came out at -30 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/osorno_teq/clock_leaves.tcl
+source $::env(FLOW_DIR)/osorno_teq/eco_common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Parasitics of the routed wires
-# The technology LEF has no via resistance, so the cuts take the values that
-# the platform gives its estimates (setRC.tcl).
-proc extract_routed { tag } {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  # Placement estimates first, then the extraction over them: a net that a
-  # later edit changes is estimated again from its placement. Without them
-  # the timer took wire-load models for such nets (EST-0027), and the
-  # repairs put BUFx2 repeaters on long nets that read 342 to 358 ps of
-  # slew once routed.
-  estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -52,95 +31,6 @@ report_clock_skew -digits 1
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Masters before a pass's edits, for its legalization
-proc eco_snapshot { { incremental 1 } } {
-  global block masters_before eco_incremental
-  set eco_incremental $incremental
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-  # With incremental set, the global router follows the edits from here: the
-  # nets that they change get new guides at -end_incremental (GRT-0009 counts
-  # them), and every other net keeps the guides that the last route followed.
-  # Without it, the pass's route starts from a new global route of every net.
-  if { $incremental } {
-    global_route -start_incremental
-  }
-}
-
-proc eco_destroy_wires { } {
-  global block
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Legalize only what a pass added or resized
-proc eco_legalize { } {
-  global block masters_before
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]
-         && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# The flow's own detailed route arguments
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set route_args $access_args
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_layers {}
-append_env_var route_layers ENABLE_RESISTANCE_AWARE -resistance_aware 0
-
-# Routing a pass again on the kept guides
-# Only the nets that the pass touched get new guides; every wire is then
-# routed again on the guides. The first two ECOs routed the whole top from a
-# new global route. A detailed route that kept the untouched wires and routed
-# only the touched nets through them reported 448,000 violations half way
-# through its first pass, and was stopped.
-proc eco_route { tag } {
-  global route_args route_layers access_args eco_incremental
-  eco_destroy_wires
-  global_connect
-  if { $eco_incremental } {
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$tag.rpt \
-      {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-  } else {
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$tag.rpt \
-      {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-  }
-  set drt_args [concat $route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt -verbose 1]]
-  # The router can stop on a pin that it finds no access to (DRT-1231). The
-  # pass then falls back to what the first two ECOs did: a new global route
-  # of every net, and a detailed route of it.
-  if { [catch { detailed_route {*}$drt_args } message] } {
-    puts "ECO $tag: the detailed route on the kept guides stopped ($message); every net is routed again from a new global route"
-    eco_destroy_wires
-    pin_access {*}$access_args
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${tag}_again.rpt \
-      {*}$::env(GLOBAL_ROUTE_ARGS) {*}$route_layers
-    detailed_route {*}$drt_args
-  }
 }
 
 # Wide nets whose routed loads break the slew limit get their loads split
@@ -326,66 +216,4 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_legalize
 puts "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added"
-
-# A pass's route, antenna repair, database and extraction
-proc eco_route_and_extract { route_tag extraction_tag } {
-  global route_args
-  eco_route $route_tag
-  for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } { incr round } {
-    if { ![repair_antennas] } {
-      break
-    }
-    detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-  if { ![design_is_routed] } {
-    error "ECO left unrouted nets"
-  }
-
-  # Written before the extraction, which drops the router's patches and left
-  # about 20,000 minimum-area markers in the first ECO's database.
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-
-  extract_routed $extraction_tag
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_clock_skew -digits 1
-}
-eco_route_and_extract data after
-
-# Pass 3: setup, then hold, on the wires of the second pass
-# The second pass's hold buffers and its route take back some of what its
-# setup repair gained. In the clean run at 343fdbe and in a scratch ECO on
-# its detailed route with commit a1da65d's SDC, the second pass ended at
-# -32.7 and -6.6 ps in the flow's view, and sign-off missed setup by 5.7 and
-# 4.4 ps (llr_ready into the LLR merger) and shift output by 4.3 and 6.2 ps
-# (lane 3's latch to scan_out[60]). A setup repair alone on that scratch
-# database's extraction, at a 10 ps margin, resized 17 cells (11 up, 6 to a
-# faster threshold) and added none; after its route the flow read +10.0 ps,
-# and sign-off +9.9 ps of setup, +12.6 ps on the shift output and hold
-# unchanged at +10.5 ps.
-# On the top of 818c10c's flow (a scratch ECO with the second pass of
-# 6cceb6b), the same repair reached +10.5 ps, but removed six of the second
-# pass's hold buffers and swapped 16 cells to a faster threshold: hold read
-# -19.1 ps before the route and -21.0 ps after it, and setup -6.2 ps once
-# routed, 16.7 ps under what the repair left. So the setup repair keeps the
-# hold buffers, its margin allows for that loss, and a hold repair follows
-# it. The pass runs only where setup or hold is short of its margin, since
-# its route takes about 25 minutes.
-if { [worst_slack -max] < $::env(ECO_FINAL_SETUP_MARGIN) || [worst_slack -min] < $::env(ECO_FINAL_HOLD_MARGIN) } {
-  eco_snapshot
-  source $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal \
-    -max_buffer_percent 1 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -max_buffer_percent 2 -verbose
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  eco_legalize
-  puts "ECO final: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added in all"
-  eco_route_and_extract final final
-} else {
-  puts "ECO final: setup meets $::env(ECO_FINAL_SETUP_MARGIN) ps and hold $::env(ECO_FINAL_HOLD_MARGIN) ps, no third pass"
-}
+eco_route_and_extract data after 5_2_route_data.odb

@@ -45,8 +45,9 @@ top-route:
 	$(call publish,osorno_teq,$(TOP_STAGE_FILES))
 
 # Clock leaves and hold on the routed wires
-# The detailed route's database is kept as 5_2_route_pre_eco.odb, and the ECO
-# writes 5_2_route.odb, from which the flow's fill and finish go on.
+# The detailed route's database is kept as 5_2_route_pre_eco.odb. The ECO's
+# first two passes write 5_2_route_data.odb, its third 5_2_route.odb, from
+# which the flow's fill and finish go on.
 top-eco:
 	$(ORFS_TOP_RUN) grt
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_2_eco.done
@@ -55,10 +56,18 @@ $(TOP_RESULTS)/5_2_route_pre_eco.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(ORFS_TOP_RUN) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
-$(TOP_RESULTS)/5_2_eco.done: $(TOP_RESULTS)/5_2_route_pre_eco.odb $(abspath flow/osorno_teq)/eco.tcl \
-  $(abspath flow/osorno_teq)/clock_leaves.tcl
-	rm -f $(TOP_RESULTS)/5_2_route.odb
+TOP_ECO_COMMON = $(abspath flow/osorno_teq)/eco_common.tcl
+
+$(TOP_RESULTS)/5_2_eco_data.done: $(TOP_RESULTS)/5_2_route_pre_eco.odb $(abspath flow/osorno_teq)/eco.tcl \
+  $(TOP_ECO_COMMON) $(abspath flow/osorno_teq)/clock_leaves.tcl
+	rm -f $(TOP_RESULTS)/5_2_route_data.odb $(TOP_RESULTS)/5_2_route.odb
 	$(ORFS_TOP_RUN) run RUN_SCRIPT=$(abspath flow/osorno_teq)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -f $(TOP_RESULTS)/5_2_route_data.odb
+	touch $@
+
+$(TOP_RESULTS)/5_2_eco.done: $(TOP_RESULTS)/5_2_eco_data.done $(abspath flow/osorno_teq)/eco_final.tcl $(TOP_ECO_COMMON)
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	$(ORFS_TOP_RUN) run RUN_SCRIPT=$(abspath flow/osorno_teq)/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final
 	test -f $(TOP_RESULTS)/5_2_route.odb
 	touch $@
 
