@@ -155,10 +155,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # buffers than the ECO allows, so the hold margin is 15 ps.
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 15
-# The third pass repairs setup and then hold, to these margins, on the
-# second pass's routed wires; it runs only where either is short of its
-# margin. Its route took 16.7 ps of setup from what a repair to 10 ps left
-# (run record Power recovery, section Top ECO's third pass).
+# The third pass repairs setup by sizing, then hold, to these margins, on
+# the second pass's routed wires; it runs only where either is short of its
+# margin. A third pass that also buffered lost 16.7 ps of setup in its route,
+# and one that only sized cells 1.4 ps (run record Power recovery, section
+# Top ECO's third pass).
 export ECO_FINAL_SETUP_MARGIN = 25
 export ECO_FINAL_HOLD_MARGIN = 15
 # Wide nets whose routed loads break the slew limit get their loads split in

@@ -143,3 +143,53 @@ proc eco_route_and_extract { route_tag extraction_tag database } {
   report_worst_slack -min -digits 1
   report_clock_skew -digits 1
 }
+
+# Nets whose routed loads break the slew limit get a repeater
+# Each signal net narrower than ECO_SPLIT_FANOUT whose slew at a load, on the
+# last extraction, is over the limit less the slew margin gets a buffer
+# halfway between its driver and the centre of its loads, which then drives
+# every load. Wider nets are split by eco_split_routed_loads.
+proc eco_repeat_slow_nets { tag } {
+  global block dbu
+  set limit [expr { $::env(ECO_MAX_SLEW) * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
+  set repeated 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver == "" || [llength $loads] == 0 || [llength $loads] >= $::env(ECO_SPLIT_FANOUT) } {
+      continue
+    }
+    set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+    if { $slew <= $limit } {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $loads]
+    lassign [$driver getAvgXY] found dx dy
+    set x [expr { ($dx + $sx / $n) / 2.0 / $dbu }]
+    set y [expr { ($dy + $sy / $n) / 2.0 / $dbu }]
+    set name [$net getName]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [get_nets $name] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_repeat_${tag}_$repeated -net_name eco_repeat_${tag}_net_$repeated
+    puts [format "ECO %s: %s reads %.1f ps at a load, over %.1f: repeater at (%.1f, %.1f)" $tag $name $slew $limit $x $y]
+    incr repeated
+  }
+  return $repeated
+}

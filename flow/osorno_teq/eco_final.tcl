@@ -26,13 +26,17 @@ set before [llength [$block getInsts]]
 # -35.2 ps (the LLR merger's ready to lane 0 across the die) and hold at
 # +6.8 ps. A repair that could also buffer and unbuffer removed hold
 # buffers on the older top (hold -21.0 ps once routed) and lost 16.7 ps of
-# setup in the route; in this build its slew repair stopped with RSZ-0074 on
+# setup in the route; on this top its slew repair stopped with RSZ-0074 on
 # the incremental global route. So setup is repaired by sizing and
 # threshold swaps alone (+5.2 ps on this extraction in a trial), which
-# leaves every net as routed, then hold by buffers, and slew is not repaired
-# again. The pass runs only where setup or hold is short of its margin.
+# leaves every net as routed, then hold by buffers. A pass that did only
+# that left lane 2's scan_in[3] and scan_in[6] at 338 and 349 ps of slew at
+# SS in sign-off, so slow nets first get a repeater each from the script,
+# in place of the slew repair that stopped.
+# The pass runs only where setup or hold is short of its margin.
 if { [worst_slack -max] < $::env(ECO_FINAL_SETUP_MARGIN) || [worst_slack -min] < $::env(ECO_FINAL_HOLD_MARGIN) } {
   eco_snapshot
+  puts "ECO final: [eco_repeat_slow_nets final] repeaters on slow nets"
   repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -max_buffer_percent 2 -verbose
