@@ -685,9 +685,14 @@ configurations.
        after the next edge (its input after the load condition, written out,
        its own value otherwise) and compares one edge later. Each was seen
        to fail on such a planted fault (wrong ENA, wrong gated clock, gate
-       dropped), one for each unit.
+       dropped), one for each unit. The gates of release 2.x (FFE and
+       canceller taps, gain coefficients, demapper radii and weights, LLR
+       FIFO entries, the filter and demapper sets, and the soft mapper's
+       radii and pipeline) have the same checks, each seen to fail on a
+       planted fault; before them, a soft mapper gate tied open passed every
+       check.
      - every bench run; the unit benches of the coefficient loader, the
-       distributor, the register block and the soft mapper
+       distributor, the register block and the soft mapper; ``make unit-lane``
    * - H14
      - With ``test_mode`` on every gate's test enable, capture clocks every
        flop, so the logic that now feeds only a gate's enable (the merger's

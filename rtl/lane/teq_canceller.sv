@@ -80,6 +80,35 @@ module teq_canceller
     end
   end
 
+  // Tap check
+  // The gate is open in test mode, so the check skips every edge in test mode
+  // and the first edge after it.
+`ifndef SYNTHESIS
+  logic              test_mode_last;
+  logic              tap_loaded;
+  logic signed [9:0] tap_i_expected [4];
+  logic signed [9:0] tap_q_expected [4];
+
+  always_ff @(posedge clk) begin
+    test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tap_loaded <= 1'b0;
+    else if (sym_valid && sym_token)
+      tap_loaded <= 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      tap_i_expected[n] <= (sym_valid && sym_token)
+                           ? coef_filter[FILTER_CANCEL_LSB + FILTER_TAP_STRIDE * n +: 10] : tap_i[n];
+      tap_q_expected[n] <= (sym_valid && sym_token)
+                           ? coef_filter[FILTER_CANCEL_LSB + FILTER_TAP_STRIDE * n + 10 +: 10] : tap_q[n];
+      if (tap_loaded && !test_mode && !test_mode_last)
+        taps_held: assert (tap_i[n] == tap_i_expected[n] && tap_q[n] == tap_q_expected[n]);
+    end
+  end
+`endif
+
   // Neighbours for taps h0 to h3
   logic [14:0] neighbour_i [4];
   logic [14:0] neighbour_q [4];

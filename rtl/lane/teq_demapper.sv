@@ -88,6 +88,56 @@ module teq_demapper
     end
   end
 
+  // Radius check
+  // Both gates are open in test mode, so this check and the weight check skip
+  // every edge in test mode and the first edge after it.
+`ifndef SYNTHESIS
+  logic        radius_test_mode_last;
+  logic        radius_loaded;
+  logic [11:0] radius_expected [3];
+
+  always_ff @(posedge clk) begin
+    radius_test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      radius_loaded <= 1'b0;
+    else if (in_valid && in_token)
+      radius_loaded <= 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      radius_expected[k] <= (in_valid && in_token)
+                            ? coef_demap[DEMAP_RADIUS_LSB + DEMAP_FIELD_W * k +: 12] : radius[k];
+      if (radius_loaded && !test_mode && !radius_test_mode_last)
+        radius_held: assert (radius[k] == radius_expected[k]);
+    end
+  end
+`endif
+
+  // Weight check
+`ifndef SYNTHESIS
+  logic        weight_test_mode_last;
+  logic        weight_loaded;
+  logic [11:0] weight_expected [3];
+
+  always_ff @(posedge clk) begin
+    weight_test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      weight_loaded <= 1'b0;
+    else if (token_pipe[WEIGHT_STAGE-3])
+      weight_loaded <= 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      weight_expected[k] <= token_pipe[WEIGHT_STAGE-3]
+                            ? coef_demap[DEMAP_WEIGHT_LSB + DEMAP_FIELD_W * k +: 12] : weight[k];
+      if (weight_loaded && !test_mode && !weight_test_mode_last)
+        weight_held: assert (weight[k] == weight_expected[k]);
+    end
+  end
+`endif
+
   // Symbol scale, held until the differences are ready
   logic [12:0] scale_pipe [7];
 

@@ -86,6 +86,35 @@ module teq_ffe
     end
   end
 
+  // Tap check
+  // The gate is open in test mode, so the check skips every edge in test mode
+  // and the first edge after it.
+`ifndef SYNTHESIS
+  logic              test_mode_last;
+  logic              tap_loaded;
+  logic signed [9:0] tap_i_expected [FF_TAPS];
+  logic signed [9:0] tap_q_expected [FF_TAPS];
+
+  always_ff @(posedge clk) begin
+    test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tap_loaded <= 1'b0;
+    else if (sym_valid && sym_token)
+      tap_loaded <= 1'b1;
+    for (int t = 0; t < FF_TAPS; t++) begin
+      tap_i_expected[t] <= (sym_valid && sym_token)
+                           ? coef_filter[FILTER_TAP_LSB + FILTER_TAP_STRIDE * t +: 10] : tap_i[t];
+      tap_q_expected[t] <= (sym_valid && sym_token)
+                           ? coef_filter[FILTER_TAP_LSB + FILTER_TAP_STRIDE * t + 10 +: 10] : tap_q[t];
+      if (tap_loaded && !test_mode && !test_mode_last)
+        taps_held: assert (tap_i[t] == tap_i_expected[t] && tap_q[t] == tap_q_expected[t]);
+    end
+  end
+`endif
+
   // Window select and Booth recoding
   logic [11:0] digits_i [FF_TAPS];
   logic [11:0] digits_q [FF_TAPS];

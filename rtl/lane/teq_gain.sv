@@ -90,6 +90,40 @@ module teq_gain
     llr_scale_digits <= recoded[20:0];
   end
 
+  // Coefficient check
+  // The gate is open in test mode, so the check skips every edge in test mode
+  // and the first edge after it.
+`ifndef SYNTHESIS
+  logic        test_mode_last;
+  logic        coef_loaded;
+  logic [11:0] nvar_expected;
+  logic [20:0] g_lin_expected;
+  logic [20:0] llr_scale_expected;
+
+  always_ff @(posedge clk) begin
+    test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      coef_loaded <= 1'b0;
+    else if (in_valid && in_token)
+      coef_loaded <= 1'b1;
+    if (in_valid && in_token) begin
+      nvar_expected      <= nvar_next;
+      g_lin_expected     <= 21'(booth_recode({4'b0000, coef_filter[FILTER_GAIN_LSB +: 12]}, 14));
+      llr_scale_expected <= 21'(booth_recode({4'b0000, coef_demap[DEMAP_SCALE_LSB +: 12]}, 14));
+    end else begin
+      nvar_expected      <= nvar;
+      g_lin_expected     <= g_lin_digits;
+      llr_scale_expected <= llr_scale_digits;
+    end
+    if (coef_loaded && !test_mode && !test_mode_last)
+      coef_held: assert (nvar == nvar_expected && g_lin_digits == g_lin_expected &&
+                         llr_scale_digits == llr_scale_expected);
+  end
+`endif
+
   logic [11:0] nvar_now;
 
   assign nvar_now = in_token ? nvar_next : nvar;

@@ -301,6 +301,50 @@ module teq_lane
     coef_demap <= header_pair;
   end
 
+  // Filter set check
+  // Both gates are open in test mode, so this check and the demapper set's
+  // skip every edge in test mode and the first edge after it.
+`ifndef SYNTHESIS
+  logic         filter_test_mode_last;
+  logic         filter_loaded;
+  logic [255:0] filter_expected;
+
+  always_ff @(posedge clk) begin
+    filter_test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n)
+      filter_loaded <= 1'b0;
+    else if (filter_load)
+      filter_loaded <= 1'b1;
+    filter_expected <= filter_load ? header_pair : coef_filter;
+    if (filter_loaded && !test_mode && !filter_test_mode_last)
+      filter_held: assert (coef_filter == filter_expected);
+  end
+`endif
+
+  // Demapper set check
+`ifndef SYNTHESIS
+  logic         demap_test_mode_last;
+  logic         demap_loaded;
+  logic [255:0] demap_expected;
+
+  always_ff @(posedge clk) begin
+    demap_test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n)
+      demap_loaded <= 1'b0;
+    else if (demap_load)
+      demap_loaded <= 1'b1;
+    demap_expected <= demap_load ? header_pair : coef_demap;
+    if (demap_loaded && !test_mode && !demap_test_mode_last)
+      demap_held: assert (coef_demap == demap_expected);
+  end
+`endif
+
   // Datapath
   teq_ffe #(
     .FF_TAPS (FF_TAPS),

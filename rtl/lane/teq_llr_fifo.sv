@@ -64,6 +64,26 @@ module teq_llr_fifo #(
     end
 
     assign store[e] = value;
+
+    // Entry check
+    // The gate is open in test mode, so the check skips every edge in test
+    // mode and the first edge after it.
+`ifndef SYNTHESIS
+    logic   test_mode_last;
+    logic   entry_loaded;
+    entry_t entry_expected;
+
+    always_ff @(posedge clk) begin
+      test_mode_last <= test_mode;
+      if (!rst_n)
+        entry_loaded <= 1'b0;
+      else if (in_valid && write_pointer == POINTER_W'(e))
+        entry_loaded <= 1'b1;
+      entry_expected <= (in_valid && write_pointer == POINTER_W'(e)) ? in_entry : value;
+      if (entry_loaded && !test_mode && !test_mode_last)
+        entry_held: assert (value == entry_expected);
+    end
+`endif
   end
 
   always_ff @(posedge clk) begin

@@ -64,6 +64,32 @@ module teq_soft_mapper
     end
   end
 
+  // Radius check
+  // Both gates are open in test mode, so this check and the pipeline's skip
+  // every edge in test mode and the first edge after it.
+`ifndef SYNTHESIS
+  logic        radius_test_mode_last;
+  logic        radius_loaded;
+  logic [11:0] radius_set_expected [3];
+
+  always_ff @(posedge clk) begin
+    radius_test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      radius_loaded <= 1'b0;
+    else if (set_load)
+      radius_loaded <= 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      radius_set_expected[k] <= set_load
+                                ? set_demap[DEMAP_RADIUS_LSB + DEMAP_FIELD_W * k +: 12] : radius[k];
+      if (radius_loaded && !test_mode && !radius_test_mode_last)
+        radius_held: assert (radius[k] == radius_set_expected[k]);
+    end
+  end
+`endif
+
   // Label and magnitude index travel with the symbol
   logic [4:0] label [3];
   logic [4:0] level [5];
@@ -188,6 +214,39 @@ module teq_soft_mapper
     out_stat[STAT_MEAN_Q_LSB +: 10] <= mean(mean_rows_q[0] + mean_rows_q[1]);
     out_stat[STAT_VAR_LSB +: 12] <= soft_variance(level[4]);
   end
+
+  // Pipeline hold check
+  // The stage checks below cover what a stage takes. This one covers the
+  // edges with the gate closed, at which every stage register keeps its value.
+`ifndef SYNTHESIS
+  logic         pipe_test_mode_last;
+  logic         pipe_loaded;
+  logic         pipe_closed;
+  logic [279:0] pipe_state;
+  logic [279:0] pipe_expected;
+
+  assign pipe_state = {label[0], label[1], label[2],
+                       level[0], level[1], level[2], level[3], level[4],
+                       lam_digits, ring_radius, radius_rows[0], radius_rows[1],
+                       scaled_digits, point_i, point_q,
+                       mean_rows_i[0], mean_rows_i[1], mean_rows_q[0], mean_rows_q[1],
+                       out_stat};
+
+  always_ff @(posedge clk) begin
+    pipe_test_mode_last <= test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pipe_loaded <= 1'b0;
+    else if (in_valid || valid_pipe[SOFT_LATENCY-2:0] != '0)
+      pipe_loaded <= 1'b1;
+    pipe_closed   <= !in_valid && valid_pipe[SOFT_LATENCY-2:0] == '0;
+    pipe_expected <= pipe_state;
+    if (pipe_loaded && pipe_closed && !test_mode && !pipe_test_mode_last)
+      pipe_held: assert (pipe_state == pipe_expected);
+  end
+`endif
 
   // Checks
   // A stage that took a symbol at the last edge has its valid bit set, and
