@@ -112,6 +112,12 @@ top, padded lane       osorno_teq  grt        -11.4     n/a         +10.0      0
 top, padded lane       osorno_teq  ECO        +9.3      n/a         -27.0      0         not run    stopped, GRT-0703
 top, ECO scratch       osorno_teq  ECO        -6.2      n/a         -21.0      0         not run    repairs passed
 top, before its ECO    osorno_teq  sign-off   -1.8      see record  -37.3      0         0          200.9 mW
+top, no late moves     osorno_teq  cts        -14.6     n/a         -44.3      n/a       not run    target 786 ps, 697 pads
+top, no late moves     osorno_teq  ECO        -35.2     n/a         +6.8       0         not run    pass 3 stopped, RSZ-0074
+top, sizing pass 3     osorno_teq  sign-off   +3.8      0           +9.6       0         0          slew on 2 pins
+clean clone            teq_lane    sign-off   +17.2     0           +10.1      0         0          46.55 mW
+clean clone            osorno_teq  ECO        +11.3     0           +6.3       0         not run    26 repeaters, pass 3
+clean clone            osorno_teq  sign-off   +11.3     0           +9.4       0         0          200.9 mW
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -247,3 +253,11 @@ lane's sign-off (setup column: the shift output at SS, the worst setup
 figure). The last two rows are the top on that lane's views, after its tree
 step and global route. All are in the run record *Power recovery*, section
 Early gates padded.
+
+The ``no late moves`` rows are the top rebuilt from its placement with the
+tree step of 7f0332f, after its tree step and after its ECO's second pass,
+whose third pass then stopped; the ``sizing pass 3`` row is its sign-off
+with the third pass of 7b1fabc. The ``clean clone`` rows are the build from a
+clean clone, the top's ECO with the third pass of 2d04b78 (flow's view after
+its route). All are in the run record *Power recovery*, section Top ECO's
+third pass.

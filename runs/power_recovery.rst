@@ -381,3 +381,117 @@ statistics SRAM faulted, 0100; the four-state reset check passed. The
 padded lane with its 46.55 mW counts four times in the top's figure.
 
 ``runs/osorno_teq_route_3_0.png`` draws this database (``flow/picture.tcl``).
+
+Top ECO's third pass
+--------------------
+
+The top was built again from its placement, with the tree step of 7f0332f
+(no late-gate moves) and the ECO of 287fb1d, on the padded lane's views and
+at eight threads. The tree step reached the trial's figures exactly (target
+786.2 ps, 697 pads, first repair -14.6 ps and hold -44.3 ps); global routing
+had no overflow and the detailed route no violation. In the flow's view the
+detailed route read +12.2 ps of setup and -20.4 ps of hold, and the ECO went
+on as follows:
+
+==========================  =========  ========  ===========================================
+ECO step                    setup      hold      what it did
+==========================  =========  ========  ===========================================
+clock pass, routed          -1.3 ps    -30.7 ps  target 801.9 ps, 249 pads added, none removed
+second pass, repairs        +20.6 ps   +15.0 ps  829 hold buffers, 3 split buffers
+second pass, routed         -35.2 ps   +6.8 ps   new global route of every net
+third pass (287fb1d)        -2.3 ps    +15.0 ps  then stopped in its slew repair
+==========================  =========  ========  ===========================================
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_apr_splitter/g_lane\[2\].field\[6\]$_DFF_P_/QN' and net 'u_apr_splitter/_134_' ...
+
+The second pass's route took 56 ps of setup from the path from the LLR
+merger's ``lane_ready`` to lane 0's ``llr_ready``, a net that crosses most of
+the die behind two placement buffers (137.7 ps on the second). Its setup
+repair, which could also buffer, read +4.8 ps to its own estimates and
+-2.3 ps once the new nets were estimated again.
+
+The third pass now runs in a stage of its own from the second pass's
+database (7b1fabc), so it restarts without the first two, and repairs setup
+by sizing and threshold swaps only, which leaves every net as routed. On the
+same database that repair resized 34 cells (+5.2 ps), hold took 40 buffers
+(+15.0 ps), and after the route the flow read +3.8 ps and +7.1 ps: the route
+took 1.4 ps of setup, against 16.7 ps on the older top's third pass. The
+sign-off of that database passed every slack item (setup +3.8 ps in func at
+SS, hold +9.6 ps, shift setup +90.9 ps), the clocks (clock
+slew 41.6 ps, port skew 41.0 ps against 44.45), DRC, LVS, IR drop (1.02%)
+and the rest, but failed signal slew on lane 2's ``scan_in[6]`` and
+``scan_in[3]`` (349 and 338 ps at SS against 320), which no pass repaired
+any more, and its levels check, because its lane layout came from an
+earlier build of the same lane than the one whose sign-off it read.
+
+So the third pass first gives each net narrower than the split fanout whose
+extracted load slew is over 256 ps a BUFx4f halfway between its driver and
+its loads (2d04b78): 26 nets, among them lane 2's two scan inputs (338.3
+and 349.1 ps on the second pass's extraction) and ``spine_seg_data[23]``.
+With them the sizing repair read +21.8 ps (14 cells), hold took 43 buffers,
+and after the route the flow read +11.3 ps and +6.3 ps.
+
+That flow ran from a clean clone: ``make signoff`` at b91f8aa, with the
+commits up to 287fb1d pulled before its top began (they change only the
+top's ECO and plan). Its lane came out identical to the earlier build's
+netlist and passed sign-off (28 checks). Its third pass stopped with the
+same ``RSZ-0074``; the clone then took 2d04b78, its second pass's database
+was kept as ``5_2_route_data.odb`` (the first two passes' commands are
+unchanged, their procedures moved to ``eco_common.tcl``), and
+``make top-eco top-final`` and the steps of ``make signoff`` after the
+top's build ran by hand in its order.
+
+The top's sign-off gave **SIGNOFF PASS** (28 checks passed, the rest not
+applicable), and its figures went to ``runs/signoff.csv`` with ``--record``:
+
+===========================  =========  ==================================
+figure                       limit      clean clone's top
+===========================  =========  ==================================
+power at TT, pass 2          208.2 mW   200.9 mW (release 2.2: 219.2 mW)
+setup at SS, func            0 ps       +11.3 ps (capture and BIST alike)
+setup at SS, shift           0 ps       +82.6 ps
+hold at FF, every mode       0 ps       +9.4 ps
+clock slew at TT             60 ps      43.1 ps
+port skew, func              44.45 ps   25.3 ps (FF)
+static IR drop               1.6%       1.38%
+DRC                          0          0 (744,100 markers in stock rules)
+===========================  =========  ==================================
+
+On the final netlists the scan shift
+simulation passed through the lane's 16 chains and the top's 72, the BIST
+simulation read 0000 and, with lane 2's statistics SRAM faulted, 0100, and
+the four-state reset check passed; the floorplan, chain and SLVT checks
+passed (lane 23.9%, top 13.6%). Flat timing failed, as below. The views and
+the base fingerprint of ``make signoff`` were not made, since the target
+stops at that failure, and ``--release`` was not run.
+``runs/osorno_teq_final_3_0.png`` draws this top (``make
+top-final-picture``, whose ``runs/osorno_teq_final.png`` it copies).
+
+Flat timing
+~~~~~~~~~~~
+
+``make verify-sta`` (the lanes and the top flat, with sign-off's
+extractions) read -61.4 ps of setup at SS on the sizing-only top, and
+-53.7 ps on the clean clone's top, from the merger's ``lane_ready`` to lane
+0's credit counter (``u_lane_ctrl/credit_ok``), and -19.6 ps on the same
+path into lane 3, where the top's sign-off reads these paths as met through
+the lane's view. On the sizing-only top:
+
+::
+
+   place4574/Y (BUFx12f_ASAP7_75t_SL)      111.1  1084.4 v
+   u_lane0/hold6765/Y (BUFx2_ASAP7_75t_R)  103.0  1187.3 v
+   ...
+   slack (VIOLATED)                               -61.4
+
+The lane's views are written with no driver on their inputs, so their setup
+and hold constraints are scalars taken at an ideal input transition
+(``llr_ready``: setup 174.0 ps rising and 191.5 ps falling at SS). At the
+top, that pin is reached with about 120 ps of slew, and the lane's first
+cell (its hold buffer) then takes 103 ps where the view allows for far
+less. Hold flat passed (+9.4 and +7.3 ps at FF). The fix belongs in the views
+(constraints written at the input transition the top gives, or a limit on
+it that the top repairs to) and needs the top built again; it is open.

@@ -8,11 +8,13 @@ interference cancellation. The top level distributes samples, merges LLRs,
 loads coefficient sets, and holds a register ring node, the memory BIST
 controller and an IEEE 1149.1 TAP.
 
-![Routed lane built at e79fe5b](runs/teq_lane_final.png)
+![Routed top built at 2d04b78](runs/osorno_teq_final_3_0.png)
 
-The routed lane built from the flow of e79fe5b (run record *Power recovery*,
-section Early gates padded), drawn by `make lane-final-picture`: units in
-colour, the three SRAMs, and the 26 spare groups on their grid.
+The routed top built from a clean clone with the flow of 2d04b78 (run
+record *Power recovery*, section Top ECO's third pass), drawn by
+`make top-final-picture`: the four hardened lanes, the two coefficient
+SRAMs at the west end, the top's units in the channel below the lanes, and
+its spare cells. The lane's own picture is `runs/teq_lane_final.png`.
 
 ## Status
 
@@ -21,42 +23,53 @@ the a-priori framing error, REVISION 1) in the base RTL, 54 more clock gates
 for power, and three RTL repairs: a register read that meets a core reset
 keeps its read data, MBIST_RESULT takes done, busy and the fail vector
 together from one synchronized handshake, and the gated-bank checks stay
-quiet in test mode. **Release 3.0 is not signed off as a whole. Release 2.2
-stays the last signed-off release.**
+quiet in test mode.
 
-- **Lane: SIGNOFF PASS** (every check, 29 passed) on the lane built from the
-  flow of e79fe5b, signed off at 818c10c: setup +19.9 ps (func, SS), shift
-  output +17.2 ps, hold +10.1 ps (FF), port skew 15.1 ps, clock slew
+Both levels were built by one `make signoff` in a clean clone of b91f8aa.
+The commits pulled into it while it ran change only the top's ECO and its
+settings, the plan and `tb/pending`: the top's ECO ran with the flow of
+2d04b78, restarted at its third pass after the pass of 287fb1d stopped. The
+lane was signed off at 287fb1d and the top at a3fddcd (run record *Power
+recovery*, section Top ECO's third pass).
+
+- **Lane: SIGNOFF PASS** (28 checks passed): setup +19.9 ps (func, SS),
+  shift output +17.2 ps, hold +10.1 ps (FF), port skew 15.1 ps, clock slew
   51.1 ps, 46.55 mW at TT in pass 2 against the goal of 47.3 mW (release 2.2:
-  49.83). The scan shift simulation passes through all 16 chains of its
-  final netlist.
-- **Top:** built on those lane views with the flow of 818c10c, but its
-  post-route ECO stopped with `GRT-0703` in its setup repair, so the database
-  signed off is its detailed route before the ECO: SIGNOFF FAIL on slack
-  (setup -1.8 ps on one endpoint, hold -23.9 ps at FF), clock slew (69.1 ps),
-  signal slew on the coefficient loader's gate clock pins (439 ps) and the
-  power goal's pending row, since dropped because the goal is met; 200.9 mW against the goal of 208.2 (release 2.2: 219.2). Every
-  other check passed, and on its final netlists the scan shift (72 chains),
-  BIST and four-state reset simulations pass (run record *Power recovery*,
-  section Top on the padded lane's views). The flow now runs the ECO's second
-  pass without the incremental route (6cceb6b, which passed those repairs on a
-  scratch copy) and drops the tree step's late-gate moves (7f0332f); neither
-  is yet in a built top.
+  49.83). Its netlist is identical to the earlier build's.
+- **Top: SIGNOFF PASS** (28 checks passed) on those lane views: setup
+  +11.3 ps (func, capture and BIST at SS), shift +82.6 ps, hold +9.4 ps (FF,
+  every mode), clock slew 43.1 ps, port skew 25.3 ps (func, FF), IR drop
+  1.38%, DRC clean, 200.9 mW at TT in pass 2 against the goal of 208.2 mW
+  (release 2.2: 219.2). Its figures are recorded in `runs/signoff.csv`.
+- On the final netlists the scan shift simulation passes through the lane's
+  16 chains and the top's 72, the BIST simulation reads a fail vector of 0000
+  and, with lane 2's statistics SRAM faulted, 0100, and the four-state reset
+  check passes. Floorplan, chain and SLVT checks pass (lane 23.9%, top 13.6%).
+- **Flat timing fails:** `make verify-sta` reads setup -53.7 ps at SS from
+  the LLR merger's `lane_ready` into lane 0's credit counter (lane 3:
+  -19.6 ps), paths that the top's sign-off reads as met through the lane's
+  views, whose setup and hold constraints are scalars written at an ideal
+  input transition. Hold flat passes (+7.3 ps at FF). It stands in
+  `tb/pending`, so release 3.0 is not released: `--release` was not run.
+  **Release 2.2 stays the last released design.**
 - Every unit bench, the locked testbench (12 of 12) and the four-state reset
   check pass on the RTL; each of the three repairs has a unit-bench test that
-  failed on the RTL before it.
+  failed on the RTL before it. Beside every lane clock gate, older ones
+  included, a check fails when its bank does not hold with the gate closed;
+  those of the release 2.x gates came after the build (simulation only, no
+  change to synthesis).
 
 Open items stand in `tb/pending` and under Open work below.
 
 ## Targets
 
-Release 3.0's column gives the sign-off of the lane built from e79fe5b and
-of the top's detailed route before its ECO (not signed off).
+Release 3.0's column gives the sign-off of both levels built in one clean
+clone (run record *Power recovery*, section Top ECO's third pass).
 
 | target | limit | release 2.2 | release 3.0 | run |
 |---|---|---|---|---|
 | power, lane, pass 2 at TT | 47.3 mW (release 3.0's goal) | 49.83 mW | 46.55 mW | lane sign-off |
-| power, top with lanes | 208.2 mW (release 3.0's goal) | 219.2 mW | 200.9 mW | top sign-off before its ECO |
+| power, top with lanes | 208.2 mW (release 3.0's goal) | 219.2 mW | 200.9 mW | top sign-off |
 | throughput, steady state | 1,700 cycles a frame | 1,700 | 1,700 (`bench_frame_cycles`) | bench, test=workload |
 | a-priori path, read to scaled estimate | 11 cycles | 9 | 9 | RTL latencies |
 | memory BIST, March C- on 14 SRAMs | 20,000 cycles, failing SRAM named | 2,654 on the netlists, 3,105 through the TAP | 3,105 through the TAP (bench) | bench tap_bist, bist_fault |
@@ -64,16 +77,16 @@ of the top's detailed route before its ECO (not signed off).
 | lane hold, every mode and corner | 0 ps | +7.0 ps (FF) | +10.1 ps (FF) | lane sign-off |
 | lane clock slew at TT | 60 ps | 42.3 ps | 51.1 ps | lane sign-off |
 | lane port skew | 44.45 ps | 36.7 ps | 15.1 ps (SS) | lane sign-off |
-| top setup and hold | 0 ps | +12.9 ps, hold +11.1 ps (FF) | setup -1.8 ps, hold -23.9 ps (FF), shift hold -37.3 ps | top sign-off before its ECO |
-| top port skew, clock slew | 44.45 ps, 60 ps | 13.9 ps, 37.4 ps | port skew passes, clock slew 69.1 ps | top sign-off before its ECO |
-| flat timing, both levels | 0 ps | SS +12.9 ps, FF hold +5.6 ps (realigned check on 2.2's build) | not run on release 3.0 | `make verify-sta` |
-| static IR drop | lane 0.8%, top 1.6% | lane 0.33%, top 1.48% | lane 0.43%; top passes | lane sign-off |
-| SLVT share | at most 32% a level | lane 24.8%, top 15.1% | lane 23.9% | `scripts/slvt_share.tcl` |
+| top setup and hold | 0 ps | +12.9 ps, hold +11.1 ps (FF) | +11.3 ps (SS), hold +9.4 ps (FF) | top sign-off |
+| top port skew, clock slew | 44.45 ps, 60 ps | 13.9 ps, 37.4 ps | 25.3 ps (FF), 43.1 ps | top sign-off |
+| flat timing, both levels | 0 ps | SS +12.9 ps, FF hold +5.6 ps (realigned check on 2.2's build) | **SS -53.7 ps** (lane 0's llr_ready paths), FF hold +7.3 ps | `make verify-sta` |
+| static IR drop | lane 0.8%, top 1.6% | lane 0.33%, top 1.48% | lane 0.43%, top 1.38% | sign-off at each level |
+| SLVT share | at most 32% a level | lane 24.8%, top 15.1% | lane 23.9%, top 13.6% | `scripts/slvt_share.tcl` |
 | lane outline | 2:1 at 53%, die 24,000 to 24,400 um2 | 24,390 um2 | 24,390 um2 | lane sign-off |
-| scan chains | 16 a lane, 8 at the top, within 5% | 16 of 474, 8 of 475 to 476 | lane 16 of 480 | `make lane-chains` |
+| scan chains | 16 a lane, 8 at the top, within 5% | 16 of 474, 8 of 475 to 476 | lane 16 of 479 to 480, top 8 of 489 to 490 | `make lane-chains`, `make top-chains` |
 | coverage | 90% lines and branches | top 98.4/98.1%, lane 97.8/97.7% | passes at both levels | sign-off coverage |
 | mutants | sign-off's bars | pass | pass at both levels | sign-off mutants |
-| sign-off | SIGNOFF PASS at both levels | both, with `--release` | lane PASS; top FAIL before its ECO | |
+| sign-off | SIGNOFF PASS at both levels | both, with `--release` | PASS at both levels, without `--release` (flat timing open) | `make signoff` in a clean clone |
 
 ## Releases
 
@@ -83,7 +96,7 @@ of the top's detailed route before its ECO (not signed off).
 | 2.0 | d074726 (files of cba23d2) | both levels | SIGNOFF PASS, both, `--release` | `make signoff` at d074726 |
 | 2.1 | 241fc5c (row of c7dbbf6) | spare cells, REVISION ties, lanes that count a-priori beats | SIGNOFF PASS, both, `--release` | `make signoff` at 241fc5c |
 | 2.2 | 6eff99e's ECO on 2.1, one run at 5f481e2 | revision 1 in metal | SIGNOFF PASS, ECO, `--release` | `make signoff` at 5f481e2 |
-| 3.0 | not yet released | revision 1 in the base RTL, clock gates, clock trees, three RTL repairs | lane PASS, top not signed off | |
+| 3.0 | not yet released (layout of b91f8aa and 2d04b78, top signed off at a3fddcd) | revision 1 in the base RTL, clock gates, clock trees, three RTL repairs | SIGNOFF PASS at both levels; flat timing fails | `make signoff` in a clean clone, the top's third ECO pass restarted |
 
 The runs of releases 2.0 to 2.2 are in the run record *Releases 2.0 to 2.2*.
 Release 2.2's metal-only ECO (patch check, held-nets route, splice,
@@ -94,26 +107,23 @@ themselves are at 5f481e2.
 
 ## Open work
 
-- The top: a rebuild with the flow of 7f0332f and 6cceb6b through its ECO
-  (whose scratch run ended at setup -6.2 ps and hold -21.0 ps in the flow's
-  view), then its sign-off with `--record`. `tb/pending` lists its misses.
-- Flat timing across both levels (`make verify-sta`) was not run on
-  release 3.0.
-- One `make signoff` from a clean checkout with an empty build folder and
-  `signoff run --release` at both levels, and release 3.0's base
-  fingerprint. The lane and top of this release were built in worktrees
-  from the committed flow, the top at eight threads up to its ECO and twelve
-  in it.
+- Flat timing (`make verify-sta`) misses setup at SS by 53.7 ps into lane
+  0's credit counter and by 19.6 ps into lane 3's, from the LLR merger's
+  `lane_ready`. The lane's views give their inputs scalar setup and hold
+  constraints written at an ideal transition, so the top's sign-off does not
+  see what a slow top wire costs inside the lane. The views need constraints
+  at the transition that the top gives (or a limit on it that the top
+  repairs to), and the top a new build on them.
+- Release 3.0 then needs a `make signoff` that runs to its end (views and
+  base fingerprint, which this one did not reach), and `signoff run
+  --release` at both levels. In the run above the top's ECO restarted at
+  its third pass with the flow of 2d04b78 after the pass of 287fb1d stopped
+  with `RSZ-0074`.
 - The enable logic of the clock gates is not observed by scan, since
   `test_mode` opens every gate in capture (review row H14).
-- The older gates of release 2.x (canceller, demapper, FFE, gain, LLR FIFO,
-  filter and demap sets) have no check beside them.
-- The top's late-gate step moves the coefficient loader's gates onto the
-  repair buffers that carry the tree to the west end, which makes the leaves
-  behind them later (run record *Power recovery*, section Early gates
-  padded); the top's leaf target follows.
 - The scan repeaters of lanes 2 and 3 are placed by the flow, but the router
-  still picks their layers.
+  still picks their layers; the third ECO pass repeats lane 2's two slowest
+  scan inputs.
 
 ## Build and test
 
