@@ -14,7 +14,7 @@ base's change itself, worked through its RTL and flow, and rows G1 to G7 come
 from the runs of the ECO script and its checks, on the first 2.1 top and on
 the release base. Rows P1 to P5 review the plan of the full-layer revision
 (release 3.0: revision 1 in the base RTL and power recovery), rows H1 to H14
-its RTL change, and rows J1 to J4 come from its flow trials. Severity is high where a case loses or corrupts data or
+its RTL change, and rows J1 to J5 come from its flow trials. Severity is high where a case loses or corrupts data or
 misses a target, and medium where it needs an unusual sequence or only costs
 margin.
 
@@ -750,3 +750,16 @@ configurations.
        deep.
      - run record *Power recovery*, section Early gates padded; lane
        sign-off slack and clocks
+   * - J5
+     - The lane's timing views are written with no driver on their inputs,
+       so each input's setup and hold constraint is a scalar taken at an
+       ideal transition. A lane input reached by a long top wire (lane 0's
+       ``llr_ready``, about 70 to 120 ps of slew) costs more inside the lane
+       than the view allows: the top's sign-off reads the path as met, and
+       flat timing reads -53.7 ps at SS into lane 0's credit counter.
+     - high
+     - Not fixed in release 3.0's layout. The views need their constraints
+       at the transition that the top gives, or a slew limit on the lane
+       inputs that the top repairs to, and the top a build on them.
+     - ``make verify-sta``; run record *Power recovery*, section Top ECO's
+       third pass
