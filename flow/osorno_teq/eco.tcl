@@ -34,34 +34,28 @@ foreach inst [$block getInsts] {
 }
 
 # Wide nets whose routed loads break the slew limit get their loads split
-# Each signal net of at least ECO_SPLIT_FANOUT loads is read on the last
-# extraction against the limit less the slew margin, as repair_design reads
-# its own. One over it is cut, by x, into groups of at most that many, and
-# each group gets a buffer at its centre, fed from the old driver. Clock nets
-# are left to the tree, and narrower nets to repair_design.
+# Each signal net of at least ECO_SPLIT_FANOUT loads whose slew at a load is
+# over the limit (eco_slew_limit) is cut, by x, into groups of at most that
+# many, and each group gets a buffer at its centre, fed from the old driver.
+# Clock nets are left to the tree, and narrower nets to repair_design.
 proc eco_split_routed_loads { tag } {
   global block dbu
-  set limit [expr { $::env(ECO_MAX_SLEW) * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
+  set limit [eco_slew_limit]
   set split 0
   foreach net [$block getNets] {
     if { [$net getSigType] != "SIGNAL" } {
       continue
     }
-    set iterms {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend iterms $iterm
-      }
-    }
+    set iterms [lindex [eco_net_loads $net] 1]
     if { [llength $iterms] < $::env(ECO_SPLIT_FANOUT) } {
       continue
     }
-    set loads [lmap iterm $iterms { list $iterm [lindex [[$iterm getInst] getLocation] 0] \
-      [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
-    set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property [lindex $load 2] slew_max }]]
+    set pins [eco_load_pins $iterms]
+    set slew [eco_worst_slew $pins]
     if { $slew <= $limit } {
       continue
     }
+    set loads [lmap iterm $iterms pin $pins { list $iterm [lindex [[$iterm getInst] getLocation] 0] $pin }]
     set name [$net getName]
     set groups [expr { int(ceil([llength $loads] / double($::env(ECO_SPLIT_FANOUT)))) }]
     set sorted [lsort -integer -index 1 $loads]

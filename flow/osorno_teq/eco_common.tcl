@@ -144,33 +144,54 @@ proc eco_route_and_extract { route_tag extraction_tag database } {
   report_clock_skew -digits 1
 }
 
+# Slow loads on the last extraction
+# A net's driver and input pins, and the worst slew at those pins on the
+# last extraction, read against the limit less the slew margin as
+# repair_design reads its own.
+proc eco_slew_limit { } {
+  return [expr { $::env(ECO_MAX_SLEW) * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
+}
+
+proc eco_net_loads { net } {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return [list $driver $loads]
+}
+
+proc eco_load_pins { loads } {
+  return [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+}
+
+proc eco_worst_slew { pins } {
+  return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+}
+
 # Nets whose routed loads break the slew limit get a repeater
-# Each signal net narrower than ECO_SPLIT_FANOUT whose slew at a load, on the
-# last extraction, is over the limit less the slew margin gets a buffer
-# halfway between its driver and the centre of its loads, which then drives
-# every load. Wider nets are split by eco_split_routed_loads.
+# Each signal net narrower than ECO_SPLIT_FANOUT whose slew at a load is over
+# the limit gets a buffer halfway between its driver and the centre of its
+# loads, which then drives every load. Wider nets are split by
+# eco_split_routed_loads.
 proc eco_repeat_slow_nets { tag } {
   global block dbu
-  set limit [expr { $::env(ECO_MAX_SLEW) * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
+  set limit [eco_slew_limit]
   set repeated 0
   foreach net [$block getNets] {
     if { [$net getSigType] != "SIGNAL" } {
       continue
     }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      } elseif { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
+    lassign [eco_net_loads $net] driver loads
     if { $driver == "" || [llength $loads] == 0 || [llength $loads] >= $::env(ECO_SPLIT_FANOUT) } {
       continue
     }
-    set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-    set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+    set pins [eco_load_pins $loads]
+    set slew [eco_worst_slew $pins]
     if { $slew <= $limit } {
       continue
     }
