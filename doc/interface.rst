@@ -366,18 +366,19 @@ MBIST_RUN     1000   1 bit                        captures the request level, an
                                                   update sets it to the bit shifted in
 MBIST_RESULT  1001   16 bits                      captures [15] done, [14] busy,
                                                   [13:0] fail vector (0 until done),
-                                                  4 to 6 tck cycles late
+                                                  2 to 6 tck cycles late
 BYPASS        1111   1 bit                        captures 0
 other codes          1 bit, as BYPASS             captures 0
 ============  =====  ===========================  ====================================
 
 MBIST_RESULT captures a result register in the tck domain. The register is
-refreshed every three tck cycles from the BIST controller's copy of its status,
-over a toggle handshake, so each refresh is decided by one synchronized bit and
-done, busy and the fail vector always come from the same clk edge. Capture-DR
-samples the BIST register as it stood at a clk edge between 4 tck cycles less
-4.4 ns and 6 tck cycles less 1.8 ns earlier (76 to 118 ns at 50 MHz). Busy
-reads 1 only while done is 0.
+refreshed every three tck cycles, or at every tck edge once a ``trst_n`` pulse
+shorter than two tck cycles has left two refreshes in flight, from the BIST
+controller's copy of its status, over a toggle handshake, so each refresh is
+decided by one synchronized bit and done, busy and the fail vector always come
+from the same clk edge. Capture-DR samples the BIST register as it stood at a
+clk edge between 2 tck cycles less 2.7 ns and 6 tck cycles less 1.8 ns earlier
+(37 to 118 ns at 50 MHz). Busy reads 1 only while done is 0.
 
 Data registers shift least significant bit first, from ``tdi`` towards
 ``tdo``. Test-Logic-Reset, whether reached by ``trst_n`` or by five edges with
@@ -639,9 +640,9 @@ acknowledge.
 ``trst_n``, 10 ns. The TAP's flops clear asynchronously, which needs far less
 than 10 ns at any corner. The request level that the reset clears reaches the
 clk domain through a free-running synchronizer, and only a rise starts a run,
-so nothing there depends on the length. The status handshake behind
-MBIST_RESULT ignores its first answer after the reset, so it does not depend
-on the length either.
+so nothing there depends on the length. A ``trst_n`` pulse shorter than two
+tck cycles can leave two refreshes in flight, which shortens MBIST_RESULT's
+lag as given in the TAP section.
 
 Lane ports
 ----------

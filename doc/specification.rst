@@ -452,7 +452,7 @@ TAP and memory BIST
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
 0001). Instructions: IDCODE 0001 (the one after reset, 32 bits, 0x1E710001),
 MBIST_RUN 1000 (1-bit data register), MBIST_RESULT 1001 (16 bits, captured as
-the BIST register above stood 4 to 6 tck cycles earlier, see the interface's
+the BIST register above stood 2 to 6 tck cycles earlier, see the interface's
 TAP section), BYPASS 1111 and every other code. ``trst_n`` resets
 the TAP controller, instruction, ``tdo_en`` and the BIST request
 asynchronously, with no tck edge. TMS must be high when ``trst_n`` rises. Test-Logic-Reset, reached by

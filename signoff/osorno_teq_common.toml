@@ -128,7 +128,7 @@ reason = "the BIST controller returns each toggle on its acknowledge level, whic
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist*status_done*", "u_mbist*status_busy*", "u_mbist*status_fail*"]
-reason = "the controller's copy of done, busy and the fail vector loads only at the edge that returns a toggle and has no reset, so neither a core reset nor a run's start moves it; the TAP takes it once the returned toggle is through teq_sync and only then toggles again, and takes nothing at the first returned toggle after trst_n"
+reason = "the controller's copy of done, busy and the fail vector loads only at the edge that returns a toggle, 2 to 3 clk cycles after the tck edge that made it, and has no reset, so neither a core reset nor a run's start moves it; the TAP takes it only at a later tck edge, once a returned toggle is through teq_sync, and toggles again at that edge, with one toggle in flight or, after a trst_n pulse shorter than two tck cycles, two, when it takes the copy at every tck edge; it takes nothing at the first returned toggle after trst_n"
 
 # Scan
 [[crossing]]

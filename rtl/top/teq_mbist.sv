@@ -255,10 +255,16 @@ module teq_mbist (
   end
 
   // Status copy for the TAP
-  // Each toggle of the TAP's status request loads the copy and is returned on
-  // the acknowledge, and the TAP toggles again only after it has taken the
-  // copy. A core reset must not touch the copy while the TAP may be taking it,
-  // so it has no reset and takes the cleared status at the next toggle.
+  // Each toggle of the TAP's status request loads the copy 2 to 3 clk cycles
+  // after the tck edge that made it, and is returned on the acknowledge. The
+  // TAP takes the copy at a later tck edge, once a returned toggle is through
+  // its synchronizer, and toggles again at that edge. One toggle is in flight,
+  // or two after a trst_n pulse shorter than two tck cycles, when the TAP
+  // toggles and takes the copy at every edge; either way the copy is loaded
+  // only after a tck edge at which the TAP toggles, and never at an edge where
+  // it is taken. A core reset must not touch the copy while the TAP may be
+  // taking it, so it has no reset and takes the cleared status at the next
+  // toggle.
   teq_sync #(.WIDTH(1)) u_status_sync (
     .clk   (clk),
     .rst_n (1'b1),

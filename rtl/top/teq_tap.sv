@@ -2,9 +2,11 @@
 // The controller, instruction, tdo_en and the BIST request are cleared by
 // trst_n without a tck edge. MBIST_RUN's Update-DR sets the request level that
 // the BIST controller watches for a rise. MBIST_RESULT captures a result
-// register that is refreshed every three tck cycles from the BIST controller's
-// copy of its status, over a toggle handshake, so one synchronized bit decides
-// each refresh and the copy is still while it is taken.
+// register that is refreshed from the BIST controller's copy of its status over
+// a toggle handshake, every three tck cycles, or at every tck edge while two
+// toggles are in flight after a trst_n pulse shorter than two tck cycles. One
+// synchronized bit decides each refresh, and the copy is still while it is
+// taken.
 
 module teq_tap (
   input  logic        tck,
@@ -144,9 +146,16 @@ module teq_tap (
 
   // Result register
   // Each time the acknowledge matches the request, the controller has loaded
-  // its copy for the last toggle and holds it until the next, so the copy is
-  // taken here and the request toggles again. The first match after trst_n
-  // may answer a toggle from before the reset, so it only toggles.
+  // its copy after the tck edge of an earlier toggle and holds it until the
+  // next toggle reaches it, 2 to 3 clk cycles after the edge that makes it, so
+  // the copy is taken here and the request toggles again. The first match
+  // after trst_n may answer a toggle from before the reset, so it only toggles.
+  // A trst_n pulse shorter than two tck cycles can leave the acknowledge of a
+  // toggle from before the pulse in the synchronizer, which then arrives as a
+  // second match, and two toggles stay in flight until the next trst_n: the request
+  // toggles and the copy is taken at every tck edge. Each copy is still loaded
+  // only after a tck edge at which the request toggled and taken at the next,
+  // so done, busy and the fail vector still come from one clk edge.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_status_request <= 1'b0;
