@@ -25,11 +25,20 @@ set_clock_latency -source 0 [all_clocks]
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output, which hides hold misses at the top.
+# The first model gives the clocks of the checks and is compared with the one
+# written after the slacks are taken (view_checks.tcl).
 set corner $::env(ABSTRACT_CORNER)
 set name $::env(DESIGN_NAME)
-write_timing_model -scene $corner -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+set lib $::env(RESULTS_DIR)/${name}_$corner.lib
 source [file dirname [info script]]/view_limits.tcl
-view_limit_inputs $::env(RESULTS_DIR)/${name}_$corner.lib $view_input_max_transition
+source [file dirname [info script]]/view_checks.tcl
+write_timing_model -scene $corner -library_name ${name}_$corner $lib
+set checks [view_check_slacks $view_input_max_transition [view_check_clocks $lib]]
+write_timing_model -scene $corner -library_name ${name}_$corner $lib.nominal
+view_check_same $lib $lib.nominal
+file delete $lib.nominal
+view_check_write $lib $checks
+view_limit_inputs $lib $view_input_max_transition
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
 }

@@ -52,7 +52,7 @@ lane-final:
 # lane once it exists and from the placed one before
 LANE_VIEW_SOURCE = $(if $(wildcard $(LANE_RESULTS)/6_final.odb),6_final,3_place)
 
-$(LANE_RESULTS)/teq_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb flow/abstract.tcl flow/view_limits.tcl
+$(LANE_RESULTS)/teq_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb flow/abstract.tcl flow/view_limits.tcl flow/view_checks.tcl
 	for corner in slow typical fast; do \
 	  $(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) || exit 1; \

@@ -1,14 +1,15 @@
-# Slew limit on a view's input pins
+# Transition limit on a view's input pins
 #
 # write_timing_model gives the input pins of a level's Liberty view no
-# max_transition, so the top's repair_design never checked the slew at a
-# lane's inputs, and sign-off has no limit there to check either. On the
-# third build, long spine nets into lane 3's scan_in and test_mode pins read
-# 2.1 to 3.8 ns of slew at the pin, from placement estimates and the routed
-# extraction alike. Each pin feeds a cell inside the lane (the input buffer
-# that the flow puts on every port), so it gets the cell libraries' own limit,
-# their default_max_transition of 320 ps.
-set view_input_max_transition 320
+# max_transition, so the top's repair_design never checked the transition at
+# a lane's inputs, and sign-off had no limit there to check either: on the
+# release 3.0 top, lane inputs read up to 249 ps at SS (lane 3's scan_in[1])
+# and llr_ready 126 ps. The view's setup values are taken at this limit
+# (view_checks.tcl), so the limit is what the top must repair to, and what
+# sign-off checks at the top. 100 ps, about a ninth of the 889 ps clock
+# period, keeps the lane's first stages near their delay at the lane's own
+# driver, and a spine net to the farthest lane needs a repeater or two.
+set view_input_max_transition 100
 
 proc view_limit_inputs { path limit } {
   set file [open $path r]

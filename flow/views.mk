@@ -64,7 +64,7 @@ $$($(1)_VIEW).lef: $(call view_final,$(1)).odb flow/views_lef.tcl
 	mkdir -p $(VIEWS)/$(1)/logs
 	VIEW_DB=$$< VIEW_LEF=$$@ $(VIEW_OPENROAD) flow/views_lef.tcl $$(call view_run,$$@)
 
-$$($(1)_VIEW)_%.lib: $(call view_final,$(1)).odb $$($(1)_VIEW)_%.spef constraints/$(1).sdc flow/views.tcl flow/view_limits.tcl \
+$$($(1)_VIEW)_%.lib: $(call view_final,$(1)).odb $$($(1)_VIEW)_%.spef constraints/$(1).sdc flow/views.tcl flow/view_limits.tcl flow/view_checks.tcl \
 	$(view_corner_needs_$(1))
 	@echo "Liberty of $(1) at $$*: $$@"
 	@VIEW_LIBS='$$(call view_libs,$(1),$$*)' VIEW_DB=$$< VIEW_SPEF=$$($(1)_VIEW)_$$*.spef \

@@ -15,6 +15,15 @@ read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
+# The first model gives the clocks of the checks and is compared with the one
+# written after the slacks are taken (view_checks.tcl).
 source [file dirname [info script]]/view_limits.tcl
-view_limit_inputs $::env(VIEW_LIB) $view_input_max_transition
+source [file dirname [info script]]/view_checks.tcl
+set lib $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_LIBRARY) $lib
+set checks [view_check_slacks $view_input_max_transition [view_check_clocks $lib]]
+write_timing_model -library_name $::env(VIEW_LIBRARY) $lib.nominal
+view_check_same $lib $lib.nominal
+file delete $lib.nominal
+view_check_write $lib $checks
+view_limit_inputs $lib $view_input_max_transition
