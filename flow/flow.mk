@@ -180,3 +180,8 @@ include flow/osorno_teq/top.mk
 test: flow-vt-swap-test
 flow-vt-swap-test:
 	openroad -no_init -no_splash -threads 1 -exit tests/flow/eco_vt_swap_test.tcl
+
+.PHONY: flow-view-checks-test
+test: flow-view-checks-test
+flow-view-checks-test:
+	openroad -no_init -no_splash -threads 1 -exit tests/flow/view_checks_test.tcl
