@@ -758,8 +758,13 @@ configurations.
        than the view allows: the top's sign-off reads the path as met, and
        flat timing reads -53.7 ps at SS into lane 0's credit counter.
      - high
-     - Not fixed in release 3.0's layout. The views need their constraints
-       at the transition that the top gives, or a slew limit on the lane
-       inputs that the top repairs to, and the top a build on them.
-     - ``make verify-sta``; run record *Power recovery*, section Top ECO's
-       third pass
+     - Fixed. Each setup value of the lane's views is moved by the lane's
+       own nominal slack at no input transition less its derated slack at
+       100 ps, each hold value by its nominal less its derated slack, and
+       each input carries a 100 ps transition limit that the top repairs
+       to. The top built on these views passes sign-off and flat timing:
+       +34.6 ps at SS into lane 0's credit counter, setup +4.8 ps and hold
+       +23.0 ps at SS overall, hold +11.3 ps at FF.
+     - ``make verify-sta``; ``make flow-view-checks-test``; run records
+       *Power recovery*, section Top ECO's third pass (the miss), and
+       *Derated lane views and threshold swaps*

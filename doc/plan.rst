@@ -455,11 +455,12 @@ Nets that end on a lane's input pin are repeated only if the pin has a limit.
 ``write_timing_model`` gives a view's inputs none, so in the first three
 builds the lanes' ``scan_in`` and ``test_mode`` nets from the west edge
 reached lane 3 with one repeater near their source, at 2.1 to 3.8 ns of slew
-at the pin. The lane's views now give every input pin the cell libraries'
-320 ps (``flow/view_limits.tcl``): each pin feeds the input buffer inside the
-lane, and the lane's own sign-off drove its inputs from a BUFx4. The top's
-``repair_design`` then repeats those nets like any other, and sign-off
-checks the pins (run record "Top closure", section Fourth build).
+at the pin. The lane's views then gave every input pin the cell libraries'
+320 ps (run record "Top closure", section Fourth build), and now give it
+100 ps (``flow/view_limits.tcl``), the transition at which the views' setup
+values are taken (``flow/view_checks.tcl``; run record "Derated lane views
+and threshold swaps"). The top's ``repair_design`` repeats those nets like
+any other, and sign-off checks the pins.
 
 Top pins
 ~~~~~~~~

@@ -118,6 +118,11 @@ top, sizing pass 3     osorno_teq  sign-off   +3.8      0           +9.6       0
 clean clone            teq_lane    sign-off   +17.2     0           +10.1      0         0          46.55 mW
 clean clone            osorno_teq  ECO        +11.3     0           +6.3       0         not run    26 repeaters, pass 3
 clean clone            osorno_teq  sign-off   +11.3     0           +9.4       0         0          200.9 mW
+derated views          teq_lane    sign-off   +17.2     0           +10.1      0         0          46.55 mW
+derated views          osorno_teq  ECO        +0.8      0           +9.8       0         not run    25 repeaters, pass 3
+threshold swaps        osorno_teq  ECO        +6.7      0           +9.8       0         not run    28 cells swapped
+swaps, patches lost    osorno_teq  sign-off   +4.8      0           +9.8       0         failed     routing, LVS failed
+threshold swaps        osorno_teq  sign-off   +4.8      0           +9.8       0         0          201.05 mW
 =====================  ==========  =========  ========  ==========  =========  ========  =========  ==========================
 
 From the clock tree on, timing is propagated. The lane's sign-off row is the
@@ -261,3 +266,13 @@ with the third pass of 7b1fabc. The ``clean clone`` rows are the build from a
 clean clone, the top's ECO with the third pass of 2d04b78 (flow's view after
 its route). All are in the run record *Power recovery*, section Top ECO's
 third pass.
+
+The ``derated views`` rows are one clean clone of af03e90, whose lane views
+carry derated setup and hold values and a 100 ps input transition limit,
+the top built with the flow of e372ac0 (flow's view after its ECO's third
+pass). The ``threshold swaps`` ECO row is the flow's view after the swap
+stage; its first sign-off failed routing, DRC and LVS since the stage's
+database lost the router's patches, and the last row is its sign-off after
+the stage ran again with the flow of 180952b (setup column: the worst of
+func, capture and bist at SS; the lane's: the shift output at SS). All are
+in the run record *Derated lane views and threshold swaps*.

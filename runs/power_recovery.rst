@@ -494,4 +494,5 @@ top, that pin is reached with about 120 ps of slew, and the lane's first
 cell (its hold buffer) then takes 103 ps where the view allows for far
 less. Hold flat passed (+9.4 and +7.3 ps at FF). The fix belongs in the views
 (constraints written at the input transition the top gives, or a limit on
-it that the top repairs to) and needs the top built again; it is open.
+it that the top repairs to) and needs the top built again; the run record
+*Derated lane views and threshold swaps* closes it.

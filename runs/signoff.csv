@@ -3,19 +3,19 @@ osorno_teq,bench_bist_cycles,3105
 osorno_teq,bench_frame_cycles,1700
 osorno_teq,bench_pass2_end_ns,8715
 osorno_teq,bench_pass2_start_ns,7996
-osorno_teq,cell_area_um2,3209.86
+osorno_teq,cell_area_um2,3241.72
 osorno_teq,core_area_um2,131566
 osorno_teq,die_area_um2,133975
 osorno_teq,excepted_endpoints,1696
 osorno_teq,exceptions,15
-osorno_teq,hold_slack_ns,0.009384
+osorno_teq,hold_slack_ns,0.009766
 osorno_teq,max_delays_ns,0.889
 osorno_teq,period_ns,0.889
-osorno_teq,power_mw,200.895
-osorno_teq,setup_slack_ns,0.011285
+osorno_teq,power_mw,201.046
+osorno_teq,setup_slack_ns,0.004789
 osorno_teq,synth_cells,15335
 osorno_teq,timed_endpoints,40268
-osorno_teq,wire_length_um,309893
+osorno_teq,wire_length_um,311254
 osorno_teq_eco,bench_bist_cycles,3105
 osorno_teq_eco,bench_frame_cycles,1700
 osorno_teq_eco,bench_pass2_end_ns,8715
