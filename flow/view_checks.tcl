@@ -66,6 +66,12 @@ proc view_check_kind_pattern { } {
   return {timing_type : (setup|hold)_(rising|falling);}
 }
 
+# The key of a check's clock edge, clock_port,rise or clock_port,fall, from
+# the related pin and the rising or falling of its timing_type
+proc view_check_key { related clock_edge } {
+  return $related,[expr { $clock_edge eq "rising" ? "rise" : "fall" }]
+}
+
 # The clocks that each input's setup and hold values of a written view refer
 # to, as a dict {pin {clock_port,edge ...}}, with edge rise or fall for the
 # clock edge of the check. An input of the top reaches registers of several
@@ -88,7 +94,7 @@ proc view_check_clocks { path } {
     if { $pin eq "" } {
       error "view_check_clocks: a $kind value in $path before any pin"
     }
-    set key $related,[expr { $clock_edge eq "rising" ? "rise" : "fall" }]
+    set key [view_check_key $related $clock_edge]
     if { ![dict exists $clocks $pin] || [lsearch -exact [dict get $clocks $pin] $key] < 0 } {
       dict lappend clocks $pin $key
     }
@@ -220,7 +226,7 @@ proc view_check_write { path checks } {
     } else {
       set kind [string range $text {*}$kind]
       set related [string range $text {*}$related]
-      set key $related,[expr { [string range $text {*}$clock_edge] eq "rising" ? "rise" : "fall" }]
+      set key [view_check_key $related [string range $text {*}$clock_edge]]
       if { $pin eq "" || ![dict exists $checks ${kind}_nominal $key $pin] } {
         error "view_check_write: a $kind value against $related in $path under pin '$pin',\
           which is no input timed into $related's endpoints"

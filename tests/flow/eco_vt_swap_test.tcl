@@ -1,6 +1,6 @@
 # Tests of the top ECO's threshold swaps (flow/osorno_teq/eco_vt_swap.tcl) on
 # a made case, tests/flow/eco_vt_swap_case.v, at the slow corner without
-# wires. Run by make flow-vt-swap-test; exits 1 on the first failed check.
+# wires. Run by make flow-vt-swap-test; exits 1 if any check failed.
 
 set here [file dirname [file normalize [info script]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -22,16 +22,7 @@ set_dont_touch [get_cells keep_buf]
 set block [ord::get_db_block]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* BUFx4_ASAP7_75t_SL}
 
-set failures 0
-proc check { condition message } {
-  global failures
-  if { [uplevel 1 [list expr $condition]] } {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
+source $here/checks.tcl
 
 proc master { name } {
   return [[[[ord::get_db_block] findInst $name] getMaster] getName]
@@ -109,8 +100,4 @@ foreach swap $swaps {
 check { $steps && [llength $swaps] == 12 } "each swap is one flavour step, twelve in all"
 check { [far_slack] > $start } "the far path is faster than before"
 
-if { $failures > 0 } {
-  puts "eco_vt_swap_test: $failures checks failed"
-  exit 1
-}
-puts "eco_vt_swap_test: all checks passed"
+checks_done eco_vt_swap_test

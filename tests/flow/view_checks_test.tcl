@@ -1,8 +1,8 @@
 # Tests of the corrections of a timing view's setup and hold values
 # (flow/view_checks.tcl) on a made case, tests/flow/view_checks_case.v, at
 # the slow corner without wires: an input with checks against two clocks, or
-# against both edges of one, gets each clock edge's own correction. Run by make flow-view-checks-test;
-# exits 1 on the first failed check.
+# against both edges of one, gets each clock edge's own correction. Run by
+# make flow-view-checks-test; exits 1 if any check failed.
 
 set here [file dirname [file normalize [info script]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -16,16 +16,7 @@ foreach lib [list INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib
 read_verilog $here/view_checks_case.v
 link_design view_case
 
-set failures 0
-proc check { condition message } {
-  global failures
-  if { [uplevel 1 [list expr $condition]] } {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
+source $here/checks.tcl
 
 # Expects an error whose message holds a given text
 proc check_error { script text message } {
@@ -192,8 +183,4 @@ regsub -all {timing_type : (setup|hold)_(rising|falling);} $text {timing_type : 
 write_text $dir/none.lib $none
 check_error { view_check_clocks $dir/none.lib } "no setup or hold value" "a view with no check is refused"
 
-if { $failures > 0 } {
-  puts "view_checks_test: $failures checks failed"
-  exit 1
-}
-puts "view_checks_test: all checks passed"
+checks_done view_checks_test
